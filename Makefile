@@ -1,0 +1,100 @@
+# Lupine-IOB build: libraries, synthesis, equivalence, layout and checks, per level
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVELS = slot_bank issue_engine lupine_iob
+PARTITIONS = slot_bank issue_engine
+LIB_DIR = build/lib
+PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+comma = ,
+empty =
+space = $(empty) $(empty)
+
+all: synth equivalence layout early
+
+.PHONY: all lib layout bench mutants early model ci signoff FORCE
+FORCE:
+
+# Content stamps
+# A stage's stamp holds the sha256 of its inputs and settings, and is rewritten only when that changes,
+# so a stage is redone on a change of content and never on a change of date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) ; echo '$(2)' ; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Liberty copies: the slow, typical and fast corners of every Vt, and the macros' views
+lib_sources = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+	$(firstword $(wildcard $(PLATFORM_LIB)/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_2[0-9][0-9][0-9][0-9][0-9].lib*))))) \
+	$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x64,$(PLATFORM_LIB)/$(macro).lib)
+
+$(LIB_DIR)/inputs.sha: FORCE
+	$(call stamp,$(lib_sources),)
+
+$(LIB_DIR)/done: $(LIB_DIR)/inputs.sha
+	@echo "Liberty copies into $(LIB_DIR)"
+	@rm -f $(LIB_DIR)/*.lib
+	@for source in $(lib_sources); do \
+		case $$source in \
+		*.gz) gunzip -c $$source > $(LIB_DIR)/$$(basename $$source .gz) ;; \
+		*) cp $$source $(LIB_DIR)/ ;; \
+		esac; \
+	done
+	@touch $@
+
+lib: $(LIB_DIR)/done
+
+include tools/synth.mk
+-include tools/pnr.mk
+
+# The layout flow comes from the router's include; without it this step does nothing
+layout: $(if $(wildcard tools/pnr.mk),$(addprefix layout-,$(LEVELS)))
+
+# Sign-off checks, each run in its own folder
+# The early check takes the placed DEF where the layout has one, else the synthesized netlist.
+placed_or_synth = $(firstword $(wildcard build/$(1)/place.def) build/$(1)/synth/synth.v)
+
+define check_rules
+bench-$(1):
+	signoff run signoff/$(1).toml --only $$(BENCH_CHECKS) --out build/signoff/$(1).bench
+
+mutants-$(1):
+	signoff run signoff/$(1).toml --only mutants --out build/signoff/$(1).mutants
+
+early-$(1): build/$(1)/synth/synth.v
+	signoff run signoff/$(1).toml --early $$(call placed_or_synth,$(1)) --out build/signoff/$(1).early
+
+signoff-$(1):
+	signoff run signoff/$(1).toml
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+BENCH_CHECKS = lock,design,bench
+bench: $(addprefix bench-,$(LEVELS))
+mutants: $(addprefix mutants-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+
+# Protocol models, outside CI
+model:
+	model/murphi/run
+
+# Continuous integration
+# Levels run side by side with pinned threads. Each step is its own make call, so that it sees the files that the step before it made.
+CI_JOBS = 3
+ci:
+	$(MAKE) -j$(CI_JOBS) bench
+	$(MAKE) -j$(CI_JOBS) SYNTH_THREADS=4 synth
+	$(MAKE) -j$(CI_JOBS) layout
+	$(MAKE) -j$(CI_JOBS) early
+	$(MAKE) -j$(CI_JOBS) equivalence
+
+# Whole sign-off, outside CI: partitions first, then the top, one run at a time
+signoff: all
+	$(MAKE) signoff-slot_bank
+	$(MAKE) signoff-issue_engine
+	$(MAKE) signoff-lupine_iob

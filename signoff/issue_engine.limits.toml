@@ -1,0 +1,26 @@
+# Issue engine partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 84000                   # ceiling, twice the 42,000-cell estimate
+
+[limits]
+ir_drop_pct = 1.0               # this level's share of the 3% static drop per rail
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x64 = 0.9
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]

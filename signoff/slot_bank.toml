@@ -1,0 +1,44 @@
+include = "signoff/slot_bank.limits.toml"
+design = "designs/slot_bank.json"
+
+# Until the bank is routed, the placed DEF stands for the layout
+[files]
+synth = "build/slot_bank/synth/synth.v"
+def = "build/slot_bank/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slot_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slot_bank.shift.sdc"]
+
+# Port drivers and loads, as at the top's ports
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Partition port budget: every port is registered next to its pin, so the
+# bank takes 60% of the period on each side and the top's stations and mesh
+# adapters the rest
+[[timing.port]]
+name = ["rst_n", "mesh_*", "iss_*", "cpl_*", "cfg_*", "evt_*", "scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
