@@ -1,0 +1,251 @@
+Lupine-IOB design review
+========================
+
+The architecture plan was reviewed against the requirements by working
+concrete cases through it, and the plan and the interface specification
+were fixed before design work started. Rows R1 to R10 are that review's
+findings. Rows D1 to D3 were found by reading the fixed plan again, and rows
+S1 to S9 while the specification was written and its budgets recomputed.
+Each row gives the failing case, its severity, the fix or the reason for
+none, and the run that covers it.
+
+None of the covering runs exists yet. Bench runs come with the top-level
+testbench, the model checks with the slot protocol models, and the scripts
+with the first routed levels and the first flat timing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Store A (queue 3) in slot 5 is accepted and slot 5 is freed, but
+       ``tail[3]`` still names slot 5. Slot 5 is reused by store B for
+       queue 7. Store C for queue 3 links behind slot 5, store D for queue
+       7 overwrites ``link[5]``, and C waits forever. A tail that sits in
+       status-pending does the same.
+     - high
+     - Slots keep their queue index in flops. A tail entry counts only
+       while its slot is live, holds the same queue and has not ended, and
+       it is cleared when the slot ends. A completion and an allocation for
+       one queue in one cycle are resolved by slot number (specification,
+       Tail table and linking).
+     - Slot protocol cycle model (two queues, slot reuse). Order and retry
+       run with slot reuse across queues and a tail held in status-pending
+       by response back-pressure.
+   * - R2
+     - Counting batches in the context SRAM costs a read and a write per
+       accept on top of the issue read, 1.2 accesses per cycle at 0.4
+       writes, so the bridge would top out at 0.33 writes per cycle. A
+       small cache does not help, since a queue repeats only every 640
+       cycles.
+     - high
+     - Pending count, threshold and batch age live in engine flops. The
+       SRAM serves issue lookups, doorbell reads and register accesses in
+       that order (specification, Memories).
+     - Bench assertion that the context SRAM grants one request per cycle
+       and that no issue lookup waits in ``test=workload``. The throughput
+       figure.
+   * - R3
+     - The slot budget counted only issued slots. With random queues a
+       store finds its queue busy 40% of the time, a bank needs about 137
+       slots for 0.4 writes per cycle, and 128 slots give about 0.38 (64
+       slots would need 73).
+     - high
+     - The workload is stated exactly, and the random-traffic limit is
+       stated as the specification's (specification, Throughput and the
+       sizing parameter). ``SLOTS`` stays 128.
+     - ``test=workload`` (``fabric_writes_per_kcycle``,
+       ``device_round_trip_cycles``, peak occupancy per bank). The
+       random-queue run, whose measured figure replaces the estimate.
+   * - R4
+     - Doorbells were left out of the fabric budget. With one write per
+       doorbell the port needs 1.2 beats per cycle at 0.4 writes, so it
+       tops out at 0.33.
+     - high
+     - Doorbells take only beats that no write can use, and the beat
+       budget covers writes, doorbells and retries (specification, Fabric
+       port beat budget).
+     - ``test=workload`` counting doorbell beats and writes per doorbell.
+   * - R5
+     - Write W1 (tag 0) is outstanding when ``clk`` is reset alone. After
+       the reset W2 reuses tag 0, and W1's late completion is applied to
+       W2 (a duplicate write on retry, a lost write on accept).
+     - high
+     - ``fab_link`` is low from reset entry until the engine is out of
+       reset, and the fabric discards the bridge's writes and sends no
+       completion while it is low.
+     - ``clk`` reset run in mid-traffic with writes outstanding, with a
+       fabric model that honours ``fab_link``, checking that every write
+       after the reset is sent once and no old completion arrives.
+   * - R6
+     - After a ``clk`` reset the credit counter can't be set right. Reset
+       to zero with an empty fabric buffer, no credit ever returns. Reset to
+       the depth with beats still buffered, the bridge overruns the buffer.
+     - high
+     - The counter resets to zero, and the fabric returns its full depth
+       when ``fab_link`` rises.
+     - ``clk`` reset run, with a bench assertion that beats in flight never
+       exceed the fabric model's buffer.
+   * - R7
+     - A ``clk`` reset between the two beats of a transfer. On the fabric the
+       device sees half a descriptor. On the mesh the core still offers beat
+       1 after the reset, and the bank would take it as a new store with no
+       address.
+     - high
+     - The fabric discards a write cut between its beats while ``fab_link``
+       is low. The bank drops a second beat that arrives when a first beat
+       is expected, counts it and sends no status.
+     - ``clk`` reset run with resets between beats on both ports, and a
+       store offered in the first cycle after the reset ends.
+   * - R8
+     - A write to context 17 is in flight when ``reg_rst_n`` pulses. The
+       next write (context 200) merges with the old one, or takes its
+       acknowledge and is lost.
+     - medium
+     - The ``clk`` side copies address, data and direction when it first
+       sees a request and finishes the handshake by itself. Extended by D2.
+     - ``reg_clk`` reset run with a reset in mid-access and an access in
+       the first cycle after it, checking both writes' outcomes.
+   * - R9
+     - Clocking the flops that feed an SRAM 25 ps late to meet its hold at
+       FF costs about 50 ps at SS, which leaves about 10 ps of the 60 ps
+       partition skew for the tree.
+     - medium
+     - Flops are never clocked late for hold. SRAM inputs get hold buffers
+       (their count is corrected by S5).
+     - Skew script (60 ps in a partition) and hold-buffer share script on
+       each routed partition.
+   * - R10
+     - Boundary hold was sized at SS and missed most short hops. At FF the
+       hop needs about 61 ps (OCV, uncertainty, tap spread, kinds) and a
+       flop with a short wire gives about 35 ps. Inner bank to station,
+       completions and mesh adapter hops fail too.
+     - low
+     - Hold is sized at FF, every short hop is listed, and rows are kept
+       for hold buffers in the station channels and the north band
+       (specification, Hold across the boundaries).
+     - Flat timing script at SS and FF with OCV on the separate branches,
+       reporting every boundary path. Hold-buffer share script.
+   * - D1
+     - Round trips of 500 cycles with every slot full. The port takes 0.5
+       writes per cycle and a write is ready for every beat, so queue 7's
+       doorbell never finds a free beat, and its pending count grows
+       without bound.
+     - high
+     - The urgent-doorbell rule (interface specification, Retries and
+       doorbells). An urgent doorbell takes at most one beat in five, so
+       writes keep 0.8 beats per cycle, and a pending count never passes
+       644.
+     - Limits and errors run with short round trips and all slots full,
+       checking that every queue's doorbell leaves within five age periods
+       and that writes keep at least 0.4 per cycle.
+   * - D2
+     - A read of context A has been taken by the ``clk`` side when
+       ``reg_clk`` is reset for one cycle. The host then writes B, and the
+       late acknowledge of A is taken as B's, so B is lost and the host
+       reads A's data.
+     - medium
+     - After a ``reg_clk`` reset the front end flushes the crossing. The
+       ``clk`` side answers the flush only when its old access has ended and
+       its acknowledge is low, and no new request passes before that
+       exchange ends (specification, Resets).
+     - ``reg_clk`` reset run with the reset during a context read, then a
+       write in the first cycle after the reset.
+   * - D3
+     - Core 5 stores to queues 80 and 81. Queue 80 is retried to the limit,
+       81 is accepted, and the statuses come back in completion order, so
+       the core can't tell which store each belongs to.
+     - medium
+     - The status holds the queue index, the retry count and the result,
+       and statuses of one core and queue return in store order, including
+       those held in status-pending (interface specification, Mesh ports).
+     - Order and retry run with several stores per core to two queues,
+       retries to the limit and response back-pressure.
+   * - S1
+     - The workload's batch age of 256 cycles fires first. A queue gets a
+       write about every 640 cycles, so a doorbell goes after 512 to 768
+       cycles with about two writes, takes 0.2 beats per cycle, and the port
+       needs 1.0 beats per cycle with nothing left for retries.
+     - high
+     - The workload keeps threshold 8 and sets ``BATCH`` to 4096, so the
+       threshold always comes first and a doorbell covers 8 writes (0.05
+       beats per cycle) (specification, Fabric port beat budget).
+     - ``test=workload`` reporting writes per doorbell.
+   * - S2
+     - ``RETRY`` backoff 0 or 1. The interface specification says the slot
+       is sent again within ``8 * backoff + 8`` cycles of the completion,
+       but the path from a completion back to the fabric takes 13 cycles
+       with no traffic and longer under load.
+     - medium
+     - The specification states the window where the bank makes the slot
+       ready again, and a lower bound at the port (specification, Limits
+       and errors). The interface specification's sentence needs the same
+       change.
+     - Order and retry run checking both bounds, with backoff 0, 1 and 255.
+   * - S3
+     - Retry limit 15. The store gets 16 retry completions before it ends
+       with result 1, which does not fit the 4-bit retry field of the
+       status.
+     - low
+     - The field counts the times the store was sent again, which equals
+       the limit for result 1 (specification, Statuses).
+     - Limits and errors run with limits 0 and 15.
+   * - S4
+     - The host writes ``CTX_HIGH`` and then ``CTX_LO[9]``. The ``clk`` side
+       stores context 9 and is reset before ``reg_ack`` reaches the host.
+       After the reset it finds the request still high, does the write
+       again with ``CTX_HIGH`` at zero, and context 9 loses its upper half.
+     - medium
+     - None in hardware, because the ``clk`` side can't tell a repeated
+       request from a new one. The specification tells software to rewrite
+       ``CTX_HIGH`` and the context after such a reset (specification,
+       Resets).
+     - ``clk`` reset run with a context write in flight, checking that the
+       context is either old, new or the documented repeat.
+   * - S5
+     - An SRAM input needs 50 ps of hold, about 63 ps with the typical-only
+       derate and uncertainty, and a flop gives about 30 ps at FF. Two
+       ``BUFx2`` (27 ps) are short, so each input needs three to four, and
+       SRAM inputs alone take about 2.5% of cell area, not 1%.
+     - medium
+     - The hold budget counts four ``BUFx2`` per SRAM input, and hold repair
+       may use the HB delay cells (one ``HB4xp67`` gives about 42 ps). The
+       planned total is about 4.7% of the 7% limit (specification, Hold
+       across the boundaries).
+     - Hold-buffer share script on each routed level and flat.
+   * - S6
+     - A short boundary hop at FF needs about 26 ps more, and two ``BUFx2``
+       give 27 ps, which leaves about 1 ps.
+     - low
+     - Rows in the station channels and the north band are sized for three
+       buffers a bit.
+     - Flat timing script at FF.
+   * - S7
+     - The engine's flops (ingress buffers, tag table, doorbell state) come
+       to about 19,500 by estimate, which puts its six chains at about
+       3,250 flops each, above about 3,000.
+     - low
+     - None yet, since it rests on an estimate. The first synthesis counts
+       the flops, and if the engine has more than 18,000, the chain split in
+       the interface specification changes.
+     - Scan shift script, which reports each chain's length.
+   * - S8
+     - Each engine side edge carries two banks' buses of 337 pins (with the
+       credit return), 674 pins and not 672.
+     - low
+     - None needed. The density stays at 3.7 M4 tracks per pin.
+     - Floorplan check script (pin sides) on the placed engine.
+   * - S9
+     - A bank 125 um wide is 2,604.17 M5 pitches. A north pin on an M5
+       track of the bank lands 0.008 um off the top's tracks once the bank
+       is mirrored.
+     - medium
+     - Partition widths are multiples of 0.432 um and heights of 2.16 um
+       (specification, Partition sizes).
+     - Floorplan check script (pin sides, macro orientation) and the
+       router's DRC count at the top.
