@@ -9,9 +9,12 @@ S1 to S9 while the specification was written and its budgets recomputed.
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the run that covers it.
 
-None of the covering runs exists yet. Bench runs come with the top-level
+Most covering runs do not exist yet. Bench runs come with the top-level
 testbench, the model checks with the slot protocol models, and the scripts
-with the first routed levels and the first flat timing run.
+with the first routed levels and the first flat timing run. The register
+crossing already has a directed testbench of its own, which resets either
+clock in mid-access and makes an access in the first cycle after, and it
+stands beside the ``reg_clk`` reset run for R8 and D2.
 
 .. list-table::
    :header-rows: 1
