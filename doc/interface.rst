@@ -69,15 +69,17 @@ port, with its core ID. The status holds the queue index and the result:
 Bits           Field
 =============  ======================================================
 ``[15:8]``     Queue index of the store (address bits ``[19:12]``)
-``[7:4]``      Number of retries that the store received (0 to 15)
+``[7:4]``      Number of times the store was sent again after a retry
+               (0 to 15)
 ``[3:0]``      Result: 0 accepted, 1 retry limit reached, 2 queue
                disabled, 3 address outside the window
 =============  ======================================================
 
 Statuses of stores from one core to one queue index come back in the order
 of the stores, whatever their results. Statuses for different queues can
-come back in any order. Ready on the request channel is low while no slot
-is free in the bank, and while the ``clk`` domain is in reset.
+come back in any order. Ready on the request channel goes low once the bank
+has no free slot (the mesh adapter can still take the beats it has room
+for), and is low while the ``clk`` domain is in reset.
 
 Fabric port
 -----------
@@ -196,10 +198,13 @@ Retries and doorbells
 ---------------------
 
 A retry completion puts the store's slot into retry-wait and raises its
-retry count. The slot is sent again, with the same tag, between
-``8 * backoff`` and ``8 * backoff + 8`` cycles after the completion. When a
-retry arrives with the count already equal to the retry limit, the store
-ends with result 1. A limit of 0 therefore allows one attempt.
+retry count. The bank makes the slot ready again between ``8 * backoff``
+and ``8 * backoff + 8`` cycles after the completion reaches it, and the
+write is sent again with the same tag. With no other traffic, the first
+beat is on the fabric port between ``8 * backoff + 12`` and
+``8 * backoff + 20`` cycles after the completion. When a retry arrives with
+the count already equal to the retry limit, the store ends with result 1.
+A limit of 0 therefore allows one attempt.
 
 The bridge counts accepted writes per queue. A doorbell for queue q is due
 when its count reaches the queue's batch threshold, or when the count is
@@ -221,7 +226,10 @@ Resets
 
 A ``clk`` reset alone drops every slot, every outstanding tag and every
 fabric credit, clears the per-queue counts and ``QCTL``, and resets the
-other registers. The context SRAM keeps its contents. Stores cut by the
+other registers. The context SRAM keeps its contents, but a ``CTX_LO``
+write that the reset cut is done again after it with ``CTX_HIGH`` at zero,
+so software rewrites the contexts and ``QCTL`` after a ``clk`` reset.
+Stores cut by the
 reset get no status. A second beat that arrives after the reset, when a
 first beat is expected, is dropped and counted in ``CNT_TAIL_DROPPED``. The
 mesh ports hold ready low and ``fab_link`` is low while the domain is in
