@@ -308,7 +308,6 @@ module lupine_iob (
     mesh_adapter u_mesh0 (
         .clk             (clk),
         .rst_n           (bank_rst_n[0]),
-        .domain_live     (clk_rst_sync_n),
         .port_req_valid  (mesh0_req_valid),
         .port_req_ready  (mesh0_req_ready),
         .port_req_data   (mesh0_req_data),
@@ -393,7 +392,6 @@ module lupine_iob (
     mesh_adapter u_mesh1 (
         .clk             (clk),
         .rst_n           (bank_rst_n[1]),
-        .domain_live     (clk_rst_sync_n),
         .port_req_valid  (mesh1_req_valid),
         .port_req_ready  (mesh1_req_ready),
         .port_req_data   (mesh1_req_data),
@@ -478,7 +476,6 @@ module lupine_iob (
     mesh_adapter u_mesh2 (
         .clk             (clk),
         .rst_n           (bank_rst_n[2]),
-        .domain_live     (clk_rst_sync_n),
         .port_req_valid  (mesh2_req_valid),
         .port_req_ready  (mesh2_req_ready),
         .port_req_data   (mesh2_req_data),
@@ -563,7 +560,6 @@ module lupine_iob (
     mesh_adapter u_mesh3 (
         .clk             (clk),
         .rst_n           (bank_rst_n[3]),
-        .domain_live     (clk_rst_sync_n),
         .port_req_valid  (mesh3_req_valid),
         .port_req_ready  (mesh3_req_ready),
         .port_req_data   (mesh3_req_data),
@@ -725,8 +721,6 @@ module lupine_iob (
     reg_front u_reg_front (
         .reg_clk         (reg_clk),
         .rst_n           (front_rst_n),
-        .reg_domain_live (reg_rst_sync_n),
-        .clk_domain_live (clk_rst_reg_sync_n),
         .reg_req         (reg_req),
         .reg_we          (reg_we),
         .reg_addr        (reg_addr[15:2]),

@@ -2,7 +2,6 @@
 module mesh_adapter (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         domain_live,
 
     // Top mesh port
     input  wire         port_req_valid,
@@ -29,9 +28,6 @@ module mesh_adapter (
     input  wire [15:0]  bank_rsp_status
 );
 
-    wire request_ready;
-    wire response_valid;
-
     // Request toward the bank
     skid_buffer #(
         .WIDTH (315)
@@ -39,7 +35,7 @@ module mesh_adapter (
         .clk       (clk),
         .rst_n     (rst_n),
         .in_valid  (port_req_valid),
-        .in_ready  (request_ready),
+        .in_ready  (port_req_ready),
         .in_data   ({port_req_data, port_req_addr, port_req_core, port_req_last}),
         .out_valid (bank_req_valid),
         .out_ready (bank_req_ready),
@@ -55,14 +51,9 @@ module mesh_adapter (
         .in_valid  (bank_rsp_valid),
         .in_ready  (bank_rsp_ready),
         .in_data   ({bank_rsp_core, bank_rsp_status}),
-        .out_valid (response_valid),
+        .out_valid (port_rsp_valid),
         .out_ready (port_rsp_ready),
         .out_data  ({port_rsp_core, port_rsp_status})
     );
-
-    // The slices reset synchronously, so the raw synchronizer output also
-    // closes both channels from the moment the clk reset is asserted.
-    assign port_req_ready = request_ready & domain_live;
-    assign port_rsp_valid = response_valid & domain_live;
 
 endmodule

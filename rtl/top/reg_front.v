@@ -7,16 +7,14 @@
 module reg_front (
     input  wire        reg_clk,
     input  wire        rst_n,
-    input  wire        reg_domain_live,
-    input  wire        clk_domain_live,
 
     // Register port
     input  wire        reg_req,
     input  wire        reg_we,
     input  wire [15:2] reg_addr,
     input  wire [31:0] reg_wdata,
-    output wire        reg_ack,
-    output wire [31:0] reg_rdata,
+    output reg         reg_ack,
+    output reg  [31:0] reg_rdata,
 
     // Crossing toward the clk side
     output reg         cross_req,
@@ -37,8 +35,6 @@ module reg_front (
 
     reg  [2:0]  state;
     reg         request;
-    reg         ack;
-    reg  [31:0] rdata;
 
     wire ack_sync;
     wire flush_ack_sync;
@@ -71,7 +67,7 @@ module reg_front (
             state <= FLUSH;
             flush_req <= 1'b1;
             cross_req <= 1'b0;
-            ack <= 1'b0;
+            reg_ack <= 1'b0;
         end else begin
             case (state)
                 FLUSH: begin
@@ -94,13 +90,13 @@ module reg_front (
                 WAIT: begin
                     if (finish) begin
                         cross_req <= 1'b0;
-                        ack <= 1'b1;
+                        reg_ack <= 1'b1;
                         state <= DONE;
                     end
                 end
                 DONE: begin
                     if (!request) begin
-                        ack <= 1'b0;
+                        reg_ack <= 1'b0;
                         state <= IDLE;
                     end
                 end
@@ -108,7 +104,7 @@ module reg_front (
                     state <= FLUSH;
                     flush_req <= 1'b1;
                     cross_req <= 1'b0;
-                    ack <= 1'b0;
+                    reg_ack <= 1'b0;
                 end
             endcase
         end
@@ -126,13 +122,8 @@ module reg_front (
     // Read data, stable on the clk side once its acknowledge is seen
     always @(posedge reg_clk) begin
         if (finish) begin
-            rdata <= cross_rdata;
+            reg_rdata <= cross_rdata;
         end
     end
-
-    // The acknowledge flop resets synchronously, so the raw synchronizer
-    // outputs of both domains also force reg_ack low from reset entry.
-    assign reg_ack = ack & reg_domain_live & clk_domain_live;
-    assign reg_rdata = rdata;
 
 endmodule

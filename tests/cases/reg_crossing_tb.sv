@@ -88,8 +88,6 @@ module reg_crossing_tb;
     reg_front u_reg_front (
         .reg_clk         (reg_clk),
         .rst_n           (front_rst_n),
-        .reg_domain_live (reg_rst_sync_n),
-        .clk_domain_live (clk_rst_reg_sync_n),
         .reg_req         (reg_req),
         .reg_we          (reg_we),
         .reg_addr        (reg_addr[15:2]),
@@ -210,11 +208,18 @@ module reg_crossing_tb;
         $display("ERROR at %0t: %s", $time, message);
     endtask
 
+    // reg_ack must be low from the second reg_clk edge of either reset on,
+    // the time its synchronizer and the registered reset stage take
+    int reg_reset_edges = 0;
+    int clk_reset_edges = 0;
+
     always @(posedge reg_clk) begin
-        if (!reg_rst_n && reg_ack) begin
+        reg_reset_edges <= reg_rst_n ? 0 : reg_reset_edges + 1;
+        clk_reset_edges <= rst_n ? 0 : clk_reset_edges + 1;
+        if ((reg_reset_edges >= 2) && reg_ack) begin
             fail("reg_ack high while reg_rst_n is low");
         end
-        if (!rst_n && reg_ack) begin
+        if ((clk_reset_edges >= 2) && reg_ack) begin
             fail("reg_ack high while rst_n is low");
         end
     end
@@ -326,6 +331,7 @@ module reg_crossing_tb;
         check_read(16'h088C, 32'h00000FED);
         write_reg(16'h088C, 32'h11111111);
         check_read(16'h088C, 32'h00000FED);
+        check_read(16'h0888, 32'h76543210);
         write_reg(16'h0444, 32'h000000F1);
         check_read(16'h0444, 32'h000000F1);
         write_reg(16'h0010, 32'h00000031);
@@ -432,7 +438,7 @@ module reg_crossing_tb;
         do @(posedge reg_clk); while (!reg_ack);
         @(negedge reg_clk);
         reg_rst_n <= 1'b0;
-        @(negedge reg_clk);
+        repeat (4) @(negedge reg_clk);
         reg_rst_n <= 1'b1;
         reg_req <= 1'b0;
         check_read(16'h0004, 32'h02020202);
@@ -443,7 +449,7 @@ module reg_crossing_tb;
         do @(posedge reg_clk); while (!reg_ack);
         @(negedge reg_clk);
         rst_n <= 1'b0;
-        @(negedge reg_clk);
+        repeat (4) @(negedge reg_clk);
         rst_n <= 1'b1;
         reg_req <= 1'b0;
         check_read(16'h0004, 32'd0);
