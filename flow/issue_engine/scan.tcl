@@ -1,0 +1,3 @@
+# Issue engine scan flops
+
+swap_scan_flops scan_en

@@ -1,0 +1,53 @@
+# Top partitions and fences
+
+# Banks 0 and 1, the engine, then banks 2 and 3 mirrored, so that every
+# bank's engine bus faces the engine
+set orientations {R0 R0 R0 MY MY}
+foreach inst [concat [lrange $banks 0 1] $engine [lrange $banks 2 3]] x $partition_x orientation $orientations {
+    place_block $inst $x $row_y $orientation
+}
+insert_taps $macro_halo $macro_halo
+
+# Fences by instance name: stations in the station channels beside the
+# engine, each mesh adapter in the north band over its bank, and the
+# register port, control registers and reset synchronizers at the west end
+proc fence {name prefixes x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($x0 * 1000)}] [expr {round($y0 * 1000)}] \
+        [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}]
+    set members 0
+    foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        foreach prefix $prefixes {
+            if {[string match "${prefix}.*" $inst_name]} {
+                $region addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    if {!$members} {
+        error "fence: no instance under $prefixes"
+    }
+    puts [format "fence: %s holds %d cells in %.1f %.1f %.1f %.1f" $name $members $x0 $y0 $x1 $y1]
+}
+
+set partition_top [expr {$row_y + $partition_row_height}]
+set west_station_x0 [expr {[lindex $partition_x 1] + $bank_width + $macro_halo}]
+set west_station_x1 [expr {[lindex $partition_x 2] - $macro_halo}]
+set east_station_x0 [expr {[lindex $partition_x 2] + $engine_width + $macro_halo}]
+set east_station_x1 [expr {[lindex $partition_x 3] - $macro_halo}]
+fence west_stations {u_issue_station0 u_completion_station0 u_issue_station1 u_completion_station1} \
+    $west_station_x0 $row_y $west_station_x1 $partition_top
+fence east_stations {u_issue_station2 u_completion_station2 u_issue_station3 u_completion_station3} \
+    $east_station_x0 $row_y $east_station_x1 $partition_top
+
+foreach bank {0 1 2 3} index {0 1 3 4} {
+    set x0 [lindex $partition_x $index]
+    fence mesh_adapter$bank [list u_mesh$bank] $x0 [expr {$partition_top + $macro_halo}] \
+        [expr {$x0 + $bank_width}] $die_height
+}
+
+fence west_end {u_reg_front u_reg_bridge u_csr u_clk_reset_sync u_reg_reset_sync u_clk_reset_reg_sync} \
+    0 0 [expr {[lindex $partition_x 0] - $macro_halo}] $die_height

@@ -1,0 +1,26 @@
+# Top power grid: rails and M5 straps for the top's rows, M8 and M9 straps, via stacks down to the partitions' M5 straps
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+# Cuts between M8 and M9 stand 114 nm apart, which the kit's spacing rule needs
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Via stacks from the M8 straps through M6 and M7 to each partition's M5
+# supply pins
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {slot_bank issue_engine} -halo 0
+add_pdn_connect -grid partitions -layers {M5 M8}
+
+pdngen

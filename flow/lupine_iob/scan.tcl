@@ -1,0 +1,3 @@
+# Top scan flops
+
+swap_scan_flops scan_en

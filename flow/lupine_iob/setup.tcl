@@ -1,0 +1,18 @@
+# Top settings
+
+set route_layers M2-M7
+
+# Strip outline around the partition row, in um
+set west_end 24.0
+set channel 12.0
+set east_end 6.0
+set south_band 2.0
+set north_band 8.0
+set macro_halo 0.54
+
+# Scan: chains 30 to 32 on clk, 33 on reg_clk
+set scan_groups {{clk 30 3} {reg_clk 33 1}}
+set sync_pattern {sync.*meta}
+
+# The top's cells sit in fences, so density follows the free rows
+set density_margin 0.25

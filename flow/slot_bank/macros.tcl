@@ -1,0 +1,48 @@
+# Slot bank macros
+
+# The payload SRAMs stand in two rows of four, one flush with the south edge
+# and one flush with the north edge, both from the west edge. In each row
+# they face each other in pairs across a channel of logic, with backs
+# abutted between pairs, so a channel serves two SRAMs and is only one macro
+# deep. SRAMs 0 to 3 (beat 0) take the south row and 4 to 7 (beat 1) the
+# north row, in the order of their instance names.
+set payload [instances_of $payload_master]
+set address [instances_of $address_master]
+if {[llength $payload] != 8 || [llength $address] != 1} {
+    error "macros: expected 8 $payload_master and 1 $address_master, found [llength $payload] and [llength $address]"
+}
+
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+lassign [master_size [lindex $payload 0]] payload_width payload_height
+set pair_pitch [expr {ceil($payload_width / $site_width) * $site_width}]
+set channel [expr {ceil(($min_tap_rows + 2 * $macro_halo) / $site_width) * $site_width}]
+set north_y [expr {$core_y1 - $payload_height}]
+
+foreach {row y} [list 0 $core_y0 1 $north_y] {
+    set x $core_x0
+    for {set pair 0} {$pair < 2} {incr pair} {
+        set first [expr {4 * $row + 2 * $pair}]
+        place_block [lindex $payload $first] $x $y MY
+        set x [expr {$x + $pair_pitch + $channel}]
+        place_block [lindex $payload [expr {$first + 1}]] $x $y R0
+        set x [expr {$x + $pair_pitch}]
+    }
+    set row_end($row) $x
+}
+
+# The address SRAM closes the south row, back to back with the last payload
+# SRAM and facing east, toward the engine bus that its read data feeds.
+set address [lindex $address 0]
+place_block $address $row_end(0) $core_y0 MY
+set address_end [expr {[[$address getBBox] xMax] / 1000.0}]
+
+if {$core_x1 - $address_end < $channel} {
+    error "macros: [format %.2f [expr {$core_x1 - $address_end}]] um of rows east of the south row, under $channel um"
+}
+if {$north_y - $core_y0 - $payload_height < $channel} {
+    error "macros: the rows between the payload rows are under $channel um"
+}
+puts [format "macros: channels %.3f um, south row to x = %.3f, north row to x = %.3f" \
+    $channel $address_end $row_end(1)]
+
+insert_taps $macro_halo $macro_halo

@@ -1,0 +1,3 @@
+# Slot bank scan flops
+
+swap_scan_flops scan_en

@@ -1,0 +1,17 @@
+# Slot bank settings
+
+set utilization 0.62
+set route_layers M2-M5
+
+# Macros
+set payload_master fakeregfile_128x64
+set address_master fakeram7_128x64
+set macro_halo 0.54
+set min_tap_rows 14.0
+
+# Scan: six chains on clk
+set scan_groups {{clk 0 6}}
+set sync_pattern {sync.*meta}
+
+# Placement density over the free rows, above their fill at the start
+set density_margin 0.10
