@@ -1,9 +1,10 @@
 // Doorbell staging.
 // The queue found by the search has its context read at the SRAM's second
-// priority, and the doorbell then waits here for a beat. A staged doorbell
-// that is not urgent gives way to an urgent one. Its count follows the
-// queue's count one cycle late, and the accept applied in between is added
-// when it is sent.
+// priority into a spare entry, which moves up to the head entry once the
+// head is sent. Only the head is sent. A head that is not urgent gives way
+// to an urgent spare, and a spare that is not urgent to an urgent search
+// result. The head's count follows the queue's count one cycle late, and
+// the accept applied in between is added when it is sent.
 module engine_doorbell (
     input  wire        clk,
     input  wire        rst_n,
@@ -19,66 +20,96 @@ module engine_doorbell (
 
     input  wire        accept_valid,
     input  wire [7:0]  accept_queue,
-    input  wire [7:0]  queue_count,
+    input  wire [9:0]  queue_count,
     input  wire        queue_urgent,
 
-    output reg         doorbell_valid,
+    output wire        doorbell_valid,
     output reg         doorbell_urgent,
     output reg  [51:0] doorbell_addr,
     output reg  [7:0]  doorbell_queue,
-    output wire [7:0]  doorbell_count,
+    output wire [9:0]  doorbell_count,
     input  wire        doorbell_send,
+    output wire [7:0]  search_pointer,
 
     output reg         sent_valid,
     output reg  [7:0]  sent_queue,
     output reg         sent_extra
 );
 
-    reg       read_pending;
-    reg [7:0] count_late;
-    reg       accept_late;
-    reg [7:0] accept_late_queue;
-    reg [2:0] sent_hold;
+    // Head and spare entries
+    reg        head_valid;
+    reg        head_settled;
+    reg        spare_valid;
+    reg        spare_urgent;
+    reg [7:0]  spare_queue;
+    reg [51:0] spare_addr;
+    reg        read_pending;
 
-    // Search results are ignored for four cycles after a send, until they
-    // reflect the count that the send cleared
-    wire busy = doorbell_valid || read_pending;
-    wire same_as_staged = busy && found_queue == doorbell_queue;
-    wire candidate = found_valid && !same_as_staged && sent_hold == 3'd0;
-    wire replace = doorbell_valid && !doorbell_urgent && found_urgent;
+    // Queues sent in the last four cycles, which the search may still show
+    reg [7:0]  recent_queue [0:1];
+    reg [2:0]  recent_hold [0:1];
 
-    assign read_request = candidate && !read_pending && (!doorbell_valid || replace);
+    wire recent_match0 = recent_hold[0] != 3'd0 && found_queue == recent_queue[0];
+    wire recent_match1 = recent_hold[1] != 3'd0 && found_queue == recent_queue[1];
+    wire head_match = head_valid && found_queue == doorbell_queue;
+    wire spare_match = (spare_valid || read_pending) && found_queue == spare_queue;
+    wire candidate = found_valid && !head_match && !spare_match && !recent_match0 && !recent_match1;
+
+    assign read_request = candidate && !read_pending && (!spare_valid || (!spare_urgent && found_urgent));
     assign read_queue = found_queue;
+    assign search_pointer = spare_queue;
+
+    // The head is sent only once its count has caught up
+    assign doorbell_valid = head_valid && head_settled;
+
+    wire head_yields = doorbell_valid && !doorbell_urgent && spare_urgent;
+    wire promote = spare_valid && (!head_valid || doorbell_send || head_yields);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             read_pending <= 1'b0;
-            doorbell_valid <= 1'b0;
+            spare_valid <= 1'b0;
         end else begin
             read_pending <= read_grant;
-            if (read_grant) begin
-                doorbell_valid <= 1'b0;
-            end else if (read_pending) begin
-                doorbell_valid <= 1'b1;
-            end else if (doorbell_send) begin
-                doorbell_valid <= 1'b0;
-            end
+            spare_valid <= read_pending || (spare_valid && !promote && !read_grant);
         end
     end
 
     always @(posedge clk) begin
         if (read_grant) begin
-            doorbell_queue <= found_queue;
+            spare_queue <= found_queue;
+            spare_urgent <= found_urgent;
         end
     end
 
     always @(posedge clk) begin
         if (read_pending) begin
-            doorbell_addr <= {context_data[39:0], context_data[51:40]};
+            spare_addr <= {context_data[39:0], context_data[51:40]};
         end
     end
 
-    // Count and urgency of the staged queue, one cycle late
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+            head_settled <= 1'b0;
+        end else begin
+            head_valid <= promote || (head_valid && !doorbell_send);
+            head_settled <= head_valid && !promote;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (promote) begin
+            doorbell_queue <= spare_queue;
+            doorbell_addr <= spare_addr;
+        end
+    end
+
+    // Count and urgency of the head queue, one cycle late
+    reg [9:0] count_late;
+    reg       accept_late;
+    reg [7:0] accept_late_queue;
+
     always @(posedge clk) begin
         count_late <= queue_count;
         doorbell_urgent <= queue_urgent;
@@ -88,20 +119,14 @@ module engine_doorbell (
 
     wire caught_up = accept_late && accept_late_queue == doorbell_queue;
 
-    assign doorbell_count = count_late + {7'd0, caught_up};
+    assign doorbell_count = count_late + {9'd0, caught_up};
 
     // Sent doorbell, for the count update a cycle later
     always @(posedge clk) begin
         if (!rst_n) begin
             sent_valid <= 1'b0;
-            sent_hold <= 3'd0;
         end else begin
             sent_valid <= doorbell_send;
-            if (doorbell_send) begin
-                sent_hold <= 3'd4;
-            end else if (sent_hold != 3'd0) begin
-                sent_hold <= sent_hold - 3'd1;
-            end
         end
     end
 
@@ -109,6 +134,26 @@ module engine_doorbell (
         if (doorbell_send) begin
             sent_queue <= doorbell_queue;
             sent_extra <= accept_valid && accept_queue == doorbell_queue;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            recent_hold[0] <= 3'd0;
+            recent_hold[1] <= 3'd0;
+        end else if (doorbell_send) begin
+            recent_hold[0] <= 3'd4;
+            recent_hold[1] <= (recent_hold[0] == 3'd0) ? 3'd0 : recent_hold[0] - 3'd1;
+        end else begin
+            recent_hold[0] <= (recent_hold[0] == 3'd0) ? 3'd0 : recent_hold[0] - 3'd1;
+            recent_hold[1] <= (recent_hold[1] == 3'd0) ? 3'd0 : recent_hold[1] - 3'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (doorbell_send) begin
+            recent_queue[0] <= doorbell_queue;
+            recent_queue[1] <= recent_queue[0];
         end
     end
 

@@ -26,7 +26,7 @@ module engine_queue_state (
     output wire         issue_enabled,
     output wire [7:0]   qctl_rdata,
     input  wire [7:0]   doorbell_queue,
-    output wire [7:0]   doorbell_count,
+    output wire [9:0]   doorbell_count,
     output wire         doorbell_urgent,
 
     output reg  [255:0] due,
@@ -58,7 +58,7 @@ module engine_queue_state (
     end
 
     // Queue state
-    reg [7:0] count [0:255];
+    reg [9:0] count [0:255];
     reg [2:0] age [0:255];
     reg       enable [0:255];
     reg [3:0] threshold [0:255];
@@ -70,16 +70,16 @@ module engine_queue_state (
 
             wire       accepted = accept_valid && accept_queue == INDEX;
             wire       cleared = sent_valid && sent_queue == INDEX;
-            wire       empty = count[q] == 8'd0;
+            wire       empty = count[q] == 10'd0;
             wire [3:0] batch = (threshold[q] == 4'd0) ? 4'd1 : threshold[q];
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    count[q] <= 8'd0;
+                    count[q] <= 10'd0;
                 end else if (cleared) begin
-                    count[q] <= {6'd0, sent_extra && accepted, sent_extra ^ accepted};
+                    count[q] <= {8'd0, sent_extra && accepted, sent_extra ^ accepted};
                 end else begin
-                    count[q] <= count[q] + {7'd0, accepted};
+                    count[q] <= count[q] + {9'd0, accepted};
                 end
             end
 
@@ -106,8 +106,8 @@ module engine_queue_state (
                     due[q] <= 1'b0;
                     urgent[q] <= 1'b0;
                 end else begin
-                    due[q] <= age[q] >= 3'd3 || count[q][7:4] != 4'd0 || count[q][3:0] >= batch;
-                    urgent[q] <= age[q] >= 3'd5 || count[q][7];
+                    due[q] <= age[q] >= 3'd3 || count[q][9:4] != 6'd0 || count[q][3:0] >= batch;
+                    urgent[q] <= age[q] >= 3'd5 || count[q][9:7] != 3'd0;
                 end
             end
         end

@@ -48,7 +48,7 @@ module engine_transmit (
     input  wire          doorbell_urgent,
     input  wire [51:0]   doorbell_addr,
     input  wire [7:0]    doorbell_queue,
-    input  wire [7:0]    doorbell_count,
+    input  wire [9:0]    doorbell_count,
     output wire          doorbell_send,
 
     // Fabric port
@@ -217,7 +217,7 @@ module engine_transmit (
     // Beat data
     wire [1:0]   read_bank = second_pending ? second_bank : lookup_bank;
     wire [255:0] write_data = bank_read_data[read_bank * 256 +: 256];
-    wire [255:0] doorbell_data = {232'd0, doorbell_queue, 8'd0, doorbell_count};
+    wire [255:0] doorbell_data = {232'd0, doorbell_queue, 6'd0, doorbell_count};
 
     assign read_entry = second_pending ? second_entry : lookup_entry;
     assign read_beat = second_pending;

@@ -192,7 +192,7 @@ module issue_engine (
     wire [7:0]   qctl_rdata;
     wire         pick_enabled;
     wire [7:0]   doorbell_queue;
-    wire [7:0]   queue_count;
+    wire [9:0]   queue_count;
     wire         queue_urgent;
     wire [255:0] due;
     wire [255:0] urgent;
@@ -231,15 +231,16 @@ module issue_engine (
     wire        doorbell_valid;
     wire        doorbell_urgent;
     wire [51:0] doorbell_addr;
-    wire [7:0]  doorbell_count;
+    wire [9:0]  doorbell_count;
     wire        doorbell_send;
+    wire [7:0]  search_pointer;
 
     engine_doorbell_search u_search (
         .clk          (clk),
         .rst_n        (rst_n),
         .due          (due),
         .urgent       (urgent),
-        .pointer      (doorbell_queue),
+        .pointer      (search_pointer),
         .found_valid  (found_valid),
         .found_queue  (found_queue),
         .found_urgent (found_urgent)
@@ -265,6 +266,7 @@ module issue_engine (
         .doorbell_queue  (doorbell_queue),
         .doorbell_count  (doorbell_count),
         .doorbell_send   (doorbell_send),
+        .search_pointer  (search_pointer),
         .sent_valid      (sent_valid),
         .sent_queue      (sent_queue),
         .sent_extra      (sent_extra)
