@@ -94,7 +94,7 @@ module lupine_iob (
     reg  [3:0]   bank_rst_n;
     reg          engine_rst_n;
     reg          station_rst_n;
-    reg          core_rst_n;
+    reg          top_rst_n;
     reg          front_rst_n;
 
     // Control nets
@@ -297,7 +297,7 @@ module lupine_iob (
         bank_rst_n <= {4{clk_rst_sync_n}};
         engine_rst_n <= clk_rst_sync_n;
         station_rst_n <= clk_rst_sync_n;
-        core_rst_n <= clk_rst_sync_n;
+        top_rst_n <= clk_rst_sync_n;
     end
 
     always @(posedge reg_clk) begin
@@ -739,7 +739,7 @@ module lupine_iob (
 
     reg_bridge u_reg_bridge (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (top_rst_n),
         .cross_req    (cross_req),
         .cross_we     (cross_we),
         .cross_addr   (cross_addr),
@@ -759,7 +759,7 @@ module lupine_iob (
     // Control and status registers
     csr u_csr (
         .clk             (clk),
-        .rst_n           (core_rst_n),
+        .rst_n           (top_rst_n),
         .access_start    (access_start),
         .access_write    (access_write),
         .access_addr     (access_addr),
