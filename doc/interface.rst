@@ -157,7 +157,8 @@ Registers
 ---------
 
 The registers live in the ``clk`` domain. An access to an address that is
-not listed reads zero and ignores a write.
+not listed reads zero and ignores a write. Bits that a register does not
+define read zero, and ``reg_rdata`` is zero for a write.
 
 ==========================  ======  ==========  ===========================================
 Address                     Access  Reset       Register
@@ -226,14 +227,19 @@ Resets
 
 A ``clk`` reset alone drops every slot, every outstanding tag and every
 fabric credit, clears the per-queue counts and ``QCTL``, and resets the
-other registers. The context SRAM keeps its contents, but a ``CTX_LO``
-write that the reset cut is done again after it with ``CTX_HIGH`` at zero,
-so software rewrites the contexts and ``QCTL`` after a ``clk`` reset.
-Stores cut by the
-reset get no status. A second beat that arrives after the reset, when a
-first beat is expected, is dropped and counted in ``CNT_TAIL_DROPPED``. The
-mesh ports hold ready low and ``fab_link`` is low while the domain is in
-reset; the register port holds ``reg_ack`` low.
+other registers. Stores cut by the reset get no status. A second beat that
+arrives after the reset, when a first beat is expected, is dropped and
+counted in ``CNT_TAIL_DROPPED``. From the second ``clk`` edge after
+``rst_n`` falls until the logic behind each port has left reset, the mesh
+ports hold request ready and response valid low, ``fab_link`` is low, and
+the register port holds ``reg_ack`` low.
+
+The context SRAM keeps its contents through a ``clk`` reset. The reset
+also restarts the ``clk`` side of the register crossing, so a register
+write that the reset cut is done again once it ends if the host still
+holds ``reg_req``. For ``CTX_LO`` that write then uses ``CTX_HIGH`` at
+zero. Software therefore rewrites ``CTX_HIGH``, the contexts and ``QCTL``
+after a ``clk`` reset.
 
 A ``reg_clk`` reset alone abandons the access in flight, and keeps every
 register. An access that the ``clk`` side had already taken is completed
