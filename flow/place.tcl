@@ -46,3 +46,8 @@ write_utilization $results/reports/place_utilization.rpt
 write_db $results/place.odb
 write_def $results/place.def
 write_verilog $results/place.v
+
+# Congestion of a global route, for the report only: nothing after it is saved
+set_global_routing_layer_adjustment $route_layers 0.25
+tee -file $results/reports/place_congestion.rpt [list global_route -allow_congestion -verbose \
+    -congestion_report_file $results/reports/place_congestion_markers.rpt]

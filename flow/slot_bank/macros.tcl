@@ -1,11 +1,13 @@
 # Slot bank macros
 
-# The payload SRAMs stand in two rows of four, one flush with the south edge
-# and one flush with the north edge, both from the west edge. In each row
-# they face each other in pairs across a channel of logic, with backs
-# abutted between pairs, so a channel serves two SRAMs and is only one macro
-# deep. SRAMs 0 to 3 (beat 0) take the south row and 4 to 7 (beat 1) the
-# north row, in the order of their instance names.
+# The payload SRAMs stand in two rows of four from the west edge, one flush
+# with the south edge and one below a band of rows along the north edge. In
+# each row they face each other in pairs across a channel of logic, with
+# backs abutted between pairs, so a channel serves two SRAMs and is only one
+# macro deep. The north band holds the mesh input registers, so the north
+# row's channels take write data from above and give read data below.
+# SRAMs 0 to 3 (beat 0) take the south row and 4 to 7 (beat 1) the north
+# row, in the order of their instance names.
 set payload [instances_of $payload_master]
 set address [instances_of $address_master]
 if {[llength $payload] != 8 || [llength $address] != 1} {
@@ -15,8 +17,9 @@ if {[llength $payload] != 8 || [llength $address] != 1} {
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 lassign [master_size [lindex $payload 0]] payload_width payload_height
 set pair_pitch [expr {ceil($payload_width / $site_width) * $site_width}]
-set channel [expr {ceil(($min_tap_rows + 2 * $macro_halo) / $site_width) * $site_width}]
-set north_y [expr {$core_y1 - $payload_height}]
+set channel [expr {ceil(max($channel_width, $min_tap_rows + 2 * $macro_halo) / $site_width) * $site_width}]
+set north_band [expr {ceil(($min_tap_rows + $macro_halo) / $row_height) * $row_height}]
+set north_y [expr {$core_y1 - $north_band - $payload_height}]
 
 foreach {row y} [list 0 $core_y0 1 $north_y] {
     set x $core_x0

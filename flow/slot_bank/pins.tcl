@@ -13,8 +13,7 @@ set spans [strap_spans 0 $die_width]
 place_edge_row {clk} north M5 $middle $die_width 1 $spans
 lappend spans [list [expr {$middle - 1.0}] [expr {$middle + 1.0}]]
 
-# Mesh port along the whole north edge. Over the north payload row its
-# wires drop on M5, which the SRAMs leave free.
+# Mesh port along the whole north edge, over the band of input registers
 set mesh [ports_matching {mesh_*}]
 set north_from 1.0
 set north_to [expr {$die_width - 1.0}]
@@ -25,8 +24,9 @@ place_edge_row $mesh north M5 $north_from $north_to $step $spans
 # Controls, resets and scan on the west edge between the payload rows,
 # toward the top's control registers for an unmirrored bank
 set controls [ports_matching {rst_n scan_en test_mode scan_in* scan_out* cfg_* evt_*}]
-set west_from [expr {$core_y0 + [lindex [master_size [lindex [instances_of $payload_master] 0]] 1] + 2.0}]
-set west_to [expr {$core_y1 - [lindex [master_size [lindex [instances_of $payload_master] 0]] 1] - 2.0}]
+set payload [instances_of $payload_master]
+set west_from [expr {[[[lindex $payload 0] getBBox] yMax] / 1000.0 + 2.0}]
+set west_to [expr {[[[lindex $payload 4] getBBox] yMin] / 1000.0 - 2.0}]
 set room [expr {($west_to - $west_from) / ([llength $controls] * [track_pitch M4])}]
 place_edge_row $controls west M4 $west_from $west_to [expr {max(2, min(8, int($room)))}]
 

@@ -8,6 +8,7 @@ set payload_master fakeregfile_128x64
 set address_master fakeram7_128x64
 set macro_halo 0.54
 set min_tap_rows 14.0
+set channel_width 20.0
 
 # Scan: six chains on clk
 set scan_groups {{clk 0 6}}
