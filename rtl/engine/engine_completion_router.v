@@ -4,6 +4,7 @@ module engine_completion_router (
     input  wire        rst_n,
 
     input  wire        fabric_valid,
+    input  wire [3:0]  fabric_busy,
     input  wire [1:0]  fabric_bank,
     input  wire [6:0]  fabric_slot,
     input  wire        fabric_retry,
@@ -32,9 +33,11 @@ module engine_completion_router (
         end
     end
 
+    // Data follows any completion at the fabric pins for the bank, known tag
+    // or not, which keeps the tag lookup off this path
     always @(posedge clk) begin
         for (bank = 0; bank < 4; bank = bank + 1) begin
-            if (fabric_valid && fabric_bank == bank[1:0]) begin
+            if (fabric_busy[bank]) begin
                 bank_cpl_slot[bank * 7 +: 7] <= fabric_slot;
                 bank_cpl_code[bank * 2 +: 2] <= {1'b0, fabric_retry};
             end else if (drop_valid && drop_bank == bank[1:0]) begin

@@ -20,7 +20,7 @@ module engine_doorbell (
 
     input  wire        accept_valid,
     input  wire [7:0]  accept_queue,
-    input  wire [9:0]  queue_count,
+    input  wire [9:0]  queue_count_late,
     input  wire        queue_urgent,
 
     output wire        doorbell_valid,
@@ -38,7 +38,7 @@ module engine_doorbell (
 
     // Head and spare entries
     reg        head_valid;
-    reg        head_settled;
+    reg [1:0]  head_settled;
     reg        spare_valid;
     reg        spare_urgent;
     reg [7:0]  spare_queue;
@@ -60,7 +60,7 @@ module engine_doorbell (
     assign search_pointer = spare_queue;
 
     // The head is sent only once its count has caught up
-    assign doorbell_valid = head_valid && head_settled;
+    assign doorbell_valid = head_valid && head_settled[1];
 
     wire head_yields = doorbell_valid && !doorbell_urgent && spare_urgent;
     wire promote = spare_valid && (!head_valid || doorbell_send || head_yields);
@@ -91,10 +91,10 @@ module engine_doorbell (
     always @(posedge clk) begin
         if (!rst_n) begin
             head_valid <= 1'b0;
-            head_settled <= 1'b0;
+            head_settled <= 2'd0;
         end else begin
             head_valid <= promote || (head_valid && !doorbell_send);
-            head_settled <= head_valid && !promote;
+            head_settled <= {head_settled[0] && !promote, head_valid && !promote};
         end
     end
 
@@ -105,21 +105,22 @@ module engine_doorbell (
         end
     end
 
-    // Count and urgency of the head queue, one cycle late
-    reg [9:0] count_late;
-    reg       accept_late;
-    reg [7:0] accept_late_queue;
+    // Accepts of the last two cycles, not yet in the late count
+    reg       accept_late [0:1];
+    reg [7:0] accept_late_queue [0:1];
 
     always @(posedge clk) begin
-        count_late <= queue_count;
         doorbell_urgent <= queue_urgent;
-        accept_late <= accept_valid;
-        accept_late_queue <= accept_queue;
+        accept_late[0] <= accept_valid;
+        accept_late_queue[0] <= accept_queue;
+        accept_late[1] <= accept_late[0];
+        accept_late_queue[1] <= accept_late_queue[0];
     end
 
-    wire caught_up = accept_late && accept_late_queue == doorbell_queue;
+    wire caught_up0 = accept_late[0] && accept_late_queue[0] == doorbell_queue;
+    wire caught_up1 = accept_late[1] && accept_late_queue[1] == doorbell_queue;
 
-    assign doorbell_count = count_late + {9'd0, caught_up};
+    assign doorbell_count = queue_count_late + {9'd0, caught_up0} + {9'd0, caught_up1};
 
     // Sent doorbell, for the count update a cycle later
     always @(posedge clk) begin

@@ -1,14 +1,15 @@
 // Round-robin search for a queue whose doorbell is due.
 // The search runs in two registered steps: first, for each group of 16
 // queues, the first candidate above the pointer and the first overall; then
-// the first group with a candidate. Urgent queues are searched alone while
-// any exists, so a full port does not hold them behind ordinary ones.
+// the first group with a candidate. The request holds urgent queues alone
+// while any exists, so a full port does not hold them behind ordinary ones.
 module engine_doorbell_search (
     input  wire         clk,
     input  wire         rst_n,
 
-    input  wire [255:0] due,
+    input  wire [255:0] request,
     input  wire [255:0] urgent,
+    output reg          urgent_only,
     input  wire [7:0]   pointer,
 
     output reg          found_valid,
@@ -16,17 +17,20 @@ module engine_doorbell_search (
     output reg          found_urgent
 );
 
-    reg urgent_any;
-
     always @(posedge clk) begin
         if (!rst_n) begin
-            urgent_any <= 1'b0;
+            urgent_only <= 1'b0;
         end else begin
-            urgent_any <= |urgent;
+            urgent_only <= |urgent;
         end
     end
 
-    wire [255:0] request = urgent_any ? urgent : due;
+    // The request in this cycle was formed with the previous mode
+    reg request_urgent;
+
+    always @(posedge clk) begin
+        request_urgent <= urgent_only;
+    end
 
     // Step 1, per group
     reg [15:0] upper_any;
@@ -75,7 +79,7 @@ module engine_doorbell_search (
     always @(posedge clk) begin
         upper_index <= group_upper_index;
         lower_index <= group_any_index;
-        step_urgent <= urgent_any;
+        step_urgent <= request_urgent;
     end
 
     // Step 2, across groups

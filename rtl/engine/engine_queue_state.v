@@ -1,7 +1,8 @@
 // Per-queue state for the 256 queues.
 // Each queue holds its QCTL fields, a count of accepted writes not yet
-// covered by a doorbell, and a batch age in ticks of the age period. The due
-// and urgent flags are registered for the doorbell search. A sent doorbell
+// covered by a doorbell, and a batch age in ticks of the age period. The
+// search request (urgent queues alone while any is urgent, else due queues)
+// and the urgent flag are registered for the doorbell search. A sent doorbell
 // is applied a cycle late, and covers exactly the count it was sent with, so
 // the count restarts from the accepts that arrived meanwhile.
 module engine_queue_state (
@@ -29,7 +30,8 @@ module engine_queue_state (
     output wire [9:0]   doorbell_count,
     output wire         doorbell_urgent,
 
-    output reg  [255:0] due,
+    input  wire         urgent_only,
+    output reg  [255:0] request,
     output reg  [255:0] urgent
 );
 
@@ -101,13 +103,16 @@ module engine_queue_state (
                 end
             end
 
+            wire due_now = age[q] >= 3'd3 || count[q][9:4] != 6'd0 || count[q][3:0] >= batch;
+            wire urgent_now = age[q] >= 3'd5 || count[q][9:7] != 3'd0;
+
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    due[q] <= 1'b0;
+                    request[q] <= 1'b0;
                     urgent[q] <= 1'b0;
                 end else begin
-                    due[q] <= age[q] >= 3'd3 || count[q][9:4] != 6'd0 || count[q][3:0] >= batch;
-                    urgent[q] <= age[q] >= 3'd5 || count[q][9:7] != 3'd0;
+                    request[q] <= urgent_only ? urgent_now : due_now;
+                    urgent[q] <= urgent_now;
                 end
             end
         end
@@ -116,7 +121,22 @@ module engine_queue_state (
     // Lookups
     assign issue_enabled = enable[issue_queue];
     assign qctl_rdata = {threshold[qctl_queue], 3'd0, enable[qctl_queue]};
-    assign doorbell_count = count[doorbell_queue];
+    // Count of the doorbell queue, two cycles late: 16 rows first, then the row
+    reg [9:0] count_row [0:15];
+    reg [3:0] count_row_select;
+    reg [9:0] count_lookup;
+
+    integer row;
+
+    always @(posedge clk) begin
+        for (row = 0; row < 16; row = row + 1) begin
+            count_row[row] <= count[{row[3:0], doorbell_queue[3:0]}];
+        end
+        count_row_select <= doorbell_queue[7:4];
+        count_lookup <= count_row[count_row_select];
+    end
+
+    assign doorbell_count = count_lookup;
     assign doorbell_urgent = urgent[doorbell_queue];
 
 endmodule

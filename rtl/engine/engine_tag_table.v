@@ -24,6 +24,7 @@ module engine_tag_table (
 
     output reg        accept_valid,
     output reg  [7:0] accept_queue,
+    output reg        evt_accept,
     output reg        evt_retry,
     output reg        evt_cpl_drop
 );
@@ -87,21 +88,44 @@ module engine_tag_table (
     assign completion_retry = cpl_retry;
     assign completion_busy = {4{cpl_valid}} & (4'b0001 << cpl_tag[8:7]);
 
-    // Accepts for the per-queue counts, and events
+    // Events
     always @(posedge clk) begin
         if (!rst_n) begin
-            accept_valid <= 1'b0;
+            evt_accept <= 1'b0;
             evt_retry <= 1'b0;
             evt_cpl_drop <= 1'b0;
         end else begin
-            accept_valid <= hit && !cpl_retry;
+            evt_accept <= hit && !cpl_retry;
             evt_retry <= hit && cpl_retry;
             evt_cpl_drop <= cpl_valid && !tag_valid[cpl_tag];
         end
     end
 
+    // Queue of an accepted write, looked up over two cycles: eight rows of 64
+    // tags first, then the row of the tag. A tag is not set again before its
+    // bank has had the completion, so the entry holds meanwhile.
+    reg       row_valid;
+    reg [2:0] row_select;
+    reg [7:0] row_queue [0:7];
+
+    integer row;
+
     always @(posedge clk) begin
-        accept_queue <= tag_queue[cpl_tag];
+        if (!rst_n) begin
+            row_valid <= 1'b0;
+            accept_valid <= 1'b0;
+        end else begin
+            row_valid <= hit && !cpl_retry;
+            accept_valid <= row_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        row_select <= cpl_tag[8:6];
+        for (row = 0; row < 8; row = row + 1) begin
+            row_queue[row] <= tag_queue[{row[2:0], cpl_tag[5:0]}];
+        end
+        accept_queue <= row_queue[row_select];
     end
 
 endmodule

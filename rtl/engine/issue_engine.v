@@ -91,6 +91,13 @@ module issue_engine (
     // Chains are stitched after placement
     assign scan_out = 6'd0;
 
+    // Reset registered at the pin, one copy for each large group of flops
+    reg [7:0] reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= {8{rst_n}};
+    end
+
     // Bank ports gathered by bank index
     wire [3:0]    iss_valid = {bank3_iss_valid, bank2_iss_valid, bank1_iss_valid, bank0_iss_valid};
     wire [1023:0] iss_data = {bank3_iss_data, bank2_iss_data, bank1_iss_data, bank0_iss_data};
@@ -124,7 +131,7 @@ module issue_engine (
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_ingress
             engine_ingress u_ingress (
                 .clk         (clk),
-                .rst_n       (rst_n),
+                .rst_n       (reset_n[bank]),
                 .scan_en     (scan_en),
                 .iss_valid   (iss_valid[bank]),
                 .iss_data    (iss_data[bank * 256 +: 256]),
@@ -161,7 +168,7 @@ module issue_engine (
 
     engine_arbiter u_arbiter (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n[6]),
         .head_valid  (head_valid),
         .head_entry  (head_entry),
         .head_queue  (head_queue),
@@ -194,12 +201,13 @@ module issue_engine (
     wire [7:0]   doorbell_queue;
     wire [9:0]   queue_count;
     wire         queue_urgent;
-    wire [255:0] due;
+    wire         urgent_only;
+    wire [255:0] request;
     wire [255:0] urgent;
 
     engine_queue_state u_queues (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n[4]),
         .cfg_age_period  (cfg_age_period),
         .accept_valid    (accept_valid),
         .accept_queue    (accept_queue),
@@ -216,7 +224,8 @@ module issue_engine (
         .doorbell_queue  (doorbell_queue),
         .doorbell_count  (queue_count),
         .doorbell_urgent (queue_urgent),
-        .due             (due),
+        .urgent_only     (urgent_only),
+        .request         (request),
         .urgent          (urgent)
     );
 
@@ -237,9 +246,10 @@ module issue_engine (
 
     engine_doorbell_search u_search (
         .clk          (clk),
-        .rst_n        (rst_n),
-        .due          (due),
+        .rst_n        (reset_n[7]),
+        .request      (request),
         .urgent       (urgent),
+        .urgent_only  (urgent_only),
         .pointer      (search_pointer),
         .found_valid  (found_valid),
         .found_queue  (found_queue),
@@ -248,7 +258,7 @@ module issue_engine (
 
     engine_doorbell u_doorbell (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n[7]),
         .found_valid     (found_valid),
         .found_queue     (found_queue),
         .found_urgent    (found_urgent),
@@ -258,7 +268,7 @@ module issue_engine (
         .context_data    (context_data[51:0]),
         .accept_valid    (accept_valid),
         .accept_queue    (accept_queue),
-        .queue_count     (queue_count),
+        .queue_count_late (queue_count),
         .queue_urgent    (queue_urgent),
         .doorbell_valid  (doorbell_valid),
         .doorbell_urgent (doorbell_urgent),
@@ -275,7 +285,7 @@ module issue_engine (
     // Context SRAM and register access
     engine_context_store u_contexts (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (reset_n[6]),
         .scan_en          (scan_en),
         .issue_request    (pick_take),
         .issue_queue      (pick_queue),
@@ -309,7 +319,7 @@ module issue_engine (
 
     engine_transmit u_transmit (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n[6]),
         .scan_en         (scan_en),
         .pick_valid      (pick_valid),
         .pick_bank       (pick_bank),
@@ -356,7 +366,7 @@ module issue_engine (
 
     engine_tag_table u_tags (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (reset_n[5]),
         .scan_en          (scan_en),
         .fab_cpl_valid    (fab_cpl_valid),
         .fab_cpl_tag      (fab_cpl_tag),
@@ -372,6 +382,7 @@ module issue_engine (
         .completion_retry (completion_retry),
         .accept_valid     (accept_valid),
         .accept_queue     (accept_queue),
+        .evt_accept       (evt_accept),
         .evt_retry        (evt_retry),
         .evt_cpl_drop     (evt_cpl_drop)
     );
@@ -382,8 +393,9 @@ module issue_engine (
 
     engine_completion_router u_router (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (reset_n[7]),
         .fabric_valid   (completion_valid),
+        .fabric_busy    (completion_busy),
         .fabric_bank    (completion_bank),
         .fabric_slot    (completion_slot),
         .fabric_retry   (completion_retry),
@@ -410,11 +422,10 @@ module issue_engine (
     assign bank3_cpl_code = cpl_code[7:6];
 
     // Events
-    assign evt_accept = accept_valid;
     assign evt_doorbell = sent_valid;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n[7]) begin
             evt_reject <= 1'b0;
         end else begin
             evt_reject <= drop_valid;

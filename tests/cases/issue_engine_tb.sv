@@ -14,11 +14,13 @@ module issue_engine_tb;
         cycle <= cycle + 1;
     end
 
-    // Reset as seen by the last clock edge
+    // Reset as seen by the engine's flops, one cycle after its pin
+    logic reset_pin = 1'b1;
     logic reset_taken = 1'b1;
 
     always @(posedge clk) begin
-        reset_taken <= !rst_n;
+        reset_pin <= !rst_n;
+        reset_taken <= reset_pin;
     end
 
     // Bank side
