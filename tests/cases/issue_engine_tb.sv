@@ -15,8 +15,8 @@ module issue_engine_tb;
     end
 
     // Reset as seen by the engine's flops, one cycle after its pin
-    logic reset_pin = 1'b1;
-    logic reset_taken = 1'b1;
+    logic reset_pin = 1'b0;
+    logic reset_taken = 1'b0;
 
     always @(posedge clk) begin
         reset_pin <= !rst_n;
@@ -247,11 +247,16 @@ module issue_engine_tb;
             end
             fab_credit <= 1'b0;
             fab_cpl_valid <= 1'b0;
-            if (reset_taken && fab_link) begin
-                fail("fab_link high in reset");
+            if (reset_taken && fab_link !== 1'b0) begin
+                fail("fab_link not low in reset");
             end
-            if (reset_taken && fab_req_valid) begin
+            if (reset_taken && fab_req_valid !== 1'b0) begin
                 fail("beat sent in reset");
+            end
+            for (int bank = 0; bank < 4; bank++) begin
+                if (reset_taken && (iss_credit[bank] !== 1'b0 || cpl_valid[bank] !== 1'b0)) begin
+                    fail($sformatf("bank %0d credit or completion not low in reset", bank));
+                end
             end
             link_seen = 1'b0;
             engine_credit_model = 0;
@@ -292,6 +297,13 @@ module issue_engine_tb;
     endtask
 
     task automatic monitor_outputs();
+        // Control outputs are never unknown out of reset
+        if ($isunknown({fab_req_valid, fab_link, evt_accept, evt_retry, evt_doorbell, evt_cpl_drop, evt_reject, ctx_rsp_valid,
+                        iss_credit[0], iss_credit[1], iss_credit[2], iss_credit[3],
+                        cpl_valid[0], cpl_valid[1], cpl_valid[2], cpl_valid[3]})) begin
+            fail("control output unknown");
+        end
+
         // Bank credits and completions
         for (int bank = 0; bank < 4; bank++) begin
             if (iss_credit[bank]) begin
@@ -985,6 +997,35 @@ module issue_engine_tb;
         end_test("doorbell_age");
     endtask
 
+    task automatic test_doorbell_race();
+        int doorbells;
+        begin_test("doorbell_count_race");
+        do_reset();
+        cfg_age_period = 16'd1000;
+        write_qctl(60, 8'h11);
+        write_qctl(61, 8'h21);
+        for (int trip = 3; trip < 40; trip++) begin
+            fabric_round_trip = trip;
+            for (int index = 0; index < 8; index++) begin
+                for (int bank = 0; bank < 4; bank++) begin
+                    push_store(bank, trip * 2 + index % 2 + 40 * (index / 2), 60 + (index + bank) % 2, index, 1'b0);
+                end
+            end
+            drain("doorbell_count_race", 2000);
+        end
+        fabric_round_trip = 20;
+        wait_doorbells("doorbell_count_race", 2000);
+        for (int queue = 60; queue < 62; queue++) begin
+            if (doorbell_total[queue] != accepted[queue]) begin
+                fail($sformatf("queue %0d doorbells cover %0d of %0d accepts", queue, doorbell_total[queue], accepted[queue]));
+            end
+        end
+        doorbells = doorbell_cycles.size();
+        $display("  %0d doorbells for %0d accepts", doorbells, accepted[60] + accepted[61]);
+        check_events("doorbell_count_race");
+        end_test("doorbell_count_race");
+    endtask
+
     task automatic test_full_port();
         int window_start;
         int window_end;
@@ -1089,6 +1130,7 @@ module issue_engine_tb;
         test_disabled();
         test_doorbell_threshold();
         test_doorbell_age();
+        test_doorbell_race();
         test_full_port();
         test_reset();
         if (errors == 0) begin
