@@ -14,6 +14,13 @@ sdc = ["constraints/lupine_iob.func.sdc"]
 name = "shift"
 sdc = ["constraints/lupine_iob.shift.sdc"]
 
+# Tester budget in shift, 40% of the period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Hardened partitions
 [[macro]]
 name = "slot_bank"

@@ -29,6 +29,13 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# The same share of the shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
