@@ -36,14 +36,21 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $top {*}$boxes {*}$::env(SYNTH_SOURCES)
 
 # Constraints
+# Port delays count from the mean clock arrival at the registers, which gatesyn takes as a clock of no latency.
+# Without this it would count them from the clock port, giving inputs the depth of the tree and taking it from outputs.
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+set_clock_latency 0 [all_clocks]
 
 # Clock gates
 # The wrapper's gate cell is kept even where its enable is constant, because scan needs its test enable.
-set gates [get_cells -hierarchical -filter {ref_name == ICGx1_ASAP7_75t_R} *]
+set gates [get_cells -hierarchical -quiet *u_icg]
 if {[llength $gates]} {
     set_dont_touch $gates
 }
+
+# Margin for layout
+# Paths between registers are built 5% longer than the SDC's derate asks, to leave room for placement and the tree.
+set_layout_estimate -figures {derate 0.05}
 
 # Synthesis
 file mkdir $out
@@ -54,6 +61,7 @@ write_netlist $out/synth.v
 report_results > $out/results.txt
 report_cell_usage > $out/usage.txt
 report_checks -path_count 20 > $out/paths.txt
+report_estimate -path_count 4 > $out/estimate.txt
 
 set cells 0
 set area 0.0
