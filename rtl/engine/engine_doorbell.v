@@ -23,7 +23,7 @@ module engine_doorbell (
     input  wire [9:0]  queue_count_late,
     input  wire        queue_urgent,
 
-    output wire        doorbell_valid,
+    output reg         doorbell_valid,
     output reg         doorbell_urgent,
     output reg  [51:0] doorbell_addr,
     output reg  [7:0]  doorbell_queue,
@@ -38,7 +38,7 @@ module engine_doorbell (
 
     // Head and spare entries
     reg        head_valid;
-    reg [1:0]  head_settled;
+    reg        head_settled;
     reg        spare_valid;
     reg        spare_urgent;
     reg [7:0]  spare_queue;
@@ -59,8 +59,9 @@ module engine_doorbell (
     assign read_queue = found_queue;
     assign search_pointer = spare_queue;
 
-    // The head is sent only once its count has caught up
-    assign doorbell_valid = head_valid && head_settled[1];
+    // The head is sent only once its count has caught up. The flag is kept
+    // in its own flop, since it starts the transmitter's longest decision.
+    wire head_valid_next = promote || (head_valid && !doorbell_send);
 
     wire head_yields = doorbell_valid && !doorbell_urgent && spare_urgent;
     wire promote = spare_valid && (!head_valid || doorbell_send || head_yields);
@@ -91,10 +92,12 @@ module engine_doorbell (
     always @(posedge clk) begin
         if (!rst_n) begin
             head_valid <= 1'b0;
-            head_settled <= 2'd0;
+            head_settled <= 1'b0;
+            doorbell_valid <= 1'b0;
         end else begin
-            head_valid <= promote || (head_valid && !doorbell_send);
-            head_settled <= {head_settled[0] && !promote, head_valid && !promote};
+            head_valid <= head_valid_next;
+            head_settled <= head_valid && !promote;
+            doorbell_valid <= head_valid_next && head_settled && !promote;
         end
     end
 

@@ -83,7 +83,6 @@ module engine_transmit (
     reg [6:0]  lookup_slot;
     reg [11:0] lookup_addr;
     reg        lookup_reject;
-    reg        lookup_enabled;
     reg        lookup_fresh;
     reg [39:0] lookup_base;
 
@@ -93,17 +92,20 @@ module engine_transmit (
     reg [1:0] second_entry;
     reg [2:0] urgent_spacing;
 
-    wire lookup_drop = lookup_reject || !lookup_enabled;
-    wire write_wants = lookup_valid && !lookup_drop;
-    wire two_credits = |credits[5:1];
-    wire one_credit = |credits;
+    // Decision inputs kept in flops of their own: whether the looked-up write
+    // is to be sent, and credit and spacing tests on next-state values
+    reg lookup_send;
+    reg two_credits;
+    reg one_credit;
+    reg urgent_allowed;
+
+    wire write_wants = lookup_valid && lookup_send;
     wire port_free = !second_pending;
-    wire urgent_allowed = urgent_spacing == 3'd4;
 
     wire doorbell_ahead = doorbell_valid && doorbell_urgent && urgent_allowed && one_credit && port_free && write_wants;
     wire doorbell_idle = doorbell_valid && one_credit && port_free && !write_wants;
     wire write_go = write_wants && two_credits && port_free && !doorbell_ahead;
-    wire drop_go = lookup_valid && lookup_drop && !completion_busy[lookup_bank];
+    wire drop_go = lookup_valid && !lookup_send && !completion_busy[lookup_bank];
     wire lookup_done = write_go || drop_go;
     wire beat_sent = second_pending || write_go || doorbell_send;
 
@@ -121,6 +123,14 @@ module engine_transmit (
     end
 
     always @(posedge clk) begin
+        if (!rst_n) begin
+            lookup_send <= 1'b0;
+        end else if (pick_take) begin
+            lookup_send <= !pick_reject && pick_enabled;
+        end
+    end
+
+    always @(posedge clk) begin
         if (pick_take) begin
             lookup_bank <= pick_bank;
             lookup_entry <= pick_entry;
@@ -128,7 +138,6 @@ module engine_transmit (
             lookup_slot <= pick_slot;
             lookup_addr <= pick_addr;
             lookup_reject <= pick_reject;
-            lookup_enabled <= pick_enabled;
         end
     end
 
@@ -141,11 +150,17 @@ module engine_transmit (
 
     wire [39:0] write_base = lookup_fresh ? context_base : lookup_base;
 
+    wire [5:0] credits_next = credits + {5'd0, credit_in} - {5'd0, beat_sent};
+
     always @(posedge clk) begin
         if (!rst_n) begin
             credits <= 6'd0;
+            one_credit <= 1'b0;
+            two_credits <= 1'b0;
         end else begin
-            credits <= credits + {5'd0, credit_in} - {5'd0, beat_sent};
+            credits <= credits_next;
+            one_credit <= credits_next != 6'd0;
+            two_credits <= credits_next[5:1] != 5'd0;
         end
     end
 
@@ -164,13 +179,15 @@ module engine_transmit (
         end
     end
 
+    wire [2:0] urgent_spacing_next = doorbell_ahead ? 3'd0 : (urgent_allowed ? urgent_spacing : urgent_spacing + 3'd1);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             urgent_spacing <= 3'd4;
-        end else if (doorbell_ahead) begin
-            urgent_spacing <= 3'd0;
-        end else if (!urgent_allowed) begin
-            urgent_spacing <= urgent_spacing + 3'd1;
+            urgent_allowed <= 1'b1;
+        end else begin
+            urgent_spacing <= urgent_spacing_next;
+            urgent_allowed <= urgent_spacing_next == 3'd4;
         end
     end
 

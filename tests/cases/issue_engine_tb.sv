@@ -527,7 +527,7 @@ module issue_engine_tb;
     int drop_waits = 0;
 
     always @(posedge clk) begin
-        if (rst_n && dut.u_transmit.lookup_valid && dut.u_transmit.lookup_drop && dut.u_transmit.completion_busy[dut.u_transmit.lookup_bank]) begin
+        if (rst_n && dut.u_transmit.lookup_valid && !dut.u_transmit.lookup_send && dut.u_transmit.completion_busy[dut.u_transmit.lookup_bank]) begin
             drop_waits++;
         end
     end
