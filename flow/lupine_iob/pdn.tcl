@@ -14,13 +14,14 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
-# Cuts between M8 and M9 stand 114 nm apart, which the kit's spacing rule needs
+# The kit's cut spacing rules need V5 to V7 cuts 78 nm apart and V8 cuts
+# 114 nm apart, wider than the via arrays that the grid makes unasked.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Via stacks from the M8 straps through M6 and M7 to each partition's M5
 # supply pins
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {slot_bank issue_engine} -halo 0
-add_pdn_connect -grid partitions -layers {M5 M8}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
