@@ -39,9 +39,15 @@ set_input_delay {*}$clk_arrival -min 0 $fab_inputs
 set_output_delay {*}$clk_arrival -max 417 $fab_outputs
 set_output_delay {*}$clk_arrival -min 0 $fab_outputs
 
-# Scan ports of the clk chains
-set scan_inputs [get_ports {scan_in[?] scan_in[1?] scan_in[2?] scan_in[30] scan_in[31] scan_in[32]}]
-set scan_outputs [get_ports {scan_out[?] scan_out[1?] scan_out[2?] scan_out[30] scan_out[31] scan_out[32]}]
+# Scan ports of the clk chains, 0 to 32
+set scan_in_names {}
+set scan_out_names {}
+for {set chain 0} {$chain <= 32} {incr chain} {
+    lappend scan_in_names "scan_in\[$chain\]"
+    lappend scan_out_names "scan_out\[$chain\]"
+}
+set scan_inputs [get_ports $scan_in_names]
+set scan_outputs [get_ports $scan_out_names]
 set_input_delay {*}$clk_arrival -max 375 $scan_inputs
 set_input_delay {*}$clk_arrival -min 0 $scan_inputs
 set_output_delay {*}$clk_arrival -max 333 $scan_outputs

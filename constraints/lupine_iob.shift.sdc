@@ -23,9 +23,15 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Ports on clk, tester budget of 40% each way
+set scan_in_names {}
+set scan_out_names {}
+for {set chain 0} {$chain <= 32} {incr chain} {
+    lappend scan_in_names "scan_in\[$chain\]"
+    lappend scan_out_names "scan_out\[$chain\]"
+}
 set clk_arrival [at_mean_arrival clk]
-set clk_inputs [get_ports {rst_n mesh*_req_valid mesh*_req_data[*] mesh*_req_addr[*] mesh*_req_core[*] mesh*_req_last mesh*_rsp_ready fab_credit fab_cpl_valid fab_cpl_tag[*] fab_cpl_retry scan_in[?] scan_in[1?] scan_in[2?] scan_in[30] scan_in[31] scan_in[32]}]
-set clk_outputs [get_ports {mesh*_req_ready mesh*_rsp_valid mesh*_rsp_core[*] mesh*_rsp_status[*] fab_req_valid fab_req_data[*] fab_req_addr[*] fab_req_tag[*] fab_req_last fab_link scan_out[?] scan_out[1?] scan_out[2?] scan_out[30] scan_out[31] scan_out[32]}]
+set clk_inputs [get_ports [concat {rst_n mesh*_req_valid mesh*_req_data[*] mesh*_req_addr[*] mesh*_req_core[*] mesh*_req_last mesh*_rsp_ready fab_credit fab_cpl_valid fab_cpl_tag[*] fab_cpl_retry} $scan_in_names]]
+set clk_outputs [get_ports [concat {mesh*_req_ready mesh*_rsp_valid mesh*_rsp_core[*] mesh*_rsp_status[*] fab_req_valid fab_req_data[*] fab_req_addr[*] fab_req_tag[*] fab_req_last fab_link} $scan_out_names]]
 set_input_delay {*}$clk_arrival -max 4000 $clk_inputs
 set_input_delay {*}$clk_arrival -min 0 $clk_inputs
 set_output_delay {*}$clk_arrival -max 4000 $clk_outputs
