@@ -997,6 +997,24 @@ module issue_engine_tb;
         end_test("doorbell_age");
     endtask
 
+    // Register reads compete with issue lookups and doorbell reads
+    task automatic read_contexts_under_load(int count);
+        logic [63:0] rdata;
+        int          waited;
+        int          longest = 0;
+        for (int index = 0; index < count; index++) begin
+            register_access(1'b0, 2'd0, 8'(index * 53), 64'd0, rdata, waited);
+            if (rdata != context_model[(index * 53) % 256]) begin
+                fail($sformatf("context %0d reads %h under load", (index * 53) % 256, rdata));
+            end
+            if (waited > longest) begin
+                longest = waited;
+            end
+            wait_cycles(20);
+        end
+        $display("  %0d context reads under load, longest %0d cycles to the response", count, longest);
+    endtask
+
     task automatic test_doorbell_race();
         int doorbells;
         begin_test("doorbell_count_race");
@@ -1042,7 +1060,10 @@ module issue_engine_tb;
         wait_cycles(1000);
         window_start = cycle;
         busy_start = beats_total;
-        wait_cycles(3000);
+        fork
+            wait_cycles(3000);
+            read_contexts_under_load(40);
+        join
         window_end = cycle;
         $display("  fabric port busy in %0d of %0d cycles, round trip %0d", beats_total - busy_start, window_end - window_start, fabric_round_trip);
         if (beats_total - busy_start < window_end - window_start - 2) begin
