@@ -3,8 +3,8 @@
 // priority into a spare entry, which moves up to the head entry once the
 // head is sent. Only the head is sent. A head that is not urgent gives way
 // to an urgent spare, and a spare that is not urgent to an urgent search
-// result. The head's count follows the queue's count one cycle late, and
-// the accept applied in between is added when it is sent.
+// result. The head's count arrives two cycles late, and the accepts applied
+// in between are added when it is sent.
 module engine_doorbell (
     input  wire        clk,
     input  wire        rst_n,

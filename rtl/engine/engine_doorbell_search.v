@@ -1,8 +1,9 @@
 // Round-robin search for a queue whose doorbell is due.
-// The search runs in two registered steps: first, for each group of 16
-// queues, the first candidate above the pointer and the first overall; then
-// the first group with a candidate. The request holds urgent queues alone
-// while any exists, so a full port does not hold them behind ordinary ones.
+// The search runs in two registered steps. The first finds, in each group of
+// 16 queues, the first candidate above the pointer and the first overall,
+// and the second picks the first group with a candidate. The request holds
+// urgent queues alone while any exists, so a full port does not hold them
+// behind ordinary ones.
 module engine_doorbell_search (
     input  wire         clk,
     input  wire         rst_n,

@@ -121,7 +121,7 @@ module engine_queue_state (
     // Lookups
     assign issue_enabled = enable[issue_queue];
     assign qctl_rdata = {threshold[qctl_queue], 3'd0, enable[qctl_queue]};
-    // Count of the doorbell queue, two cycles late: 16 rows first, then the row
+    // Count of the doorbell queue, two cycles late through 16 rows
     reg [9:0] count_row [0:15];
     reg [3:0] count_row_select;
     reg [9:0] count_lookup;

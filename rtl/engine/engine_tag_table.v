@@ -1,7 +1,7 @@
 // Outstanding-tag table.
 // Each of the 512 tags {bank, slot} has a valid bit and the queue of its
 // write. A completion that finds its tag valid clears it and is passed to the
-// bank in the next cycle; one that does not is dropped and counted.
+// bank in the next cycle. One that does not is dropped and counted.
 module engine_tag_table (
     input  wire       clk,
     input  wire       rst_n,
@@ -101,9 +101,9 @@ module engine_tag_table (
         end
     end
 
-    // Queue of an accepted write, looked up over two cycles: eight rows of 64
-    // tags first, then the row of the tag. A tag is not set again before its
-    // bank has had the completion, so the entry holds meanwhile.
+    // Queue of an accepted write, looked up over two cycles through eight rows
+    // of 64 tags. A tag is not set again before its bank has had the
+    // completion, so the entry holds meanwhile.
     reg       row_valid;
     reg [2:0] row_select;
     reg [7:0] row_queue [0:7];

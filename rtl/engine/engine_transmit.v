@@ -92,8 +92,8 @@ module engine_transmit (
     reg [1:0] second_entry;
     reg [2:0] urgent_spacing;
 
-    // Decision inputs kept in flops of their own: whether the looked-up write
-    // is to be sent, and credit and spacing tests on next-state values
+    // The decision's inputs come from flops of their own, set from next-state
+    // values, to keep the decision short
     reg lookup_send;
     reg two_credits;
     reg one_credit;
