@@ -40,7 +40,7 @@ proc write_utilization {file} {
 # end, cell stages and the module of each end
 proc write_path_summary {file count} {
     set channel [open $file w]
-    puts $channel [format "%-9s %-6s %-48s %-48s" slack stages startpoint endpoint]
+    puts $channel [format "%-9s %-6s %-24s %-48s %-48s" slack stages module startpoint endpoint]
     foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
         set path [$path_end path]
         set stages 0
@@ -54,9 +54,33 @@ proc write_path_summary {file count} {
         }
         set start [get_full_name [$path_end startpoint]]
         set end [get_full_name [$path_end endpoint]]
-        puts $channel [format "%-9.1f %-6d %-48s %-48s" [sta::time_sta_ui [$path_end slack]] $stages $start $end]
+        puts $channel [format "%-9.1f %-6d %-24s %-48s %-48s" [sta::time_sta_ui [$path_end slack]] $stages \
+            [path_module $start $end] $start $end]
     }
     close $channel
+}
+
+# Module of a path: the deepest one that holds both ends, else the
+# modules of its start and end
+proc path_module {start end} {
+    set start_path [lrange [split [lindex [split $start /] 0] .] 0 end-1]
+    set end_path [lrange [split [lindex [split $end /] 0] .] 0 end-1]
+    set common {}
+    foreach a $start_path b $end_path {
+        if {$a ne $b || $a eq ""} break
+        lappend common $a
+    }
+    if {[llength $common]} {
+        return [join $common .]
+    }
+    return "[outer_module $start $start_path]>[outer_module $end $end_path]"
+}
+
+proc outer_module {name hierarchy} {
+    if {[llength $hierarchy]} {
+        return [lindex $hierarchy 0]
+    }
+    expr {[string first / $name] >= 0 ? "level" : "port"}
 }
 
 proc write_timing_reports {prefix} {
