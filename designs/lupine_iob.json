@@ -92,7 +92,9 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeram7_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "slot_bank",
+    "issue_engine"
   ],
   "platform": "asap7",
   "flow": {
