@@ -59,12 +59,12 @@ module engine_doorbell (
     assign read_queue = found_queue;
     assign search_pointer = spare_queue;
 
+    wire head_yields = doorbell_valid && !doorbell_urgent && spare_urgent;
+    wire promote = spare_valid && (!head_valid || doorbell_send || head_yields);
+
     // The head is sent only once its count has caught up. The flag is kept
     // in its own flop, since it starts the transmitter's longest decision.
     wire head_valid_next = promote || (head_valid && !doorbell_send);
-
-    wire head_yields = doorbell_valid && !doorbell_urgent && spare_urgent;
-    wire promote = spare_valid && (!head_valid || doorbell_send || head_yields);
 
     always @(posedge clk) begin
         if (!rst_n) begin
