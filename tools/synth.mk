@@ -76,7 +76,7 @@ eq_ref = gatesyn ref --top $(call top_of,$(eq_level)) $(addprefix --lib ,$(cell_
 	-o build/$(eq_level)/eqcheck/in/ref.v $(1) $(call synth_sources,$(eq_level)) > build/$(eq_level)/eqcheck/ref.log 2>&1
 eq_synth_inputs = $(call eq_ref,) && cp build/$(eq_level)/synth/synth.v build/$(eq_level)/eqcheck/in/netlist.v
 eq_layout_inputs = $(call eq_ref,--remove-port scan_out) && \
-	sed -e 's/^\(\s*\)output\(.*\) scan_out;/\1wire\2 scan_out;/' -e '/^module /,/;/s/\bscan_out\s*,\s*//' \
+	perl -0pe 's{^(module \w+ \()(.*?)\);}{my ($$head, $$ports) = ($$1, $$2); $$ports =~ s/,?\s*\bscan_out\b//; $$ports =~ s/^\s*,//; "$$head$$ports);"}mse; s/^(\s*)output(.*) scan_out;/$$1wire$$2 scan_out;/m' \
 	$(call last_netlist,$(eq_level)) > build/$(eq_level)/eqcheck/in/netlist.v
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
