@@ -65,8 +65,8 @@ Port                         Dir    Width  Description
 ``rst_n``                    in     1      Synchronous reset, active low
 ``scan_en``                  in     1      Scan shift enable
 ``test_mode``                in     1      Test mode
-``scan_in``                  in     6      Chain inputs
-``scan_out``                 out    6      Chain outputs
+``scan_in``                  in     7      Chain inputs
+``scan_out``                 out    7      Chain outputs
 ``bankN_iss_*`` (N = 0..3)   in            ``valid``, ``data[255:0]``,
                                            ``addr[51:0]``, ``queue[7:0]``,
                                            ``slot[6:0]``, ``reject``, ``last``:
@@ -77,7 +77,8 @@ Port                         Dir    Width  Description
 ``bankN_cpl_code``           out    2
 ``fab_*``                    both          The top's fabric port, unchanged
 ``ctx_req_valid``            in     1      Register access to queue state, held
-                                           until ``ctx_rsp_valid``
+                                           until ``ctx_rsp_valid`` and then low
+                                           for at least one cycle
 ``ctx_req_write``            in     1      High for a write
 ``ctx_req_sel``              in     2      0 context, 1 ``QCTL[q]``, 2 ``QCTL_ALL``
 ``ctx_req_queue``            in     8      Queue index q

@@ -292,5 +292,5 @@ Port                Dir    Width  Description
 ==================  =====  =====  ===========================================
 
 Chains 0 to 5 are in bank 0, 6 to 11 in bank 1, 12 to 17 in bank 2, 18 to
-23 in bank 3, 24 to 29 in the issue engine, and 30 to 32 in the top's own
+23 in bank 3, 24 to 30 in the issue engine, and 31 and 32 in the top's own
 ``clk`` logic. Chain 33 holds the ``reg_clk`` flops alone.

@@ -760,23 +760,23 @@ No chain ends on a synchronizer's first flop.
      - 8,500
      - 1,400
    * - Engine
-     - 6
-     - 19,500
-     - 3,250
+     - 7
+     - 20,879 (trial synthesis)
+     - 2,983
    * - Top, ``clk``
-     - 3
-     - 4,400
-     - 1,500
+     - 2
+     - 4,800 (trial synthesis)
+     - 2,400
    * - Top, ``reg_clk``
      - 1
      - 40
      - 40
 
-The engine estimate counts its ingress buffers (4 x 8 beats of 256 data
-bits plus the write fields, about 9,300 flops), the outstanding-tag table
-(512 tags with a queue index, 4,600) and the per-queue doorbell state (256 x
-about 18 bits, 4,600). It is above 3,000 per chain, and the first synthesis
-decides whether the engine needs more chains.
+The engine holds its ingress buffers (4 x 8 beats of 256 data bits plus
+the write fields, about 10,400 flops), the outstanding-tag table (512 tags
+with a queue index, 4,600) and the per-queue doorbell state (256 x 18 bits,
+4,600). The trial synthesis gave 20,879 flops, so the engine takes seven
+chains and the top's own ``clk`` logic two.
 
 Ports and budgets
 -----------------

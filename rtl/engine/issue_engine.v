@@ -9,8 +9,8 @@ module issue_engine (
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         test_mode,
-    input  wire [5:0]   scan_in,
-    output wire [5:0]   scan_out,
+    input  wire [6:0]   scan_in,
+    output wire [6:0]   scan_out,
 
     input  wire         bank0_iss_valid,
     input  wire [255:0] bank0_iss_data,
@@ -89,7 +89,7 @@ module issue_engine (
 );
 
     // Chains are stitched after placement
-    assign scan_out = 6'd0;
+    assign scan_out = 7'd0;
 
     // Reset registered at the pin, one copy for each large group of flops
     reg [7:0] reset_n;

@@ -646,8 +646,8 @@ module lupine_iob (
         .rst_n            (engine_rst_n),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
-        .scan_in          (scan_in[29:24]),
-        .scan_out         (scan_out[29:24]),
+        .scan_in          (scan_in[30:24]),
+        .scan_out         (scan_out[30:24]),
         .bank0_iss_valid  (engine0_iss_valid),
         .bank0_iss_data   (engine0_iss_data),
         .bank0_iss_addr   (engine0_iss_addr),
@@ -786,6 +786,6 @@ module lupine_iob (
     );
 
     // Chains of the top's own flops are stitched after placement
-    assign scan_out[33:30] = 4'd0;
+    assign scan_out[33:31] = 3'd0;
 
 endmodule

@@ -63,14 +63,14 @@ module issue_engine_tb;
     wire          evt_doorbell;
     wire          evt_cpl_drop;
     wire          evt_reject;
-    wire  [5:0]   scan_out;
+    wire  [6:0]   scan_out;
 
     issue_engine dut (
         .clk              (clk),
         .rst_n            (rst_n),
         .scan_en          (1'b0),
         .test_mode        (1'b0),
-        .scan_in          (6'd0),
+        .scan_in          (7'd0),
         .scan_out         (scan_out),
         .bank0_iss_valid  (iss_valid[0]),
         .bank0_iss_data   (iss_data[0]),
