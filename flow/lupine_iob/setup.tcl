@@ -10,8 +10,8 @@ set south_band 2.0
 set north_band 8.0
 set macro_halo 0.54
 
-# Scan: chains 30 to 32 on clk, 33 on reg_clk
-set scan_groups {{clk 30 3} {reg_clk 33 1}}
+# Scan: chains 31 and 32 on clk, 33 on reg_clk
+set scan_groups {{clk 31 2} {reg_clk 33 1}}
 set sync_pattern {sync.*meta}
 
 # The top's cells sit in fences, so density follows the free rows
