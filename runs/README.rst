@@ -17,7 +17,8 @@ Run                                    Level         Stage      WNS (ps)  TNS (p
 `slot_bank_payload_rows`_ B            slot_bank     placement  -9.5      -9.5      -6.8     1861            5550
 `slot_bank_payload_rows`_ C            slot_bank     placement  +27.2     0         -6.9     117             5548
 `slot_bank_payload_rows`_ D            slot_bank     placement  +9.9      0         -6.8     368             5546
-`issue_engine_first_placement`_        issue_engine  placement  +15.4     0         -6.8     109             11771
+`issue_engine_first_placement`_ six   issue_engine  placement  +15.4     0         -6.8     109             11771
+`issue_engine_first_placement`_ seven  issue_engine  placement  +21.2     0         -6.8     3               11776
 =====================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst

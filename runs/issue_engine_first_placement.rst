@@ -25,21 +25,25 @@ transmit register to a south-edge pin, and the deepest logic is the accept
 count update, 19 stages with 41 ps to spare. The global route after
 placement overflowed by 109 tracks, 60 of them on M2.
 
-==================  ===========
-Figure              Value
-==================  ===========
-WNS / TNS           +15.4 / 0 ps
-Placed hold         -6.8 ps (ideal clocks)
-Overflow            109 tracks
-Cell area           11,771 um2 after placement
-Scan chains         6, of 3,479 to 3,480 flops
-==================  ===========
+The scan chains missed the specification's 3,000 flops. The partition ports
+gave the engine six chains, and its 20,879 flops need seven. The interface
+then gave the engine a seventh chain pair (commit 8f2b56e), and the flow
+stitches seven. The rerun from ``make layout-issue_engine`` on that commit
+passes the floorplan and scan check:
 
-The scan chains miss the specification's 3,000 flops. The partition ports
-give the engine six chains, and its 20,879 flops need seven. The floorplan
-check lists the miss as pending (``floorplan_scan.issue_engine.chains``),
-and either a seventh chain pair on the engine and top ports or a smaller
-engine would close it.
+==================  ==================  ==================
+Figure              Six chains          Seven chains
+==================  ==================  ==================
+WNS / TNS           +15.4 / 0 ps        +21.2 / 0 ps
+Placed hold         -6.8 ps             -6.8 ps
+Overflow            109 tracks          3 tracks
+Cell area           11,771 um2          11,776 um2
+Chain length        3,479 to 3,480      2,982 to 2,983
+Floorplan check     chains missed       pass
+==================  ==================  ==================
+
+The netlists differ only in the scan ports, so the changes in slack and
+overflow are the spread of placement.
 
 Not checked: no detailed routing, and no clock tree, so hold and port skew
 are open.
