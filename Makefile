@@ -14,7 +14,11 @@ comma = ,
 empty =
 space = $(empty) $(empty)
 
-all: synth equivalence layout early
+# Every result, in order: the layout reads the netlists, and the early checks and the equivalence proof read the layout
+all:
+	$(MAKE) synth
+	$(MAKE) layout
+	$(MAKE) early equivalence
 
 .PHONY: all lib layout bench mutants early model ci signoff FORCE
 FORCE:
