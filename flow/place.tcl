@@ -33,6 +33,10 @@ check_unstitched
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
 repair_design
+
+# Long top wires need sizing and buffers for slack, not only for slew. The
+# logic keeps the form that synthesis gave it, for the equivalence proof.
+repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose
