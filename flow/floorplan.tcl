@@ -12,6 +12,9 @@ source $flow_dir/$design/floorplan.tcl
 source $flow_dir/$design/macros.tcl
 source $flow_dir/$design/pins.tcl
 source $flow_dir/$design/pdn.tcl
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
 source $flow_dir/$design/scan.tcl
 
 file mkdir $results/reports
