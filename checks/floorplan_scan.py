@@ -127,6 +127,19 @@ def read_def(path):
         terminals = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
         nets[name] = terminals
     design["nets"] = nets
+
+    vias = defaultdict(list)
+    special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if special:
+        for statement in re.split(r";\s*\n", special.group(1)):
+            words = statement.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            for match in re.finditer(r"\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+(?=(\w+))", statement):
+                name = match.group(3)
+                if name.upper().startswith("VIA"):
+                    vias[words[1]].append((int(match.group(1)) / scale, int(match.group(2)) / scale, name))
+    design["vias"] = vias
     return design
 
 
@@ -407,6 +420,17 @@ def check_chains(level, placed, misses):
     print("scan_en: %d loads on the port's net, %d scan flops reached through %d buffer levels" % (fanout, len(enabled), depth))
 
 
+def check_grid(placed, boxes, misses, via_prefix):
+    """Each macro's supply pins are reached: the grid drops vias of the given
+    kind inside the macro for both supplies."""
+    for name, box in boxes:
+        for net in ("VDD", "VSS"):
+            count = sum(1 for x, y, via in placed["vias"].get(net, [])
+                        if via.upper().startswith(via_prefix) and box[0] <= x <= box[2] and box[1] <= y <= box[3])
+            misses.check(count > 0, "grid", "no %s via of %s inside %s" % (via_prefix, net, name))
+    print("grid: %d macros checked for %s vias on VDD and VSS" % (len(boxes), via_prefix))
+
+
 def check_channels(placed, macros, boxes, misses):
     row = sorted(boxes, key=lambda item: item[1][0])
     for (left, left_box), (right, right_box) in zip(row, row[1:]):
@@ -519,7 +543,9 @@ def main():
     if args.level == "lupine_iob":
         check_channels(placed, macros, boxes, misses)
         partition_facing(placed, macros, boxes, misses)
+        check_grid(placed, boxes, misses, "VIA56")
     else:
+        check_grid(placed, boxes, misses, "VIA45")
         check_macro_orientation(placed, macros, boxes, misses)
         misses.check(not short_rows, "keep-out", "%d rows beside a macro are under %.0f um" % (len(short_rows), TAP_ROWS_MIN))
     check_chains(args.level, placed, misses)
