@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed level.
-
-Reads the level's floorplan and placed DEF, the kit's LEF views and the
-flow's settings, and fails on any miss or on a missing input.
-"""
+"""Floorplan and scan check of a placed level, against the specification's targets."""
 
 import argparse
 import os
