@@ -33,6 +33,22 @@ proc partition_width {core_area} {
     expr {0.216 + ceil(($width - 0.216) / 0.432) * 0.432}
 }
 
+# Partition outline from its cell area, with every flop counted as its scan
+# twin, its macros and its taps, at the level's utilization. Taps come one
+# every 25 um in alternate rows, with end caps at each row cut.
+proc size_partition {utilization} {
+    set cell_area [scan_cell_area]
+    set block_area [macro_area]
+    set core_area [expr {($cell_area + $block_area) / $utilization}]
+    set rows [expr {int(($::partition_height - 2 * $::core_margin) / $::row_height)}]
+    set width [partition_width $core_area]
+    set tap_area [expr {$rows * ($width / 50.0 + 4) * 0.108 * 0.27}]
+    set width [partition_width [expr {$core_area + $tap_area / $utilization}]]
+    puts [format "floorplan: cells %.0f um2 (scan flops counted), macros %.0f um2, die %.3f x %.3f um" \
+        $cell_area $block_area $width $::partition_height]
+    return $width
+}
+
 proc initialize_partition {width} {
     set height $::partition_height
     set margin $::core_margin

@@ -1,3 +1,3 @@
-# Issue engine power grid: M1 and M2 rails, M5 straps as supply pins, the SRAM reached from M5
+# Issue engine power grid
 
 partition_grid [list $context_master]

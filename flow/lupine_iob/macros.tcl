@@ -11,7 +11,7 @@ insert_taps $macro_halo $macro_halo
 # Fences by instance name: stations in the station channels beside the
 # engine, each mesh adapter in the north band over its bank, and the
 # register port, control registers and reset synchronizers at the west end
-proc fence {name prefixes x0 y0 x1 y1} {
+proc fence {name patterns x0 y0 x1 y1} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region [expr {round($x0 * 1000)}] [expr {round($y0 * 1000)}] \
@@ -19,8 +19,8 @@ proc fence {name prefixes x0 y0 x1 y1} {
     set members 0
     foreach inst [$block getInsts] {
         set inst_name [$inst getName]
-        foreach prefix $prefixes {
-            if {[string match "${prefix}.*" $inst_name]} {
+        foreach pattern $patterns {
+            if {[string match "${pattern}.*" $inst_name]} {
                 $region addInst $inst
                 incr members
                 break
@@ -28,7 +28,7 @@ proc fence {name prefixes x0 y0 x1 y1} {
         }
     }
     if {!$members} {
-        error "fence: no instance under $prefixes"
+        error "fence: no instance under $patterns"
     }
     puts [format "fence: %s holds %d cells in %.1f %.1f %.1f %.1f" $name $members $x0 $y0 $x1 $y1]
 }
@@ -38,9 +38,9 @@ set west_station_x0 [expr {[lindex $partition_x 1] + $bank_width + $macro_halo}]
 set west_station_x1 [expr {[lindex $partition_x 2] - $macro_halo}]
 set east_station_x0 [expr {[lindex $partition_x 2] + $engine_width + $macro_halo}]
 set east_station_x1 [expr {[lindex $partition_x 3] - $macro_halo}]
-fence west_stations {u_issue_station0 u_completion_station0 u_issue_station1 u_completion_station1} \
+fence west_stations {u_issue_station[01] u_completion_station[01]} \
     $west_station_x0 $row_y $west_station_x1 $partition_top
-fence east_stations {u_issue_station2 u_completion_station2 u_issue_station3 u_completion_station3} \
+fence east_stations {u_issue_station[23] u_completion_station[23]} \
     $east_station_x0 $row_y $east_station_x1 $partition_top
 
 foreach bank {0 1 2 3} index {0 1 3 4} {
@@ -49,5 +49,5 @@ foreach bank {0 1 2 3} index {0 1 3 4} {
         [expr {$x0 + $bank_width}] $die_height
 }
 
-fence west_end {u_reg_front u_reg_bridge u_csr u_clk_reset_sync u_reg_reset_sync u_clk_reset_reg_sync} \
+fence west_end {u_reg_* u_csr u_*reset*sync} \
     0 0 [expr {[lindex $partition_x 0] - $macro_halo}] $die_height

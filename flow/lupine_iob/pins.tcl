@@ -31,10 +31,7 @@ place_over $engine fab_ fab_ south
 place_pin -pin_name clk -layer M7 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
 
 # Register port, resets, test controls and scan on the west edge
-set west [concat [ports_matching {reg_clk reg_rst_n rst_n test_mode scan_en}] \
-    [ports_matching {reg_*}] [ports_matching {scan_in* scan_out*}]]
-set west [lsearch -all -inline -not -exact [lsort -unique $west] reg_clk]
-set west [concat reg_clk $west]
+set west [ports_matching {reg_* rst_n test_mode scan_en scan_in* scan_out*}]
 set room [expr {($die_height - 4.0) / ([llength $west] * [track_pitch M6])}]
 place_edge_row $west west M6 2.0 [expr {$die_height - 2.0}] [expr {max(2, min(8, int($room)))}]
 
