@@ -10,16 +10,20 @@ route made for the congestion report after placement. Area is the
 standard-cell area, without macros. DRC is left empty until a level is
 routed.
 
-=====================================  ============  =========  ========  ========  =======  ========  ====  ===========
-Run                                    Level         Stage      WNS (ps)  TNS (ps)  Hold     Overflow  DRC   Area (um2)
-=====================================  ============  =========  ========  ========  =======  ========  ====  ===========
-`slot_bank_payload_rows`_ A            slot_bank     placement  +22.8     0         -6.9     2824            5548
-`slot_bank_payload_rows`_ B            slot_bank     placement  -9.5      -9.5      -6.8     1861            5550
-`slot_bank_payload_rows`_ C            slot_bank     placement  +27.2     0         -6.9     117             5548
-`slot_bank_payload_rows`_ D            slot_bank     placement  +9.9      0         -6.8     368             5546
-`issue_engine_first_placement`_ six   issue_engine  placement  +15.4     0         -6.8     109             11771
-`issue_engine_first_placement`_ seven  issue_engine  placement  +21.2     0         -6.8     3               11776
-=====================================  ============  =========  ========  ========  =======  ========  ====  ===========
+==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
+Run                                         Level         Stage      WNS (ps)  TNS (ps)  Hold     Overflow  DRC   Area (um2)
+==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
+`slot_bank_payload_rows`_ A                 slot_bank     placement  +22.8     0         -6.9     2844            5698
+`slot_bank_payload_rows`_ B                 slot_bank     placement  -9.5      -9.5      -6.8     1874            5702
+`slot_bank_payload_rows`_ C                 slot_bank     placement  +27.2     0         -6.9     117             5711
+`slot_bank_payload_rows`_ D                 slot_bank     placement  +9.9      0         -6.8     371             5705
+`slot_bank_payload_rows`_ E                 slot_bank     placement  +47.6     0         -6.8     253             5839
+`issue_engine_first_placement`_ six         issue_engine  placement  +15.4     0         -6.8     109             11771
+`issue_engine_first_placement`_ seven       issue_engine  placement  +21.2     0         -6.8     3               11776
+`issue_engine_first_placement`_ repair      issue_engine  placement  +44.3     0         -6.8     5               11805
+`lupine_iob_first_placement`_               lupine_iob    placement  -509.8    -8356.2   +23.1    0               3129
+==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst
 .. _issue_engine_first_placement: issue_engine_first_placement.rst
+.. _lupine_iob_first_placement: lupine_iob_first_placement.rst

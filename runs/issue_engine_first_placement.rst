@@ -43,7 +43,11 @@ Floorplan check     chains missed       pass
 ==================  ==================  ==================
 
 The netlists differ only in the scan ports, so the changes in slack and
-overflow are the spread of placement.
+overflow are the spread of placement. Placement has since repaired setup
+after the design rules, for the long wires of the top. On the same engine
+(run "repair" in the table, from ``make layout`` at commit 9fc5db5) the
+slack rose to +44.3 ps for 29 um2 more cells, with the fabric data outputs
+still the tightest paths.
 
 Not checked: no detailed routing, and no clock tree, so hold and port skew
 are open.

@@ -46,6 +46,25 @@ the spread of placement, so only the overflow decided here. The worst path of
 run C is inside the slot table, 18 cell stages from a link register to a
 slot's link flag, with 27 ps to spare.
 
-Not checked: no run was routed in detail, the bank constraints had no port
-delays yet, and the netlist is not the one that ``make synth-slot_bank``
-writes. The layout of run C is the one in ``flow/slot_bank``.
+Not checked in these four runs: no detailed routing, the bank constraints had
+no port delays yet, and the netlist is not the one that ``make
+synth-slot_bank`` writes. The layout of run C is the one in
+``flow/slot_bank``.
+
+The first run of that layout from ``make layout`` (run E), on the bank of
+commit 9fc5db5 (29,329 cells, 9,076 flops) and with the setup repair that
+placement has had since, gave a die of 114.3 x 118.8 um at
+61.7% and passed the floorplan and scan check with six chains of 1,512 to
+1,513 flops. Its slack is +47.6 ps, and the deepest paths run from a slot's
+state to the free list and the scheduler, 17 to 19 stages. The overflow rose
+to 253 tracks with the larger netlist, still under a tenth of run A's.
+
+.. code-block:: text
+
+   slack  stages module                    startpoint                               endpoint
+   47.6   19     u_slot_table>u_free_list  g_slot[109].u_slot.state[2]/QN           u_free_list.slot[0]/D
+   49.0   17     u_slot_table>u_scheduler  g_slot[100].u_slot.ready/QN              u_scheduler.slot[2]/D
+
+The bank's ``rst_n`` reaches its flops without a register at the pin. The
+placed bank's Liberty view gives that pin a setup time of 226 ps at the slow
+corner, where the other inputs, each registered at its pin, need about 40 ps.

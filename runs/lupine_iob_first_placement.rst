@@ -1,0 +1,45 @@
+Top: first placement with placed partitions
+===========================================
+
+This is the first placement of the top from ``make layout`` at commit
+9fc5db5. The partitions stand in it as the abstracts of their own placed
+runs (the bank's run E and the engine's "repair" run), with Liberty views
+written from the SDC without its driving cell, one corner a session. The top
+itself has 13,840 cells and 4,841 flops.
+
+The strip is 697.6 x 129.1 um (5.4:1), wider than the plan's 654 um because
+the engine is 162.6 um wide. The partitions stand at x = 24.0, 150.2, 276.5,
+451.1 and 577.3 um, 2.0 um above the south edge, with banks 2 and 3
+mirrored. Every channel is 11.98 um, the widest that keeps the partitions on
+the 48 nm grid of their M4 and M5 pins. The stations fill their channels
+beside the engine, and each mesh adapter its part of the 8.2 um north band.
+The floorplan and scan check passes, with two chains of 2,372 flops on
+``clk`` and one of 91 on ``reg_clk``. The global route after placement has
+no overflow, and the buses over the inner banks take 16% of M6.
+
+Every failing endpoint is a scan port of a partition, 37 in all:
+
+.. code-block:: text
+
+   slack   stages module       startpoint              endpoint
+   -509.8  19     level>port   u_bank3/scan_out[5]     scan_out[23]
+   -508.3  14     port>level   scan_in[23]             u_bank3/scan_in[5]
+   -487.4  22     port>level   scan_in[21]             u_bank3/scan_in[3]
+
+The scan ports sit on the west edge, as the specification places them, and
+the functional constraints give them the mesh port's budgets of 375 ps in
+and 333 ps out. Bank 3's scan pins are about 690 um away, at its east edge,
+because the bank is mirrored. No placement closes that in functional mode,
+where the chains are idle. The remedy belongs to the constraints (no
+functional budget on the scan ports, with its reason written), and until
+then these paths stay open.
+
+Without the scan ports the top meets timing at placement. The tightest paths
+are the control registers' outputs to bank 0 (+29.9 ps, 9 stages) and the
+clock reset synchronizer to the bank reset stage (+42.4 ps). The path from
+the bank reset stage to each bank's ``rst_n`` meets with 155 ps, but the bank
+spends 226 ps of its period on that pin, because it does not register the
+reset at the pin.
+
+Not checked: no clock tree, so the port skew, the tap spread and hold across
+the partitions are open, and the partitions' views carry ideal clocks.
