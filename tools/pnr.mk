@@ -4,6 +4,7 @@ PNR_THREADS ?= 4
 PNR_PLATFORM = $(FLOW_HOME)/platforms/asap7
 PNR_CORNERS = SS TT FF
 PICTURE_WIDTH ?= 1600
+picture_width_lupine_iob = 3200
 
 partitions_of_lupine_iob = $(PARTITIONS)
 pnr_common = $(sort $(wildcard flow/common/*.tcl))
@@ -52,7 +53,7 @@ build/$(1)/place.def: build/$(1)/place.odb
 # Picture of the placed layout
 build/$(1)/place.png: build/$(1)/place.odb
 	$(pnr_env) PICTURE_DEF=$(CURDIR)/build/$(1)/place.def PICTURE_PNG=$(CURDIR)/build/$(1)/place.png \
-	PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	PICTURE_WIDTH=$(or $(picture_width_$(1)),$(PICTURE_WIDTH)) QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -gui -exit flow/picture.tcl > build/$(1)/logs/picture.log 2>&1
 	test -s $$@
 
