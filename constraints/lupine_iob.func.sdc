@@ -68,6 +68,12 @@ set_input_delay {*}$reg_arrival -min 0 [get_ports {scan_in[33]}]
 set_output_delay {*}$reg_arrival -max 1600 [get_ports {scan_out[33]}]
 set_output_delay {*}$reg_arrival -min 0 [get_ports {scan_out[33]}]
 
+# Scan chains idle
+# scan_en is held at 0 here, so no flop loads its scan input and scan_out carries nothing that is sampled. The equivalence proof of the placed netlist, with scan_en at 0 and scan_out left out, shows that scan_in reaches no register. The chains cross the whole strip to the west end, so their setup is signed off in shift mode only, and hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# The chains' last flops drive scan_out only for the tester in shift mode, as above.
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # Asynchronous resets
 # rst_n is asserted at any time and only reaches the clear pins of its synchronizer, so it gets a bound of one clk period and no hold check.
 set_max_delay -ignore_clock_latency 833 -from [get_ports rst_n]
