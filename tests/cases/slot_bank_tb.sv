@@ -3,7 +3,12 @@
 
 module slot_bank_tb;
 
-    parameter int SLOTS = 128;
+    // The bank is built at its default size unless BANK_SLOTS names another
+`ifdef BANK_SLOTS
+    localparam int SLOTS = `BANK_SLOTS;
+`else
+    localparam int SLOTS = 128;
+`endif
     localparam int MAX_STORES = 8192;
     localparam real PERIOD = 0.833;
 
@@ -36,9 +41,13 @@ module slot_bank_tb;
     wire          evt_tail_drop;
     wire  [5:0]   scan_out;
 
-    slot_bank #(
+    slot_bank
+`ifdef BANK_SLOTS
+    #(
         .SLOTS (SLOTS)
-    ) dut (
+    )
+`endif
+    dut (
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (1'b0),
@@ -203,7 +212,6 @@ module slot_bank_tb;
     int          cpl_due_id [$];
     int          last_issue_id = -1;
     bit          backoff_bound = 1'b0;
-    int          last_issue_cycle = -1;
 
     always @(posedge clk) begin
         if (rst_n && iss_valid) begin
@@ -288,7 +296,6 @@ module slot_bank_tb;
         st_issues[id]++;
         st_issue_cycle[id] = cycle;
         last_issue_id = id;
-        last_issue_cycle = cycle;
         if (auto_complete) begin
             cpl_due_cycle.push_back(cycle + $urandom_range(cpl_delay_max, cpl_delay_min));
             cpl_due_id.push_back(id);
@@ -403,7 +410,6 @@ module slot_bank_tb;
 
     // Mesh port rules
     int live_stores;
-    int first_beats_taken = 0;
     bit expect_second = 1'b0;
     bit reset_seen = 1'b0;
 
@@ -429,7 +435,6 @@ module slot_bank_tb;
                 if (live_stores >= SLOTS) begin
                     fail("first beat taken with no slot free");
                 end
-                first_beats_taken++;
                 expect_second = 1'b1;
             end else begin
                 expect_second = 1'b0;
@@ -558,8 +563,12 @@ module slot_bank_tb;
     task automatic case_same_cycle();
         int older;
         int newer;
+        int offset;
+        int gap;
         $display("case: completion of the tail next to an allocation");
-        for (int offset = -3; offset <= 3; offset++) begin
+        for (int step = 0; step < 21; step++) begin
+            offset = step % 7 - 3;
+            gap = step / 7;
             reset_bank();
             auto_complete = 1'b0;
             store(4, 9, 0, older);
@@ -567,15 +576,17 @@ module slot_bank_tb;
             repeat (4) @(negedge clk);
             newer = new_store(5, 9, 1'b0, 0, 0);
 
-            // The first beat is sampled at the edge labelled cycle + 3 and its link decided two
-            // cycles later, the cycle in which a completion sampled at cycle + 4 is applied
+            // The first beat is sampled at the edge labelled cycle + 3 and its link decided in the
+            // cycle after the next edge, in which a completion sampled at cycle + 4 is applied.
+            // With a gap between the beats, later offsets release the store as its second beat
+            // arrives.
             cpl_timed_cycle = cycle + 4 + offset;
             cpl_timed_id = older;
             repeat (3) @(negedge clk);
-            send_store(newer, 0);
+            send_store(newer, gap);
             wait (cpl_timed_id < 0);
             wait_issued(newer, 60);
-            if (offset == 0 && st_issue_cycle[newer] - st_cpl_cycle[older] > 8) begin
+            if (offset == 0 && st_issue_cycle[newer] - st_cpl_cycle[older] > 8 + gap) begin
                 fail("store allocated with its tail's completion waited");
             end
             complete(newer);
@@ -647,6 +658,42 @@ module slot_bank_tb;
         credit_delay_min = 0;
         credit_delay_max = 3;
         credit_spacing = 0;
+    endtask
+
+    task automatic case_round_robin();
+        int ids [6];
+        $display("case: round-robin pick");
+        reset_bank();
+        auto_complete = 1'b0;
+        credit_delay_min = 60;
+        credit_delay_max = 60;
+        credit_spacing = 10;
+        cfg_backoff = 8'd0;
+        for (int n = 0; n < 6; n++) begin
+            ids[n] = new_store(20 + n, 70 + n, 1'b0, n == 1 ? 1 : 0, 0);
+            send_store(ids[n], 0);
+        end
+        wait_issued(ids[3], 50);
+        if (st_slot[ids[1]] != 1 || st_slot[ids[3]] != 3) begin
+            fail("case needs slots 0 to 3 in order");
+        end
+
+        // Slot 1 is ready again long before the credits return, but slot 4 is next in turn
+        complete(ids[1]);
+        wait_issued(ids[4], 200);
+        if (last_issue_id != ids[4] || st_issues[ids[1]] != 1) begin
+            fail("pick did not follow the last one round the slots");
+        end
+        wait_issued(ids[5], 200);
+        repeat (40) @(negedge clk);
+        for (int n = 0; n < 6; n++) begin
+            complete(ids[n]);
+        end
+        drain(500);
+        credit_delay_min = 0;
+        credit_delay_max = 3;
+        credit_spacing = 0;
+        cfg_backoff = 8'd4;
     endtask
 
     task automatic case_reuse();
@@ -847,6 +894,7 @@ module slot_bank_tb;
         case_same_cycle();
         case_retry();
         case_credits();
+        case_round_robin();
         case_reuse();
         case_pending_tail();
         case_status_order();
