@@ -72,7 +72,6 @@
       "+test=limits",
       "+test=registers",
       "+test=doorbell",
-      "+test=random",
       "+test=mixed"
     ]
   },

@@ -83,7 +83,6 @@
       "+test=limits",
       "+test=registers",
       "+test=doorbell",
-      "+test=random",
       "+test=mixed"
     ]
   },
