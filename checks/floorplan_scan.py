@@ -465,7 +465,7 @@ def level_pins(level, placed, boxes):
             (r"clk", ["north"], ["M5"], clock_midpoint(placed)),
             (r"mesh_.*", ["north"], ["M5"], None),
             (r"(iss|cpl)_.*", ["east"], ["M4"], None),
-            (r"(cfg_.*|rst_n|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\]|evt_.*)", ["west", "north"], ["M4", "M5"], None),
+            (r"(cfg_.*|rst_n|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\]|evt_.*)", ["north"], ["M5"], None),
         ]
     if level == "issue_engine":
         return [
@@ -485,7 +485,7 @@ def level_pins(level, placed, boxes):
     rules = [(r"clk", ["north"], ["M7"], clock_midpoint(placed))]
     for pattern, span in sorted(spans.items()):
         side = "south" if pattern.startswith("fab") else "north"
-        rules.append((pattern, [side], ["M7"], span))
+        rules.append((pattern, [side], ["M5"], span))
     rules.append((r"(reg_.*|scan_in\[\d+\]|scan_out\[\d+\]|scan_en|test_mode|rst_n)", ["west"], ["M6"], None))
     return rules
 

@@ -11,7 +11,7 @@ insert_taps $macro_halo $macro_halo
 # Fences by instance name: stations in the station channels beside the
 # engine, each mesh adapter in the north band over its bank, and the
 # register port, control registers and reset synchronizers at the west end
-proc fence {name patterns x0 y0 x1 y1} {
+proc fence {name patterns x0 y0 x1 y1 {extra {}}} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region [expr {round($x0 * 1000)}] [expr {round($y0 * 1000)}] \
@@ -26,6 +26,10 @@ proc fence {name patterns x0 y0 x1 y1} {
                 break
             }
         }
+    }
+    foreach inst $extra {
+        $region addInst $inst
+        incr members
     }
     if {!$members} {
         error "fence: no instance under $patterns"
@@ -43,11 +47,26 @@ fence west_stations {u_issue_station[01] u_completion_station[01]} \
 fence east_stations {u_issue_station[23] u_completion_station[23]} \
     $east_station_x0 $row_y $east_station_x1 $partition_top
 
+# The register that drives a partition's rst_n stays in the north band over
+# that partition, so each reset stage is one short hop from its pin.
+proc reset_stage {inst} {
+    set net [[$inst findITerm rst_n] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "fence: nothing drives rst_n of [$inst getName]"
+}
+
+set band_y0 [expr {$partition_top + $macro_halo}]
 foreach bank {0 1 2 3} index {0 1 3 4} {
     set x0 [lindex $partition_x $index]
-    fence mesh_adapter$bank [list u_mesh$bank] $x0 [expr {$partition_top + $macro_halo}] \
-        [expr {$x0 + $bank_width}] $die_height
+    fence mesh_adapter$bank [list u_mesh$bank] $x0 $band_y0 [expr {$x0 + $bank_width}] $die_height \
+        [list [reset_stage [lindex $banks $bank]]]
 }
+set x0 [lindex $partition_x 2]
+fence engine_reset {} $x0 $band_y0 [expr {$x0 + $engine_width}] $die_height [list [reset_stage $engine]]
 
 fence west_end {u_reg_* u_csr u_*reset*sync} \
     0 0 [expr {[lindex $partition_x 0] - $macro_halo}] $die_height

@@ -2,8 +2,8 @@
 
 lassign [die_size] die_width die_height
 
-# Mesh ports on the north edge over their bank, at the x of the bank's own
-# pin, and the fabric port on the south edge under the engine's pins
+# Mesh ports on the north edge over their bank, and the fabric port on the
+# south edge under the engine, each on M5 straight over its partition pin
 proc place_over {inst pin_prefix port_prefix edge} {
     lassign [die_size] die_width die_height
     set y [expr {$edge eq "north" ? $die_height : 0}]
@@ -14,7 +14,7 @@ proc place_over {inst pin_prefix port_prefix edge} {
         set port $port_prefix[string range $pin [string length $pin_prefix] end]
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-        place_pin -pin_name $port -layer M7 -location [list $x $y] -force_to_die_boundary
+        place_pin -pin_name $port -layer M5 -location [list $x $y] -force_to_die_boundary
         incr placed
     }
     if {!$placed} {
