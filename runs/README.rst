@@ -18,10 +18,14 @@ Run                                         Level         Stage      WNS (ps)  T
 `slot_bank_payload_rows`_ C                 slot_bank     placement  +27.2     0         -6.9     117             5711
 `slot_bank_payload_rows`_ D                 slot_bank     placement  +9.9      0         -6.8     371             5705
 `slot_bank_payload_rows`_ E                 slot_bank     placement  +47.6     0         -6.8     253             5839
+`slot_bank_payload_rows`_ F                 slot_bank     placement  +40.2     0         -6.9     553             5873
 `issue_engine_first_placement`_ six         issue_engine  placement  +15.4     0         -6.8     109             11771
 `issue_engine_first_placement`_ seven       issue_engine  placement  +21.2     0         -6.8     3               11776
 `issue_engine_first_placement`_ repair      issue_engine  placement  +44.3     0         -6.8     5               11805
-`lupine_iob_first_placement`_               lupine_iob    placement  -509.8    -8356.2   +23.1    0               3129
+`lupine_iob_first_placement`_ 1             lupine_iob    placement  -509.8    -8356.2   +23.1    0               3129
+`lupine_iob_first_placement`_ 2             lupine_iob    placement  +4.5      0         +23.5    2130            3778
+`lupine_iob_first_placement`_ 3             lupine_iob    placement  -37.3     -54.1     +17.8    996             3611
+`lupine_iob_first_placement`_ 4             lupine_iob    placement  +17.8     0         +23.2    624             4180
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst

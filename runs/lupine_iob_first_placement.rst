@@ -41,5 +41,45 @@ the bank reset stage to each bank's ``rst_n`` meets with 155 ps, but the bank
 spends 226 ps of its period on that pin, because it does not register the
 reset at the pin.
 
+Second round
+------------
+
+The functional constraints then dropped the setup check on the idle scan
+chains (commit 3a4fbd0), and the flow moved the banks' control pins to their
+north edge and the top's mesh and fabric pins onto M5 straight over their
+partition pins, as the plan has them. Each partition's reset stage is now
+fenced into the north band over its partition. The top then met timing
+(+4.5 ps, run 2), but placement had buffered it to 30,797 cells and the
+global route overflowed by 2,130 tracks, 1,146 of them on M6.
+
+Run 3 put the banks' control pins back on their west edge, to see whether
+they crowd the top. It still overflowed by 996 tracks, so the pins were not
+the main cause. Placement had priced every top wire at the average
+resistance of all layers (0.032 ohm per um), while the only layers over the
+partitions are M6 and M7 (0.012 to 0.013 ohm per um), which the long nets
+must use. With the top's signal wires estimated on M6 and M7 (run 4), the
+overflow fell to 624 tracks and no spot is above 101%. The buffer count did
+not fall with it (10,947 buffers from timing-driven placement and repair,
+against 8,372 in run 2), so the gain comes from where placement put the
+cells rather than from fewer of them, and it has not been traced further.
+
+=====  ==============================  =======  ===  =========  ========  ===========
+Run    Change                          WNS      TNS  Hold       Overflow  Cell area
+=====  ==============================  =======  ===  =========  ========  ===========
+2      scan false path, pins on M5     +4.5     0    +23.5      2130      3778 um2
+3      run 2, bank controls west       -37.3    -54  +17.8      996       3611 um2
+4      run 2, wires on M6 and M7       +17.8    0    +23.2      624       4180 um2
+=====  ==============================  =======  ===  =========  ========  ===========
+
+The worst paths of run 4 are the engine's context read data into the
+control registers at the west end, 10 stages with 17.8 ps to spare, and the
+mesh inputs into their adapters (+57.8 ps). About 4,000 buffers stand in
+the two plain channels and 3,900 in the station channels, on the outer
+banks' buses and the stations' fan-out. Each partition output is driven by
+its port register alone, and the partition constraints give every port a
+load of 5 fF. A buffer on each partition output, sized for the wire that it
+drives at the top, might take many of them out of the channels. That has
+not been tried.
+
 Not checked: no clock tree, so the port skew, the tap spread and hold across
 the partitions are open, and the partitions' views carry ideal clocks.

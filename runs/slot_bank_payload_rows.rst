@@ -68,3 +68,10 @@ to 253 tracks with the larger netlist, still under a tenth of run A's.
 The bank's ``rst_n`` reaches its flops without a register at the pin. The
 placed bank's Liberty view gives that pin a setup time of 226 ps at the slow
 corner, where the other inputs, each registered at its pin, need about 40 ps.
+
+Run F moved the bank's controls, resets and scan pins from the west edge
+between the payload rows to the west end of the north edge, as the plan has
+them, ahead of the mesh pins. The slack fell to +40.2 ps and the overflow
+rose to 553 tracks, with the worst spot still at the mouth of the south
+row's second channel (113%). The pins are kept on the north edge, because
+the top's reset stages and control wiring run in the band above the banks.

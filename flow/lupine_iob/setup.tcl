@@ -17,7 +17,6 @@ set sync_pattern {sync.*meta}
 # The top's cells sit in fences, so density follows the free rows
 set density_margin 0.25
 
-# Wire estimates: the top's long nets can only cross the partitions on M6
-# and M7, so their resistance is M6's and M7's, not the average of all
-# layers, which would have placement buffer them several times over.
+# Wire estimates on M6 and M7, the only layers over the partitions, which
+# the top's long nets must use, in place of the average of all layers
 set_wire_rc -signal -layers {M6 M7}
