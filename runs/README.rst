@@ -26,6 +26,7 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_first_placement`_ 2             lupine_iob    placement  +4.5      0         +23.5    2130            3778
 `lupine_iob_first_placement`_ 3             lupine_iob    placement  -37.3     -54.1     +17.8    996             3611
 `lupine_iob_first_placement`_ 4             lupine_iob    placement  +17.8     0         +23.2    624             4180
+`lupine_iob_first_placement`_ 5             lupine_iob    placement  +71.4     0         +23.2    227             4215
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst

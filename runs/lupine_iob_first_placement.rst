@@ -69,17 +69,36 @@ Run    Change                          WNS      TNS  Hold       Overflow  Cell a
 2      scan false path, pins on M5     +4.5     0    +23.5      2130      3778 um2
 3      run 2, bank controls west       -37.3    -54  +17.8      996       3611 um2
 4      run 2, wires on M6 and M7       +17.8    0    +23.2      624       4180 um2
+5      run 4, chains in vertical bands +71.4    0    +23.2      227       4215 um2
 =====  ==============================  =======  ===  =========  ========  ===========
 
-The worst paths of run 4 are the engine's context read data into the
+Most of the remaining overflow came from the scan chains. The top's two
+``clk`` chains each take half of the strip, about 350 um wide and 129 um
+tall, and the stitching walked each half in bands 5 um high across its
+width. Every band hopped between the west end, the station channels and the
+north band, so consecutive flops were often hundreds of um apart, and those
+scan nets ran along the crowded channels and band. The stitching now lays
+its bands across the shorter side of each chain's strip, which gives
+vertical bands at the top. The partitions' strips are tall, so their bands
+stay horizontal and their chains are unchanged. With that (run 5) the
+overflow is 227 tracks, the worst spot 98%, and the slack +71.4 ps, while
+the number of buffers stays about the same (11,102):
+
+.. code-block:: text
+
+   slack  stages module              startpoint                        endpoint
+   71.4   16     u_csr.u_cnt_retried u_cnt_retried.high_next[2]/QN     u_cnt_retried.high_next[23]/D
+   80.3   5      port>u_mesh0        mesh0_req_addr[0]                 u_mesh0.u_request.main_data[7]/D
+
+In run 4 the worst paths were the engine's context read data into the
 control registers at the west end, 10 stages with 17.8 ps to spare, and the
-mesh inputs into their adapters (+57.8 ps). About 4,000 buffers stand in
-the two plain channels and 3,900 in the station channels, on the outer
-banks' buses and the stations' fan-out. Each partition output is driven by
-its port register alone, and the partition constraints give every port a
-load of 5 fF. A buffer on each partition output, sized for the wire that it
-drives at the top, might take many of them out of the channels. That has
-not been tried.
+mesh inputs into their adapters (+57.8 ps). Over 11,000 buffers remain in
+the top, most of them on the mesh adapters' and stations' outputs, the
+control registers' outputs and the mesh inputs. Each partition output is
+driven by its port register alone, and the partition constraints give every
+port a load of 5 fF. A buffer on each partition output, sized for the wire
+that it drives at the top, might take some of them out of the channels.
+That has not been tried.
 
 Not checked: no clock tree, so the port skew, the tap spread and hold across
 the partitions are open, and the partitions' views carry ideal clocks.

@@ -128,8 +128,9 @@ proc inst_center {inst} {
 }
 
 # Cut the flops into vertical strips of equal count, one per chain, and
-# walk each strip in a serpentine of horizontal bands.
-proc order_chains {flops chain_count band_height} {
+# walk each strip in a serpentine of bands across its shorter side, so that
+# consecutive flops stay close in a strip wider than it is tall as well.
+proc order_chains {flops chain_count band_width} {
     set located {}
     foreach inst $flops {
         lassign [inst_center $inst] x y
@@ -142,10 +143,17 @@ proc order_chains {flops chain_count band_height} {
         set first [expr {$chain * $total / $chain_count}]
         set last [expr {($chain + 1) * $total / $chain_count - 1}]
         set strip [lrange $located $first $last]
+        set xs [lmap entry $strip {lindex $entry 0}]
+        set ys [lmap entry $strip {lindex $entry 1}]
+        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         set banded {}
         foreach entry $strip {
             lassign $entry x y inst
-            set band [expr {$y / $band_height}]
+            if {$wide} {
+                lassign [list $y $x] x y
+            }
+            set band [expr {$y / $band_width}]
             set key [expr {$band % 2 ? -$x : $x}]
             lappend banded [list $band $key $inst]
         }
@@ -228,12 +236,12 @@ proc keep_synchronizer_off_tail {chain sync_pattern} {
     return $chain
 }
 
-proc stitch_chains {clock_port first_chain chain_count sync_pattern band_height report} {
+proc stitch_chains {clock_port first_chain chain_count sync_pattern band_width report} {
     set flops [scan_flops_of_clock $clock_port]
     if {[llength $flops] < $chain_count} {
         error "scan: [llength $flops] flops on $clock_port for $chain_count chains"
     }
-    set chains [order_chains $flops $chain_count $band_height]
+    set chains [order_chains $flops $chain_count $band_width]
     set channel [open $report a]
     for {set k 0} {$k < $chain_count} {incr k} {
         set index [expr {$first_chain + $k}]
