@@ -75,3 +75,10 @@ them, ahead of the mesh pins. The slack fell to +40.2 ps and the overflow
 rose to 553 tracks, with the worst spot still at the mouth of the south
 row's second channel (113%). The pins are kept on the north edge, because
 the top's reset stages and control wiring run in the band above the banks.
+
+Run G tried the same for the south row, raising it by a 15.1 um band of rows
+along the south edge, so that its channels open at both ends too. The band
+between the rows then shrank from 35.4 to 20.3 um and became the bottleneck:
+the overflow rose to 2,283 tracks with the worst spot at 131% in the middle
+of the bank (65, 68 um), for a slack of +51.1 ps. The south row stays flush
+with the south edge.
