@@ -20,6 +20,7 @@ Run                                         Level         Stage      WNS (ps)  T
 `slot_bank_payload_rows`_ E                 slot_bank     placement  +47.6     0         -6.8     253             5839
 `slot_bank_payload_rows`_ F                 slot_bank     placement  +40.2     0         -6.9     553             5873
 `slot_bank_payload_rows`_ G                 slot_bank     placement  +51.1     0         -6.9     2283            5862
+`slot_bank_payload_rows`_ H                 slot_bank     placement  +45.0     0         -6.9     1123            5862
 `issue_engine_first_placement`_ six         issue_engine  placement  +15.4     0         -6.8     109             11771
 `issue_engine_first_placement`_ seven       issue_engine  placement  +21.2     0         -6.8     3               11776
 `issue_engine_first_placement`_ repair      issue_engine  placement  +44.3     0         -6.8     5               11805

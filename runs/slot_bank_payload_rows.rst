@@ -82,3 +82,8 @@ between the rows then shrank from 35.4 to 20.3 um and became the bottleneck:
 the overflow rose to 2,283 tracks with the worst spot at 131% in the middle
 of the bank (65, 68 um), for a slack of +51.1 ps. The south row stays flush
 with the south edge.
+
+Run H widened the channels of both rows to 23 um, to give the south row's
+mouths more room. The worst spot moved into the north band (48, 110 um, 114%)
+and the overflow rose to 1,123 tracks, because the wider rows leave the
+rows beside and above them narrower. The channels stay at 20 um.

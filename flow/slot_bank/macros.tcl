@@ -39,8 +39,9 @@ set address [lindex $address 0]
 place_block $address $row_end(0) $core_y0 MY
 set address_end [expr {[[$address getBBox] xMax] / 1000.0}]
 
-if {$core_x1 - $address_end < $channel} {
-    error "macros: [format %.2f [expr {$core_x1 - $address_end}]] um of rows east of the south row, under $channel um"
+set min_rows [expr {$min_tap_rows + $macro_halo}]
+if {$core_x1 - $address_end < $min_rows} {
+    error "macros: [format %.2f [expr {$core_x1 - $address_end}]] um of rows east of the south row, under $min_rows um"
 }
 if {$north_y - $core_y0 - $payload_height < $channel} {
     error "macros: the rows between the payload rows are under $channel um"
