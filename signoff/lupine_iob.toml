@@ -94,3 +94,11 @@ reason = "four-phase request and acknowledge of the register port, and the flush
 scheme = "qualified"
 from = ["u_reg_front.cross_we", "u_reg_front.cross_addr", "u_reg_front.cross_wdata", "u_reg_bridge.cross_rdata"]
 reason = "held data of the handshake, loaded on the synchronized request or acknowledge"
+
+# Functional mode holds scan_en at 0, so the scan inputs load no flop and
+# have no setup check there (shift mode times them)
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_en is held at 0, so no flop loads its scan input; the chains are timed in shift mode"
