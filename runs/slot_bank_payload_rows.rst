@@ -85,5 +85,4 @@ with the south edge.
 
 Run H widened the channels of both rows to 23 um, to give the south row's
 mouths more room. The worst spot moved into the north band (48, 110 um, 114%)
-and the overflow rose to 1,123 tracks, because the wider rows leave the
-rows beside and above them narrower. The channels stay at 20 um.
+and the overflow rose to 1,123 tracks. The channels stay at 20 um.
