@@ -167,7 +167,7 @@ module slot_bank_tb;
         st_core[id] = core;
         st_queue[id] = queue;
         st_reject[id] = outside;
-        st_addr[id] = {outside ? ~cfg_window : cfg_window, queue[7:0], 12'(id * 64)};
+        st_addr[id] = {cfg_window ^ (outside ? 32'd1 << $urandom_range(31, 0) : 32'd0), queue[7:0], 12'(id * 64)};
         st_state[id] = ST_SENT;
         st_slot[id] = -1;
         st_retries[id] = 0;
@@ -439,6 +439,16 @@ module slot_bank_tb;
             end else begin
                 expect_second = 1'b0;
             end
+        end
+    end
+
+    // No control output is unknown once the reset has acted
+    int reset_age = 0;
+
+    always @(posedge clk) begin
+        reset_age <= rst_n ? reset_age + 1 : 0;
+        if (reset_age > 1 && $isunknown({mesh_req_ready, mesh_rsp_valid, iss_valid, iss_last, evt_tail_drop})) begin
+            fail("control output unknown after reset");
         end
     end
 
