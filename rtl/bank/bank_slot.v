@@ -57,6 +57,8 @@ module bank_slot #(
     reg [7:0] deadline;
 
     // Events for this slot
+    // A count at or over the limit ends the store, so a limit lowered in flight takes effect at the
+    // next retry and the count never wraps.
     wire alloc_here;
     wire link_here;
     wire fill_here;
@@ -75,7 +77,7 @@ module bank_slot #(
     assign issue_here = issue_valid & (issue_slot == INDEX);
     assign cpl_here = cpl_valid & (cpl_slot == INDEX) & (state == ISSUED);
     assign free_here = free_valid & (free_slot == INDEX);
-    assign at_limit = retries == retry_limit;
+    assign at_limit = retries >= retry_limit;
     assign retry_here = cpl_here & (cpl_code == 2'd1) & ~at_limit;
     assign done = cpl_here & ((cpl_code != 2'd1) | at_limit);
     assign release_here = linked & (predecessor == cpl_slot) & cpl_terminal;

@@ -638,6 +638,21 @@ module slot_bank_tb;
         tries = new_store(8, 13, 1'b0, 15, 2);
         send_store(tries, 0);
         drain(3000);
+
+        // A limit lowered under a store's count ends it at its next retry
+        cfg_retry_limit = 4'd3;
+        cfg_backoff = 8'd6;
+        repeat (4) @(negedge clk);
+        tries = new_store(9, 14, 1'b0, 10, 0);
+        send_store(tries, 0);
+        for (int n = 0; n < 400 && st_retries[tries] < 2; n++) begin
+            @(negedge clk);
+        end
+        cfg_retry_limit = 4'd1;
+        drain(2000);
+        if (st_result[tries] != 1 || st_retries[tries] != 2) begin
+            fail("lowered retry limit not applied");
+        end
         cfg_retry_limit = 4'd4;
         cfg_backoff = 8'd4;
         backoff_bound = 1'b0;
