@@ -49,3 +49,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# test_mode bypasses reset synchronizers, and the bank has none: its rst_n
+# comes from a flop of the top
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank has no reset synchronizer for test_mode to bypass"
