@@ -72,8 +72,7 @@ build/$(1)/abstract/$(1).lef: build/$(1)/place.odb build/$(1)/abstract/$(1).sdc 
 build/$(1)/abstract/$(1)_%.lib: build/$(1)/abstract/$(1).lef ;
 
 # Floorplan and scan check, and its run on a copy with one pin moved
-
-build/$(1)/checks/pass: build/$(1)/place.odb checks/floorplan_scan.py
+build/$(1)/checks/pass: build/$(1)/place.odb checks/floorplan_scan.py flow/$(1)/setup.tcl $(wildcard signoff/pending)
 	mkdir -p $$(dir $$@)
 	python3 checks/floorplan_scan.py --level $(1) > build/$(1)/checks/report.txt 2>&1 || { cat build/$(1)/checks/report.txt; exit 1; }
 	tail -1 build/$(1)/checks/report.txt
