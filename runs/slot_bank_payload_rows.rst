@@ -86,3 +86,8 @@ with the south edge.
 Run H widened the channels of both rows to 23 um, to give the south row's
 mouths more room. The worst spot moved into the north band (48, 110 um, 114%)
 and the overflow rose to 1,123 tracks. The channels stay at 20 um.
+
+Placement that looks at routes as well (``global_placement
+-routability_driven``) gave run F's layout again, to the last track, so the
+congestion stays below the point at which it swells cells. The flow does
+not set it.
