@@ -61,6 +61,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
+# Register addresses are multiples of 4, so their two low bits are not read
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, a multiple of 4"
+
 # Clock domain crossings
 
 # rst_n and reg_rst_n are asynchronous and each reaches only the two-flop
