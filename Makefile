@@ -59,22 +59,24 @@ include tools/synth.mk
 # The layout flow comes from the router's include; without it this step does nothing
 layout: $(if $(wildcard tools/pnr.mk),$(addprefix layout-,$(LEVELS)))
 
-# Sign-off checks, each run in its own folder
+# Sign-off checks, each run in its own folder and on a pinned number of cores
+SIGNOFF_THREADS ?= 4
+
 # The early check takes the placed DEF where the layout has one, else the synthesized netlist.
 placed_or_synth = $(firstword $(wildcard build/$(1)/place.def) build/$(1)/synth/synth.v)
 
 define check_rules
 bench-$(1):
-	signoff run signoff/$(1).toml --only $$(BENCH_CHECKS) --out build/signoff/$(1).bench
+	signoff run -j $$(SIGNOFF_THREADS) signoff/$(1).toml --only $$(BENCH_CHECKS) --out build/signoff/$(1).bench
 
 mutants-$(1):
-	signoff run signoff/$(1).toml --only mutants --out build/signoff/$(1).mutants
+	signoff run -j $$(SIGNOFF_THREADS) signoff/$(1).toml --only mutants --out build/signoff/$(1).mutants
 
 early-$(1): build/$(1)/synth/synth.v
-	signoff run signoff/$(1).toml --early $$(call placed_or_synth,$(1)) --out build/signoff/$(1).early
+	signoff run -j $$(SIGNOFF_THREADS) signoff/$(1).toml --early $$(call placed_or_synth,$(1)) --out build/signoff/$(1).early
 
 signoff-$(1):
-	signoff run signoff/$(1).toml
+	signoff run -j $$(SIGNOFF_THREADS) signoff/$(1).toml
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
