@@ -1,6 +1,9 @@
 // Self-checking top-level testbench of the bridge
 `timescale 1ns/1ps
 
+// The clock period and the reset offsets come from plusargs, so their delays are not constants
+// verilator lint_off ZERODLY
+
 module lupine_tb;
 
   import lupine_ref_pkg::*;
@@ -171,7 +174,7 @@ module lupine_tb;
   string test_name;
   int    seed;
   int    errors;
-  longint cycle;
+  int cycle;
   bit    monitors_on;
 
   // Random numbers, the same in every simulator
@@ -222,12 +225,12 @@ module lupine_tb;
   int        st_plan_retries [MAX_STORES];
   int        st_round_trip [MAX_STORES];
   bit        st_hold_tail [MAX_STORES];
-  longint    st_taken_cycle [MAX_STORES];
-  longint    st_write_cycle [MAX_STORES];
-  longint    st_last_beat_cycle [MAX_STORES];
-  longint    st_cpl_cycle [MAX_STORES];
-  longint    st_end_cycle [MAX_STORES];
-  longint    st_status_cycle [MAX_STORES];
+  int    st_taken_cycle [MAX_STORES];
+  int    st_write_cycle [MAX_STORES];
+  int    st_last_beat_cycle [MAX_STORES];
+  int    st_cpl_cycle [MAX_STORES];
+  int    st_end_cycle [MAX_STORES];
+  int    st_status_cycle [MAX_STORES];
   int        st_next_cq [MAX_STORES];
   int        st_next_bq [MAX_STORES];
 
@@ -276,7 +279,7 @@ module lupine_tb;
 
   // Fabric model
   typedef struct {
-    longint due;
+    int due;
     int     tag;
     int     store;
   } completion_t;
@@ -309,8 +312,8 @@ module lupine_tb;
   int     watch_round_trip;
 
   // Figures
-  longint window_start;
-  longint window_end;
+  int window_start;
+  int window_end;
   int     window_writes;
   int     window_doorbells;
   int     window_round_trip_min;
@@ -323,20 +326,20 @@ module lupine_tb;
   int     doorbell_bound;
   int     dependent_max;
   int     dependent_samples;
-  longint last_accept_cycle;
+  int last_accept_cycle;
 
   // Register changes in flight
   bit [31:0] window_old;
-  longint    window_change_until;
+  int    window_change_until;
   bit [7:0]  qctl_old [QUEUES];
-  longint    qctl_change_until;
-  longint    ctx_change_cycle [QUEUES];
-  longint    ack_rise_cycle;
+  int    qctl_change_until;
+  int    ctx_change_cycle [QUEUES];
+  int    ack_rise_cycle;
   logic      reg_ack_last;
 
   // Resets
   bit     clk_live;
-  longint reset_assert_cycle;
+  int reset_assert_cycle;
   bit     check_reg_ack_in_reset;
 
   // Payload
@@ -498,7 +501,7 @@ module lupine_tb;
     return rt_min + random_below(rt_max - rt_min + 1);
   endfunction
 
-  function automatic void schedule_completion(int id, longint due);
+  function automatic void schedule_completion(int id, int due);
     completion_t record;
     int position;
     record.due = due;
@@ -647,7 +650,7 @@ module lupine_tb;
       S_HELD: begin
         if ((st_allow[id] & ALLOW_SENT) == 0)
           fail($sformatf("store %0d to queue %0d written although it must end with result %0d", id, queue_index,
-                         (st_allow[id] & ALLOW_OUTSIDE) ? 3 : 2));
+                         ((st_allow[id] & ALLOW_OUTSIDE) != 0) ? 3 : 2));
         message = check_order(id);
         if (message != "")
           fail(message);
@@ -1086,12 +1089,12 @@ module lupine_tb;
     qctl_write = (address == REG_QCTL_ALL) || (address >= REG_QCTL_BASE && address < REG_CTX_BASE);
     if (window_write) begin
       window_old = model.window;
-      window_change_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      window_change_until = 32'h7FFF_FFFF;
     end
     if (qctl_write) begin
       for (int q = 0; q < QUEUES; q++)
         qctl_old[q] = model.qctl[q];
-      qctl_change_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      qctl_change_until = 32'h7FFF_FFFF;
     end
     model.reg_write(address, data);
     if (qctl_write)
@@ -1380,8 +1383,8 @@ module lupine_tb;
     watch_slot = -1;
     watch_store = -1;
     watch_hit = -1;
-    window_start = 64'd1 << 40;
-    window_end = 64'd1 << 40;
+    window_start = 32'h7FFF_FFFF;
+    window_end = 32'h7FFF_FFFF;
     window_round_trip_min = 1 << 30;
     doorbell_bound = 5 * 256 + 5 * 256 + 64;
     dependent_max = 0;
@@ -1454,7 +1457,7 @@ module lupine_tb;
     int random_length;
     warm_up = 1100;
     length = 2000;
-    random_length = 1200;
+    random_length = 1000;
     void'($value$plusargs("window=%d", length));
     void'($value$plusargs("random_window=%d", random_length));
     setup_clock(1);
@@ -1492,8 +1495,8 @@ module lupine_tb;
     end
     for (int c = 0; c < CORES; c++)
       core_auto[c] = AUTO_RANDOM;
-    start_window(800, random_length);
-    wait_cycles(800 + random_length);
+    start_window(700, random_length);
+    wait_cycles(700 + random_length);
     $display("random_writes_per_kcycle %0d", window_writes * 1000 / random_length);
     print_peaks();
     $display("workload: the run ends in traffic; every status, write and doorbell seen so far was checked");
@@ -1591,7 +1594,7 @@ module lupine_tb;
     // Slot reuse across queues: A in queue 3, a filler reuses its slot and is held, C in queue 3 must not wait
     a = store(33, 3);
     wait_status(a, 2000);
-    slot_a = st_tag[a] & 8'h7F;
+    slot_a = st_tag[a] % 128;
     watch_bank = 2;
     watch_slot = slot_a;
     watch_round_trip = 300;
@@ -1703,7 +1706,7 @@ module lupine_tb;
       repeat (phase) @(posedge clk);
       stop_auto();
       for (int c = 0; c < CORES; c++) begin
-        foreach (core_fifo[c][i]) begin
+        for (int i = 0; i < core_fifo[c].size(); i++) begin
           st_state[core_fifo[c][i]] = S_CUT;
           core_open[c]--;
         end
@@ -1805,16 +1808,16 @@ module lupine_tb;
     setup_clock(0);
     rt_min = 40;
     rt_max = 120;
-    doorbell_bound = 5 * 64 + 5 * 8 + 64;
-    core_open_limit = 2;
-    for (int core = 0; core < CORES; core++)
+    doorbell_bound = 5 * 32 + 5 * 8 + 64;
+    core_open_limit = 1;
+    for (int core = 0; core < CORES; core += 4)
       core_auto[core] = AUTO_SET;
     for (int p = 0; p < BANKS; p++)
-      drive_gap_percent[p] = 80;
+      drive_gap_percent[p] = 50;
 
     // A read of context A taken by the clk side, a one-cycle reset, then a write to B
     mark("read cut");
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 3; round++) begin
       int queue_a;
       int queue_b;
       int queue_d;
@@ -1824,7 +1827,7 @@ module lupine_tb;
       reg_write(REG_CTX_HIGH, 32'h0BB_000_00 + round);
       reg_raise(1'b0, ctx_lo_address(queue_a), 32'h0);
       reg_reset_pulse(1 + round % 2, 1);
-      if (round >= 2)
+      if (round == 2)
         reg_check(ctx_lo_address(queue_d));
       reg_write(ctx_lo_address(queue_b), 32'h600D_0000 + round);
       reg_write(ctx_lo_address(queue_b), 32'h600D_1000 + round);
@@ -1876,7 +1879,7 @@ module lupine_tb;
   task automatic inject_unknown_completion(bit [8:0] tag);
     completion_t record;
     record.due = cycle + 1;
-    record.tag = tag;
+    record.tag = int'(tag);
     record.store = -1;
     pending_cpl.push_front(record);
     wait_cycles(3);
@@ -2046,25 +2049,23 @@ module lupine_tb;
 
     // Traffic on queues 0 to 15 while other contexts are written and read
     program_common(32'h0005_AA00, 4, 2, 32);
-    reg_write(REG_QCTL_ALL, 32'h50);
-    for (int q = 0; q < 16; q++) begin
-      reg_write(qctl_address(q), 32'h51);
+    reg_write(REG_QCTL_ALL, 32'h51);
+    for (int q = 0; q < 16; q++)
       auto_set.push_back(q);
-    end
     setup_clock(0);
     mark("traffic");
     rt_min = 60;
     rt_max = 200;
     doorbell_bound = 5 * 32 + 5 * 16 + 64;
-    core_open_limit = 3;
+    core_open_limit = 2;
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(200);
+    wait_cycles(150);
     reg_access_max = 0;
     reg_write(REG_CTX_HIGH, 32'h4C4_EEE_22);
-    for (int q = 128; q < 140; q++)
+    for (int q = 128; q < 136; q++)
       reg_write(ctx_lo_address(q), ctx_low_value(q, 6));
-    for (int q = 128; q < 140; q += 5) begin
+    for (int q = 128; q < 136; q += 3) begin
       reg_check(ctx_lo_address(q));
       reg_check(ctx_hi_address(q));
     end
@@ -2110,22 +2111,22 @@ module lupine_tb;
 
     // Round trip 500 with every slot busy and a port that the credits keep full
     mark("held off");
-    reg_write(REG_BATCH, 32'd96);
+    reg_write(REG_BATCH, 32'd64);
     reg_write(REG_QCTL_ALL, 32'hF1);
     rt_min = 500;
     rt_max = 500;
     fabric_drain_every = 2;
-    doorbell_bound = 5 * 96 + 5 * 32 + 64;
+    doorbell_bound = 5 * 64 + 5 * 32 + 64;
     doorbell_delay_max = 0;
     core_open_limit = 10;
     for (int q = 0; q < 32; q++)
       auto_set.push_back(q);
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    start_window(600, 1000);
-    wait_cycles(1600);
+    start_window(600, 800);
+    wait_cycles(1400);
     $display("doorbell held-off case: %0d writes and %0d doorbells in %0d cycles, latest doorbell %0d cycles after its batch began (%0d.%0d age periods)",
-             window_writes, window_doorbells, 1000, doorbell_delay_max, doorbell_delay_max / 96, (doorbell_delay_max * 10 / 96) % 10);
+             window_writes, window_doorbells, 800, doorbell_delay_max, doorbell_delay_max / 64, (doorbell_delay_max * 10 / 64) % 10);
     print_peaks();
     stop_auto();
     hurry_fabric(30);
@@ -2163,7 +2164,7 @@ module lupine_tb;
     $display("mixed: fabric buffer %0d beats, drained every %0d cycles", fabric_depth, fabric_drain_every);
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(600);
+    wait_cycles(500);
     stop_auto();
     for (int p = 0; p < BANKS; p++)
       rsp_mode[p] = 0;

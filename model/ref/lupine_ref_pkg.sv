@@ -68,7 +68,7 @@ package lupine_ref_pkg;
     bit [31:0] cnt_rejected;
 
     // Doorbell batches: accept cycles not yet covered, per queue
-    longint accept_cycle [256][$];
+    int accept_cycle [256][$];
     int     accepts_total [256];
     int     covered_total [256];
 
@@ -117,10 +117,10 @@ package lupine_ref_pkg;
       end else if (address == REG_CTX_HIGH) begin
         ctx_high = data;
       end else if (address >= REG_QCTL_BASE && address < REG_CTX_BASE && address[1:0] == 0) begin
-        queue_index = (address - REG_QCTL_BASE) / 4;
+        queue_index = (int'(address) - int'(REG_QCTL_BASE)) / 4;
         qctl[queue_index] = data[7:0];
       end else if (address >= REG_CTX_BASE && address < 16'h1000 && address[2:0] == 0) begin
-        queue_index = (address - REG_CTX_BASE) / 8;
+        queue_index = (int'(address) - int'(REG_CTX_BASE)) / 8;
         ctx_previous[queue_index] = ctx[queue_index];
         ctx_previous_known[queue_index] = ctx_known[queue_index];
         ctx[queue_index] = {ctx_high, data};
@@ -160,11 +160,11 @@ package lupine_ref_pkg;
       end else if (address == REG_CNT_REJECTED) begin
         value = cnt_rejected;
       end else if (address >= REG_QCTL_BASE && address < REG_CTX_BASE && address[1:0] == 0) begin
-        queue_index = (address - REG_QCTL_BASE) / 4;
+        queue_index = (int'(address) - int'(REG_QCTL_BASE)) / 4;
         value = {24'b0, qctl[queue_index] & 8'hF1};
         mask = 32'h0000_00F1;
       end else if (address >= REG_CTX_BASE && address < 16'h1000 && address[1:0] == 0) begin
-        queue_index = (address - REG_CTX_BASE) / 8;
+        queue_index = (int'(address) - int'(REG_CTX_BASE)) / 8;
         value = address[2] ? ctx[queue_index][63:32] : ctx[queue_index][31:0];
         if (!ctx_known[queue_index])
           mask = 0;
@@ -234,7 +234,7 @@ package lupine_ref_pkg;
     endfunction
 
     // Completion events
-    function void note_accept(int queue_index, longint cycle);
+    function void note_accept(int queue_index, int cycle);
       cnt_accepted++;
       accept_cycle[queue_index].push_back(cycle);
       accepts_total[queue_index]++;
@@ -260,14 +260,14 @@ package lupine_ref_pkg;
       return accept_cycle[queue_index].size();
     endfunction
 
-    function longint oldest_uncovered(int queue_index);
+    function int oldest_uncovered(int queue_index);
       return accept_cycle[queue_index][0];
     endfunction
 
     // A doorbell of queue q covering count writes, sent at cycle; returns an empty string when it is right
-    function string doorbell(int queue_index, int count, longint cycle, int include_cycles);
+    function string doorbell(int queue_index, int count, int cycle, int include_cycles);
       string message;
-      longint first;
+      int first;
       message = "";
       cnt_doorbells++;
       if (count <= 0)
