@@ -57,8 +57,6 @@ module bank_slot #(
     reg [7:0] deadline;
 
     // Events for this slot
-    // A count at or over the limit ends the store, so a limit lowered in flight takes effect at the
-    // next retry and the count never wraps.
     wire alloc_here;
     wire link_here;
     wire fill_here;
@@ -77,6 +75,9 @@ module bank_slot #(
     assign issue_here = issue_valid & (issue_slot == INDEX);
     assign cpl_here = cpl_valid & (cpl_slot == INDEX) & (state == ISSUED);
     assign free_here = free_valid & (free_slot == INDEX);
+
+    // A count at or over the limit ends the store, so a limit lowered in flight takes effect at
+    // the next retry and the count never wraps
     assign at_limit = retries >= retry_limit;
     assign retry_here = cpl_here & (cpl_code == 2'd1) & ~at_limit;
     assign done = cpl_here & ((cpl_code != 2'd1) | at_limit);

@@ -447,8 +447,8 @@ module slot_bank_tb;
 
     always @(posedge clk) begin
         reset_age <= rst_n ? reset_age + 1 : 0;
-        if (reset_age > 1 && $isunknown({mesh_req_ready, mesh_rsp_valid, iss_valid, iss_last, evt_tail_drop})) begin
-            fail("control output unknown after reset");
+        if (reset_age > 1 && (^{mesh_req_ready, mesh_rsp_valid, iss_valid, iss_last, evt_tail_drop}) === 1'bx) begin
+            fail($sformatf("control output unknown after reset: ready %b rsp %b iss %b last %b drop %b", mesh_req_ready, mesh_rsp_valid, iss_valid, iss_last, evt_tail_drop));
         end
     end
 
