@@ -31,7 +31,7 @@ proc scan_cell_area {} {
 }
 
 # The scan twin has more pins, which dbInst swapMaster refuses, so the flop
-# is made anew under its own name on the same nets.
+# is made anew under its own name on the same nets and in the same fence.
 proc replace_master {inst master} {
     set block [ord::get_db_block]
     set name [$inst getName]
@@ -42,10 +42,14 @@ proc replace_master {inst master} {
             lappend nets [[$iterm getMTerm] getName] $net
         }
     }
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set replacement [odb::dbInst_create $block $master $name]
     foreach {pin net} $nets {
         [$replacement findITerm $pin] connect $net
+    }
+    if {$region ne "NULL"} {
+        $region addInst $replacement
     }
     return $replacement
 }
@@ -220,20 +224,17 @@ proc drive_scan_out {port_name net} {
     $bterm connect $net
 }
 
-# A chain must not end on the first stage of a synchronizer, so such a flop
-# moves one place toward the head until the tail is another flop.
+# A chain must not end on the first stage of a synchronizer, so the last
+# flop that is none moves to the tail.
 proc keep_synchronizer_off_tail {chain sync_pattern} {
-    set last [expr {[llength $chain] - 1}]
-    while {$last > 0 && [regexp $sync_pattern [[lindex $chain $last] getName]]} {
-        set tail [lindex $chain $last]
-        lset chain $last [lindex $chain [expr {$last - 1}]]
-        lset chain [expr {$last - 1}] $tail
-        incr last -1
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        if {![regexp $sync_pattern [[lindex $chain $index] getName]]} break
     }
-    if {[regexp $sync_pattern [[lindex $chain end] getName]]} {
+    if {$index < 0} {
         error "scan: every flop of a chain matches $sync_pattern"
     }
-    return $chain
+    set tail [lindex $chain $index]
+    concat [lreplace $chain $index $index] [list $tail]
 }
 
 proc stitch_chains {clock_port first_chain chain_count sync_pattern band_width report} {

@@ -8,35 +8,78 @@ foreach inst [concat [lrange $banks 0 1] $engine [lrange $banks 2 3]] x $partiti
 }
 insert_taps $macro_halo $macro_halo
 
-# Fences by instance name: stations in the station channels beside the
-# engine, each mesh adapter in the north band over its bank, and the
-# register port, control registers and reset synchronizers at the west end
-proc fence {name patterns x0 y0 x1 y1 {extra {}}} {
+# Logic that only feeds a fence's cells joins the fence, so that the
+# synthesized gates, which keep no module name, stay with their registers.
+proc absorb_logic {region} {
+    set inside {}
+    foreach inst [$region getRegionInsts] {
+        dict set inside [$inst getName] 1
+    }
+    set queue [$region getRegionInsts]
+    set added 0
+    while {[llength $queue]} {
+        set inst [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                set master [$source getMaster]
+                if {[dict exists $inside [$source getName]] || [$master isBlock]} continue
+                if {[regexp {^(SDFH|DFF|ICG|TAP)} [$master getName]]} continue
+                set only_inside 1
+                foreach output [$source getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                    if {[llength [[$output getNet] getBTerms]]} {
+                        set only_inside 0
+                    }
+                    foreach load [[$output getNet] getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $inside [[$load getInst] getName]]} {
+                            set only_inside 0
+                        }
+                    }
+                }
+                if {$only_inside} {
+                    dict set inside [$source getName] 1
+                    $region addInst $source
+                    lappend queue $source
+                    incr added
+                }
+            }
+        }
+    }
+    return $added
+}
+
+proc fence {name patterns x0 y0 x1 y1} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region [expr {round($x0 * 1000)}] [expr {round($y0 * 1000)}] \
         [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}]
     set members 0
     foreach inst [$block getInsts] {
-        set inst_name [$inst getName]
         foreach pattern $patterns {
-            if {[string match "${pattern}.*" $inst_name]} {
+            if {[string match "${pattern}.*" [$inst getName]]} {
                 $region addInst $inst
                 incr members
                 break
             }
         }
     }
-    foreach inst $extra {
-        $region addInst $inst
-        incr members
-    }
     if {!$members} {
         error "fence: no instance under $patterns"
     }
+    incr members [absorb_logic $region]
     puts [format "fence: %s holds %d cells in %.1f %.1f %.1f %.1f" $name $members $x0 $y0 $x1 $y1]
 }
 
+# Fences for the stations, in the station channels beside the engine. A
+# fence keeps every other cell out, so only the stations get one: the mesh
+# adapters settle in the north band between their ports and their bank's
+# pins, and the control registers where their wires lead.
 set partition_top [expr {$row_y + $partition_row_height}]
 set west_station_x0 [expr {[lindex $partition_x 1] + $bank_width + $macro_halo}]
 set west_station_x1 [expr {[lindex $partition_x 2] - $macro_halo}]
@@ -46,27 +89,3 @@ fence west_stations {u_issue_station[01] u_completion_station[01]} \
     $west_station_x0 $row_y $west_station_x1 $partition_top
 fence east_stations {u_issue_station[23] u_completion_station[23]} \
     $east_station_x0 $row_y $east_station_x1 $partition_top
-
-# The register that drives a partition's rst_n stays in the north band over
-# that partition, so each reset stage is one short hop from its pin.
-proc reset_stage {inst} {
-    set net [[$inst findITerm rst_n] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    error "fence: nothing drives rst_n of [$inst getName]"
-}
-
-set band_y0 [expr {$partition_top + $macro_halo}]
-foreach bank {0 1 2 3} index {0 1 3 4} {
-    set x0 [lindex $partition_x $index]
-    fence mesh_adapter$bank [list u_mesh$bank] $x0 $band_y0 [expr {$x0 + $bank_width}] $die_height \
-        [list [reset_stage [lindex $banks $bank]]]
-}
-set x0 [lindex $partition_x 2]
-fence engine_reset {} $x0 $band_y0 [expr {$x0 + $engine_width}] $die_height [list [reset_stage $engine]]
-
-fence west_end {u_reg_* u_csr u_*reset*sync} \
-    0 0 [expr {[lindex $partition_x 0] - $macro_halo}] $die_height
