@@ -416,6 +416,45 @@ def check_chains(level, placed, misses):
     print("scan_en: %d loads on the port's net, %d scan flops reached through %d buffer levels" % (fanout, len(enabled), depth))
 
 
+def check_top_regions(placed, macros, boxes, misses):
+    """Stations stand in the station channel beside the engine on their
+    bank's side, and each mesh adapter's flops in the north band over its
+    bank."""
+    by_name = dict(boxes)
+    engine = by_name.get("u_engine")
+    banks = {int(name[-1]): box for name, box in boxes if re.fullmatch(r"u_bank\d", name)}
+    if engine is None or len(banks) != 4:
+        misses.add("regions", "the top has no engine or not four banks")
+        return
+    west = (banks[1][2], engine[0])
+    east = (engine[2], banks[2][0])
+    partition_top = max(box[3] for box in banks.values())
+    stations = 0
+    adapters = defaultdict(lambda: [0, 0])
+    for name, (master, x, y, _) in placed["components"].items():
+        if x is None or not master.startswith("SDFH"):
+            continue
+        station = re.match(r"u_(issue|completion)_station(\d)\.", name)
+        adapter = re.match(r"u_mesh(\d)\.", name)
+        if station:
+            low, high = west if int(station.group(2)) < 2 else east
+            stations += 1
+            misses.check(low <= x <= high, "regions", "%s at x = %.1f is outside its station channel" % (name, x))
+        elif adapter:
+            bank = banks[int(adapter.group(1))]
+            counts = adapters[int(adapter.group(1))]
+            counts[1] += 1
+            if y >= partition_top and bank[0] <= x <= bank[2]:
+                counts[0] += 1
+    misses.check(stations > 0, "regions", "no station flops found")
+    for bank in range(4):
+        inside, total = adapters[bank]
+        misses.check(total > 0 and inside >= 0.9 * total, "regions",
+                     "%d of %d flops of mesh adapter %d lie in the north band over bank %d" % (inside, total, bank, bank))
+    print("regions: %d station flops in their channels, mesh adapters %s" % (
+        stations, ", ".join("%d/%d" % tuple(adapters[bank]) for bank in range(4))))
+
+
 def check_grid(placed, boxes, misses, via_prefix):
     """Each macro's supply pins are reached: the grid drops vias of the given
     kind inside the macro for both supplies."""
@@ -539,6 +578,7 @@ def main():
     if args.level == "lupine_iob":
         check_channels(placed, macros, boxes, misses)
         partition_facing(placed, macros, boxes, misses)
+        check_top_regions(placed, macros, boxes, misses)
         check_grid(placed, boxes, misses, "VIA56")
     else:
         check_grid(placed, boxes, misses, "VIA45")

@@ -54,7 +54,7 @@ proc absorb_logic {region} {
     return $added
 }
 
-proc fence {name patterns x0 y0 x1 y1} {
+proc fence {name patterns x0 y0 x1 y1 {extra {}}} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region [expr {round($x0 * 1000)}] [expr {round($y0 * 1000)}] \
@@ -69,6 +69,10 @@ proc fence {name patterns x0 y0 x1 y1} {
             }
         }
     }
+    foreach inst $extra {
+        $region addInst $inst
+        incr members
+    }
     if {!$members} {
         error "fence: no instance under $patterns"
     }
@@ -76,10 +80,10 @@ proc fence {name patterns x0 y0 x1 y1} {
     puts [format "fence: %s holds %d cells in %.1f %.1f %.1f %.1f" $name $members $x0 $y0 $x1 $y1]
 }
 
-# Fences for the stations, in the station channels beside the engine. A
-# fence keeps every other cell out, so only the stations get one: the mesh
-# adapters settle in the north band between their ports and their bank's
-# pins, and the control registers where their wires lead.
+# Fences: the stations in the station channels beside the engine, and each
+# mesh adapter with its bank's reset stage in the north band over its bank.
+# A fence keeps every other cell out, so the control registers and the
+# register port get none and go where their wires lead.
 set partition_top [expr {$row_y + $partition_row_height}]
 set west_station_x0 [expr {[lindex $partition_x 1] + $bank_width + $macro_halo}]
 set west_station_x1 [expr {[lindex $partition_x 2] - $macro_halo}]
@@ -89,3 +93,20 @@ fence west_stations {u_issue_station[01] u_completion_station[01]} \
     $west_station_x0 $row_y $west_station_x1 $partition_top
 fence east_stations {u_issue_station[23] u_completion_station[23]} \
     $east_station_x0 $row_y $east_station_x1 $partition_top
+
+proc reset_stage {inst} {
+    set net [[$inst findITerm rst_n] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "fence: nothing drives rst_n of [$inst getName]"
+}
+
+set band_y0 [expr {$partition_top + $macro_halo}]
+foreach bank {0 1 2 3} index {0 1 3 4} {
+    set x0 [lindex $partition_x $index]
+    fence mesh_adapter$bank [list u_mesh$bank] $x0 $band_y0 [expr {$x0 + $bank_width}] $die_height \
+        [list [reset_stage [lindex $banks $bank]]]
+}

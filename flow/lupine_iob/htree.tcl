@@ -1,0 +1,180 @@
+# clk H-tree: a root buffer at the clock pin, one branch of equal stages to
+# each partition's clock pin, and a sub-tap beside each tap for the top's
+# own registers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set htree_cell BUFx12f_ASAP7_75t_R
+set htree_stages 4
+
+proc um {value} {
+    expr {round($value * $::dbu)}
+}
+
+proc center_of {box} {
+    list [expr {($box xMin + $box xMax) / 2.0 / $::dbu}] [expr {($box yMin + $box yMax) / 2.0 / $::dbu}]
+}
+
+proc add_buffer {name x y input_net} {
+    set master [[ord::get_db] findMaster $::htree_cell]
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $::block $name]
+    $output_net setSigType CLOCK
+    [$inst findITerm Y] connect $output_net
+    lappend ::htree_buffers $inst
+    return $output_net
+}
+
+# Partitions, their clock pins and the north band
+set taps {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [lsearch {slot_bank issue_engine} [$master getName]] < 0} continue
+    set pin [$inst findITerm clk]
+    lassign [center_of [$pin getBBox]] tap_x tap_y
+    lappend taps [list [$inst getName] $pin $tap_x $tap_y]
+}
+if {[llength $taps] != 5} {
+    error "htree: expected 5 partition clock pins, found [llength $taps]"
+}
+set taps [lsort -real -index 2 $taps]
+
+set clock_net [$block findNet clk]
+lassign [center_of [[$block findBTerm clk] getBBox]] root_x root_y
+set die [$block getDieArea]
+set partition_top 0
+foreach tap $taps {
+    set partition_top [expr {max($partition_top, [lindex $tap 3])}]
+}
+set band_y [expr {($partition_top + [$die yMax] / double($dbu)) / 2.0}]
+puts [format "htree: root at %.3f %.3f, north band from %.3f to %.3f um" \
+    $root_x $root_y $partition_top [expr {[$die yMax] / double($dbu)}]]
+
+# Branch paths
+# Every branch has the same stage count and, as near as it can, the longest
+# branch's stage length, so each branch has the same cells and wire and the
+# taps stay matched at every corner. A short branch zigzags along the band
+# to reach that length (the engine's branch is the matched-delay one).
+set longest 0.0
+foreach tap $taps {
+    set longest [expr {max($longest, abs([lindex $tap 2] - $root_x))}]
+}
+set stage_length [expr {$longest / $htree_stages}]
+set die_width [expr {[$die xMax] / double($dbu)}]
+
+proc branch_path {distance} {
+    set stages $::htree_stages
+    set step $::stage_length
+    set best_error 1e9
+    set best {}
+    # Even steps straight to the tap
+    set path {}
+    for {set i 1} {$i <= $stages} {incr i} {
+        lappend path [expr {$distance * $i / double($stages)}]
+    }
+    set best_error [expr {abs(abs($distance) / $stages - $step)}]
+    set best $path
+    # Zigzags of full steps, the last step taking the rest
+    for {set signs 0} {$signs < (1 << ($stages - 1))} {incr signs} {
+        set position 0.0
+        set path {}
+        for {set i 0} {$i < $stages - 1} {incr i} {
+            set position [expr {$position + (($signs >> $i) & 1 ? $step : -$step)}]
+            lappend path $position
+        }
+        lappend path $distance
+        set error [expr {abs(abs($distance - $position) - $step)}]
+        set inside 1
+        foreach point $path {
+            set x [expr {$::root_x + $point}]
+            if {$x < 2.0 || $x > $::die_width - 2.0} {
+                set inside 0
+            }
+        }
+        if {$inside && $error < $best_error - 1e-6} {
+            set best_error $error
+            set best $path
+        }
+    }
+    return $best
+}
+
+# Root buffer on the clock pin, and the first stage of every branch beside it
+set htree_buffers {}
+set root_net [add_buffer htree_root $root_x $band_y $clock_net]
+set htree_nets [list $root_net]
+set htree_report {}
+set subtap_nets {}
+foreach tap $taps {
+    lassign $tap name pin tap_x tap_y
+    set path [branch_path [expr {$tap_x - $root_x}]]
+    set net [add_buffer htree_${name}_0 $root_x $band_y $root_net]
+    lappend htree_nets $net
+    set previous_x $root_x
+    set stage 1
+    set lengths {}
+    foreach point $path {
+        set x [expr {$root_x + $point}]
+        lappend lengths [format %.1f [expr {abs($x - $previous_x)}]]
+        set previous_x $x
+        set feed $net
+        set net [add_buffer htree_${name}_$stage $x $band_y $net]
+        lappend htree_nets $net
+        incr stage
+    }
+
+    # The last stage's net drives the partition pin alone
+    $pin disconnect
+    $pin connect $net
+
+    # Sub-tap for the top's registers, on the same net as the last stage
+    set subtap [add_buffer htree_${name}_subtap $tap_x [expr {$band_y + 0.54}] $feed]
+    lappend subtap_nets $subtap
+    dict set subtap_of $name $subtap
+    dict set tap_x_of $name $tap_x
+    puts [format "htree: %s tap at %.3f um, stage lengths %s um" $name $tap_x [join $lengths " "]]
+}
+
+# The top's own clk registers move to the sub-tap nearest to them
+set moved 0
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst getName] eq "htree_root"} continue
+    lassign [center_of [$inst getBBox]] x y
+    set nearest ""
+    set nearest_distance 1e9
+    dict for {name tap_x} $tap_x_of {
+        if {abs($x - $tap_x) < $nearest_distance} {
+            set nearest_distance [expr {abs($x - $tap_x)}]
+            set nearest $name
+        }
+    }
+    $iterm disconnect
+    $iterm connect [dict get $subtap_of $nearest]
+    dict incr sinks_of $nearest
+    dict lappend zone_pins_of $nearest "[$inst getName]/[[$iterm getMTerm] getName]"
+    incr moved
+}
+dict for {name count} $sinks_of {
+    puts "htree: sub-tap of $name takes $count top registers"
+}
+
+# Legal sites in the band, then the tree stays where it is
+detailed_placement
+foreach inst $htree_buffers {
+    $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $htree_buffers {get_cells [$inst getName]}]
+
+# Trunk on M6 and drops on M7, at double width and spacing
+set htree_net_names [lmap net $htree_nets {$net getName}]
+create_ndr -name htree_wide -width *2 -spacing *2
+foreach name $htree_net_names {
+    assign_ndr -ndr htree_wide -net $name
+}
+set_net_routing -layers M6-M7 [get_nets $htree_net_names]
+set_dont_touch [get_nets $htree_net_names]
+set htree_subtap_names [lmap net $subtap_nets {$net getName}]
