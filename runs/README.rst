@@ -29,6 +29,8 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_first_placement`_ 3             lupine_iob    placement  -37.3     -54.1     +17.8    996             3611
 `lupine_iob_first_placement`_ 4             lupine_iob    placement  +17.8     0         +23.2    624             4180
 `lupine_iob_first_placement`_ 5             lupine_iob    placement  +71.4     0         +23.2    227             4215
+`lupine_iob_first_placement`_ e             lupine_iob    placement  +95.1     0         -4.1     2840            3634
+`lupine_iob_first_placement`_ f             lupine_iob    placement  +72.1     0         +22.2    8279            3833
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst

@@ -11,9 +11,7 @@ The strip is 697.6 x 129.1 um (5.4:1), wider than the plan's 654 um because
 the engine is 162.6 um wide. The partitions stand at x = 24.0, 150.2, 276.5,
 451.1 and 577.3 um, 2.0 um above the south edge, with banks 2 and 3
 mirrored. Every channel is 11.98 um, the widest that keeps the partitions on
-the 48 nm grid of their M4 and M5 pins. The stations fill their channels
-beside the engine, and each mesh adapter its part of the 8.2 um north band.
-The floorplan and scan check passes, with two chains of 2,372 flops on
+the 48 nm grid of their M4 and M5 pins. The floorplan and scan check passes, with two chains of 2,372 flops on
 ``clk`` and one of 91 on ``reg_clk``. The global route after placement has
 no overflow, and the buses over the inner banks take 16% of M6.
 
@@ -99,6 +97,55 @@ driven by its port register alone, and the partition constraints give every
 port a load of 5 fF. A buffer on each partition output, sized for the wire
 that it drives at the top, might take some of them out of the channels.
 That has not been tried.
+
+Third round: fences that hold
+-----------------------------
+
+Runs 1 to 5 did not place what the floorplan meant. The scan swap makes
+each flop anew under its own name, and the new flop was in no fence, while
+the synthesized gates keep no module name and were never in one. The fences
+were therefore nearly empty, yet they still kept every other cell out of
+the north band, the station channels and the west end. In run 5 most of
+mesh adapter 0's flops stood in the plain channel at x = 140 um, the control
+registers in the east station channel and the register port in the south
+band. The swap now keeps a flop in its fence, a fence takes the gates whose
+loads all lie inside it, and the floorplan check holds the stations and the
+adapters to their regions.
+
+With fences that hold, which ones to draw was tried in turn. Runs a, b and c
+used the bank of run E, runs d to f the bank of commit f58207f (113.8 um
+wide):
+
+=====  ===========================================  =======  ========  ===============
+Run    Fences                                       WNS      Overflow  Adapter flops
+                                                                        over their bank
+=====  ===========================================  =======  ========  ===============
+a      none                                         -30.8    1         not checked
+b      stations                                     +23.2    2718      not checked
+c      stations, adapters, west end                 -400.4   733460    not checked
+d      stations, adapters, control registers        -21.1    116596    all
+       over the engine
+e      stations                                     +95.1    2840      559, 160, 468,
+                                                                        601 of 680
+f      stations, adapters                           +72.1    8279      all
+=====  ===========================================  =======  ========  ===============
+
+A fence on the west end (run c) or on the control registers (run d) leaves
+the registers' wide fan-out to the banks and the engine no room nearby, and
+the overflow runs away. With the stations fenced alone (run e) the control
+registers' flops and many buffers crowded the band over bank 1, and 443
+of mesh adapter 1's 680 flops went into the plain channel and 77 into the
+band over bank 0. Run f is kept: stations and
+adapters fenced, the control registers and the register port free. It
+meets timing by 72.1 ps. The tightest paths are the engine's fabric outputs
+to their ports and the control registers' read multiplexer (15 stages,
++89.5 ps). Its overflow is 8,279 tracks, and
+the worst spot (134%) is over bank 1's north-west corner, where mesh
+adapter 1's address bits meet the bank's control pins, with 1.4% of the die
+above 100%.
+
+The control registers settle in the north band over the engine, not in the
+west end of the plan, because a fence there costs far more than it keeps.
 
 Not checked: no clock tree, so the port skew, the tap spread and hold across
 the partitions are open, and the partitions' views carry ideal clocks.
