@@ -227,7 +227,7 @@ module lupine_tb;
   bit        st_hold_tail [MAX_STORES];
   int    st_taken_cycle [MAX_STORES];
   int    st_write_cycle [MAX_STORES];
-  int    st_last_beat_cycle [MAX_STORES];
+  int    st_beat0_cycle [MAX_STORES];
   int    st_cpl_cycle [MAX_STORES];
   int    st_end_cycle [MAX_STORES];
   int    st_status_cycle [MAX_STORES];
@@ -247,6 +247,8 @@ module lupine_tb;
   int  core_auto_count [CORES];
   int  core_open [CORES];
   int  core_open_limit;
+  int  core_period;
+  int  core_next [CORES];
   int  auto_set [$];
   int  auto_retry_percent;
   int  auto_exhaust_percent;
@@ -297,6 +299,13 @@ module lupine_tb;
   int     write_open_store;
   logic [9:0]  write_open_tag;
   logic [51:0] write_open_addr;
+  int     credits_to_keep;
+  int     credits_kept;
+  bit     credit_hold;
+  int     credit_release;
+  int     last_pulse_cycle;
+  int     last_write_cycle;
+  int     link_fall_cycle;
   int     rt_min;
   int     rt_max;
   int     rt_bank [BANKS];
@@ -312,6 +321,9 @@ module lupine_tb;
   int     watch_round_trip;
 
   // Figures
+  bit [3:0] banks_completed;
+  bit     window_on_first_completions;
+  int     window_length;
   int window_start;
   int window_end;
   int     window_writes;
@@ -520,9 +532,11 @@ module lupine_tb;
 
     // Link changes
     if (link_seen && !link) begin
+      link_fall_cycle = cycle;
       pending_cpl.delete();
       fabric_buffer = 0;
       credit_pulses_due = 0;
+      credits_kept = 0;
       bridge_credits = 0;
       if (write_open) begin
         cut_writes++;
@@ -586,9 +600,8 @@ module lupine_tb;
         return;
       if (fab_req_data != payload(id, 1))
         fail($sformatf("second beat data of store %0d differs from its payload", id));
-      st_last_beat_cycle[id] = cycle;
       if (st_state[id] == S_OUT)
-        schedule_completion(id, cycle + pick_round_trip(id));
+        schedule_completion(id, st_beat0_cycle[id] + pick_round_trip(id));
       return;
     end
 
@@ -618,6 +631,8 @@ module lupine_tb;
     if (fab_req_data != payload(id, 0))
       fail($sformatf("first beat data of store %0d differs from its payload", id));
     write_open_store = id;
+    st_beat0_cycle[id] = cycle;
+    last_write_cycle = cycle;
     trace(id, $sformatf("first beat, tag 0x%0h, state %0d", fab_req_tag, st_state[id]));
     if (st_state[id] == S_CUT)
       return;
@@ -715,7 +730,8 @@ module lupine_tb;
     if (st_state[id] != S_OUT)
       return;
     queue_index = st_queue[id];
-    round_trip = int'(cycle - st_last_beat_cycle[id]);
+    banks_completed[store_bank(id)] = 1'b1;
+    round_trip = cycle - st_beat0_cycle[id];
     if (cycle >= window_start && cycle < window_end && round_trip < window_round_trip_min)
       window_round_trip_min = round_trip;
     st_cpl_cycle[id] = cycle;
@@ -756,14 +772,25 @@ module lupine_tb;
     fab_cpl_tag <= send_cpl ? cpl_wire.tag[8:0] : 9'd0;
     fab_cpl_retry <= send_cpl && cpl_wire.store >= 0 && st_attempts[cpl_wire.store] <= st_plan_retries[cpl_wire.store];
 
-    // Buffer drain returns credits
+    // Buffer drain returns credits; a smaller buffer is modelled by keeping some credits back
     if (fabric_buffer > 0 && (fabric_drain_every <= 1 || cycle % fabric_drain_every == 0)) begin
       fabric_buffer--;
-      credit_pulses_due++;
+      if (credits_kept < credits_to_keep)
+        credits_kept++;
+      else
+        credit_pulses_due++;
     end
-    credit_wire = link_seen && credit_pulses_due > 0;
-    if (credit_wire)
+    if (credits_to_keep == 0 && credits_kept > 0) begin
+      credit_pulses_due += credits_kept;
+      credits_kept = 0;
+    end
+    credit_wire = link_seen && credit_pulses_due > 0 && (!credit_hold || credit_release > 0);
+    if (credit_wire) begin
       credit_pulses_due--;
+      if (credit_hold)
+        credit_release--;
+      last_pulse_cycle = cycle + 1;
+    end
     fab_credit <= credit_wire;
   endtask
 
@@ -955,7 +982,8 @@ module lupine_tb;
       core = port * 16 + (drive_pointer[port] + i) % 16;
       if (core_hold[core])
         continue;
-      if (core_fifo[core].size() == 0 && core_auto[core] != AUTO_OFF && core_open[core] < core_open_limit)
+      if (core_fifo[core].size() == 0 && core_auto[core] != AUTO_OFF && core_period == 0
+          && core_open[core] < core_open_limit)
         auto_store(core);
       if (core_fifo[core].size() == 0)
         continue;
@@ -1032,6 +1060,16 @@ module lupine_tb;
         request_monitor(p);
       if (clk_live && cycle % 16 == 0)
         doorbell_watch();
+      if (core_period > 0)
+        for (int c = 0; c < CORES; c++)
+          if (core_auto[c] != AUTO_OFF && cycle >= core_next[c]) begin
+            auto_store(c);
+            core_next[c] += core_period;
+          end
+      if (window_start == 32'h7FFF_FFFF && window_on_first_completions && banks_completed == 4'hF) begin
+        window_start = cycle;
+        window_end = cycle + window_length;
+      end
       fabric_drive();
       for (int p = 0; p < BANKS; p++) begin
         mesh_drive(p);
@@ -1362,6 +1400,9 @@ module lupine_tb;
       core_open[c] = 0;
     end
     core_open_limit = 4;
+    core_period = 0;
+    banks_completed = 0;
+    window_on_first_completions = 0;
     auto_retry_percent = 0;
     auto_exhaust_percent = 0;
     auto_outside_percent = 0;
@@ -1370,6 +1411,13 @@ module lupine_tb;
     fabric_buffer = 0;
     fabric_buffer_peak = 0;
     credit_pulses_due = 0;
+    credits_to_keep = 0;
+    credits_kept = 0;
+    credit_hold = 0;
+    credit_release = 0;
+    last_pulse_cycle = 0;
+    last_write_cycle = 0;
+    link_fall_cycle = 0;
     bridge_credits = 0;
     link_seen = 0;
     write_open = 0;
@@ -1449,46 +1497,54 @@ module lupine_tb;
     end
   endtask
 
-  // Workload: each core rotates over its own 16 queues, the device accepts every write after exactly 999 cycles,
-  // with the specification's workload settings of batch threshold 8 and age period 256
+  // Workload, with the specification's settings: core c of bank b offers a store every 152 cycles, rotating over
+  // queues 16c to 16c + 15; the device accepts every write 999 cycles after its first beat; WINDOW matches, every
+  // QCTL has enable set and threshold 8, BATCH is 4096 and RETRY keeps its reset value. The window opens once
+  // every bank has seen a completion.
   task automatic test_workload();
-    int warm_up;
-    int length;
     int random_length;
-    warm_up = 1100;
-    length = 2000;
+    window_length = 3000;
     random_length = 1000;
-    void'($value$plusargs("window=%d", length));
+    void'($value$plusargs("window=%d", window_length));
     void'($value$plusargs("random_window=%d", random_length));
     setup_clock(1);
-    program_common(32'h0013_57A0, 4, 4, 256);
+    reg_write(REG_WINDOW, 32'h0013_57A0);
+    reg_write(REG_BATCH, 32'd4096);
     program_contexts(0, QUEUES, 32'hA5C_5F8_2D, 0);
     reg_write(REG_QCTL_ALL, 32'h81);
     setup_clock(0);
     mark("traffic");
     rt_min = 999;
     rt_max = 999;
-    doorbell_bound = 5 * 256 + 5 * 256 + 64;
+    doorbell_bound = 5 * 4096 + 5 * 256 + 64;
     core_open_limit = 1 << 20;
-    wait_cycles(1);
-    start_window(warm_up, length);
-    for (int c = 0; c < CORES; c++)
+    core_period = 152;
+    for (int c = 0; c < CORES; c++) begin
+      core_next[c] = cycle + 1 + c * 152 / CORES;
       core_auto[c] = AUTO_ROTATE;
-    wait_cycles(warm_up + length);
-    $display("FIGURE fabric_writes_per_kcycle %0d", window_writes * 1000 / length);
+    end
+    window_on_first_completions = 1;
+    while (window_start == 32'h7FFF_FFFF)
+      wait_cycles(1);
+    mark("window");
+    wait_cycles(window_length);
+    $display("FIGURE fabric_writes_per_kcycle %0d", window_writes * 1000 / window_length);
     $display("FIGURE device_round_trip_cycles %0d", window_round_trip_min);
     print_peaks();
-    $display("workload_window cycles %0d writes %0d accepts %0d doorbells %0d", length, window_writes, window_accepts, window_doorbells);
+    $display("workload_window cycles %0d writes %0d accepts %0d doorbells %0d", window_length, window_writes, window_accepts, window_doorbells);
     if (window_doorbells > 0)
       $display("workload_writes_per_doorbell %0d.%0d", window_accepts / window_doorbells, (window_accepts * 10 / window_doorbells) % 10);
     $display("workload_fabric_beats_per_kcycle %0d (writes %0d, doorbells %0d)",
-             (2 * window_writes + window_doorbells) * 1000 / length, 2 * window_writes * 1000 / length, window_doorbells * 1000 / length);
+             (2 * window_writes + window_doorbells) * 1000 / window_length, 2 * window_writes * 1000 / window_length,
+             window_doorbells * 1000 / window_length);
     if (window_round_trip_min != 999)
       fail($sformatf("shortest device round trip in the window is %0d, the workload states 999", window_round_trip_min));
     if (window_doorbells > 0 && window_accepts < 4 * window_doorbells)
       fail($sformatf("doorbells cover %0d writes each on average, the port budget needs at least 4", window_accepts / window_doorbells));
 
-    // Random queues at the same round trip
+    // Random queues at the same round trip, offered as fast as the ports take them
+    window_on_first_completions = 0;
+    core_period = 0;
     for (int p = 0; p < BANKS; p++) begin
       held_peak[p] = 0;
       live_peak[p] = 0;
@@ -1668,11 +1724,39 @@ module lupine_tb;
     check_counters();
   endtask
 
-  // clk reset alone in mid-traffic, repeated until a fabric write has been cut between its beats
+  // The bridge, starved of credits with writes waiting, gets two credits; returns the cycle of the second
+  task automatic starve_and_release(output int second_pulse);
+    int waited;
+    credit_hold = 1;
+    credit_release = 0;
+    waited = 0;
+    while (bridge_credits != 0 || write_open || waited < 12) begin
+      wait_cycles(1);
+      waited = (bridge_credits == 0 && !write_open) ? waited + 1 : 0;
+    end
+    credit_release = 2;
+    while (credit_release != 0)
+      wait_cycles(1);
+    second_pulse = last_pulse_cycle;
+  endtask
+
+  task automatic post_reset_checks(bit first);
+    reg_check(ctx_lo_address(5));
+    wait_link();
+    reg_check(qctl_address(5));
+    if (first)
+      reg_check(REG_WINDOW);
+  endtask
+
+  // clk reset alone in mid-traffic, then a reset timed to cut a fabric write between its beats
   task automatic test_clk_reset();
-    int phase;
     int cut_store;
     int first_store;
+    int reset_delay;
+    int credit_delay;
+    int second_pulse;
+    int release_cycle;
+    int assert_cycle;
     setup_clock(1);
     program_common(32'h000A_BCD0, 4, 1, 32);
     program_contexts(0, 16, 32'h777_ABC_E1, 2);
@@ -1682,80 +1766,114 @@ module lupine_tb;
     rt_min = 60;
     rt_max = 200;
     doorbell_bound = 5 * 32 + 5 * 16 + 64;
-    for (phase = 0; phase < 3; phase++) begin
-      for (int core = 0; core < CORES; core++)
-        core_auto[core] = (core == 2) ? AUTO_OFF : AUTO_SET;
-      for (int p = 0; p < BANKS; p++) begin
-        rsp_mode[p] = 1;
-        rsp_ready_percent[p] = 70;
-      end
-      wait_cycles(200);
-
-      // A store of core 2 stops between its beats
-      cut_store = -1;
-      if (phase == 0) begin
-        cut_store = store(2, 7);
-        st_hold_tail[cut_store] = 1;
-        while (drive_state[0] != DRIVE_HOLD)
-          wait_cycles(1);
-      end
-
-      // Reset a few cycles after a first beat on the fabric
-      while (!(fab_req_valid === 1'b1 && fab_req_last === 1'b0 && fab_req_tag[9] === 1'b0))
-        @(posedge clk);
-      repeat (phase) @(posedge clk);
-      stop_auto();
-      for (int c = 0; c < CORES; c++) begin
-        for (int i = 0; i < core_fifo[c].size(); i++) begin
-          st_state[core_fifo[c][i]] = S_CUT;
-          core_open[c]--;
-        end
-        core_fifo[c].delete();
-      end
-      check_reg_ack_in_reset = 1;
-      fork
-        clk_reset(40);
-        begin
-          wait_cycles(16);
-          if (cut_store >= 0)
-            tail_release[0] = 1;
-          if (phase == 0) begin
-            first_store = new_store(20, 5, 0);
-            st_addr[first_store][51:20] = 0;
-          end
-
-          // An access raised in reset is served once the reset ends
-          wait_cycles(8);
-          reg_check(REG_RETRY);
-        end
-      join
-      check_reg_ack_in_reset = 0;
-
-      // Accesses in the first cycles after the reset ends; contexts are kept
-      reg_check(ctx_lo_address(5));
-      wait_link();
-      reg_check(qctl_address(5));
-      if (phase == 0)
-        wait_status(first_store, 400);
-      for (int p = 0; p < BANKS; p++)
-        rsp_mode[p] = 0;
-
-      // Programmed again, contexts aside
-      program_common(32'h000A_BCD0, 4, 1, 32);
-      reg_write(REG_QCTL_ALL, 32'h21);
-      for (int core = 0; core < CORES; core++)
-        core_auto[core] = AUTO_SET;
-      wait_cycles(200);
-      stop_auto();
-      wait_drain(2000);
-      wait_doorbells();
-      check_counters();
-      $display("clk_reset phase %0d: %0d writes cut between their beats so far", phase, cut_writes);
-      if (cut_writes > 0)
-        break;
+    for (int core = 0; core < CORES; core++)
+      core_auto[core] = (core == 2) ? AUTO_OFF : AUTO_SET;
+    for (int p = 0; p < BANKS; p++) begin
+      rsp_mode[p] = 1;
+      rsp_ready_percent[p] = 70;
     end
+    wait_cycles(200);
+
+    // A store of core 2 stops between its beats, and the reset comes with writes outstanding
+    cut_store = store(2, 7);
+    st_hold_tail[cut_store] = 1;
+    while (drive_state[0] != DRIVE_HOLD)
+      wait_cycles(1);
+    stop_auto();
+    drop_queued_stores();
+    check_reg_ack_in_reset = 1;
+    fork
+      clk_reset(40);
+      begin
+        wait_cycles(16);
+        tail_release[0] = 1;
+        first_store = new_store(20, 5, 0);
+        st_addr[first_store][51:20] = 0;
+
+        // An access raised in reset is served once the reset ends
+        wait_cycles(8);
+        reg_check(REG_RETRY);
+      end
+    join
+    check_reg_ack_in_reset = 0;
+    reset_delay = link_fall_cycle - 1 - reset_assert_cycle;
+    $display("clk_reset: fab_link fell %0d cycles after rst_n", reset_delay);
+
+    // Accesses in the first cycles after the reset ends; contexts are kept, the rest is reset
+    post_reset_checks(1);
+    wait_status(first_store, 400);
+    for (int p = 0; p < BANKS; p++)
+      rsp_mode[p] = 0;
+
+    // Programmed again, contexts aside, so that no doorbell falls due; the credit loop is measured
+    program_common(32'h000A_BCD0, 4, 1, 4096);
+    reg_write(REG_QCTL_ALL, 32'hF1);
+    doorbell_bound = 5 * 4096 + 5 * 16 + 64;
+    for (int core = 0; core < CORES; core++)
+      core_auto[core] = AUTO_SET;
+    wait_cycles(100);
+    starve_and_release(second_pulse);
+    while (last_write_cycle <= second_pulse)
+      wait_cycles(1);
+    credit_delay = last_write_cycle - second_pulse;
+    credit_hold = 0;
+    $display("clk_reset: a write leaves %0d cycles after the second of two credits", credit_delay);
+    stop_auto();
+    wait_drain(2000);
+    check_counters();
+
+    // Starved again, two credits, and the reset timed to land between that write's beats
+    for (int core = 0; core < CORES; core++)
+      core_auto[core] = AUTO_SET;
+    wait_cycles(100);
+    credit_hold = 1;
+    credit_release = 0;
+    while (bridge_credits != 0 || write_open)
+      wait_cycles(1);
+    wait_cycles(12);
+    release_cycle = cycle + 8;
+    assert_cycle = release_cycle + 3 + credit_delay - reset_delay;
+    fork
+      begin
+        while (cycle < release_cycle)
+          wait_cycles(1);
+        credit_release = 2;
+      end
+      begin
+        while (cycle < assert_cycle - 1)
+          wait_cycles(1);
+        stop_auto();
+        drop_queued_stores();
+        clk_reset(40);
+      end
+    join
+    credit_hold = 0;
+    $display("clk_reset: %0d writes cut between their beats", cut_writes);
     if (cut_writes == 0)
-      fail("no fabric write was cut between its beats by the resets");
+      fail("the reset timed from the credit loop cut no fabric write between its beats");
+
+    // After the second reset
+    post_reset_checks(0);
+    program_common(32'h000A_BCD0, 4, 1, 32);
+    reg_write(REG_QCTL_ALL, 32'h21);
+    doorbell_bound = 5 * 32 + 5 * 16 + 64;
+    for (int core = 0; core < CORES; core++)
+      core_auto[core] = AUTO_SET;
+    wait_cycles(200);
+    stop_auto();
+    wait_drain(2000);
+    wait_doorbells();
+    check_counters();
+  endtask
+
+  task automatic drop_queued_stores();
+    for (int c = 0; c < CORES; c++) begin
+      for (int i = 0; i < core_fifo[c].size(); i++) begin
+        st_state[core_fifo[c][i]] = S_CUT;
+        core_open[c]--;
+      end
+      core_fifo[c].delete();
+    end
   endtask
 
   // reg_clk reset alone in mid-access
@@ -1940,16 +2058,18 @@ module lupine_tb;
 
     // Credits exhausted: a small, slow fabric buffer
     mark("credits");
-    fabric_depth = 3;
+    credits_to_keep = fabric_depth - 3;
     fabric_drain_every = 5;
+    fabric_buffer_peak = 0;
     core_open_limit = 1;
     for (int core = 0; core < CORES; core += 3)
       core_auto[core] = AUTO_SET;
     wait_cycles(200);
     stop_auto();
     wait_drain(6000);
-    $display("limits: fabric buffer of %0d beats drained every %0d cycles, peak %0d", fabric_depth, fabric_drain_every, fabric_buffer_peak);
-    fabric_depth = 16;
+    $display("limits: %0d credits in use, drained every %0d cycles, peak %0d beats in the fabric buffer",
+             fabric_depth - credits_to_keep, fabric_drain_every, fabric_buffer_peak);
+    credits_to_keep = 0;
     fabric_drain_every = 1;
 
     // Long back-pressure on the responses of bank 2, and completions of bank 3 tags meanwhile
