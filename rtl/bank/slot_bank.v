@@ -44,6 +44,15 @@ module slot_bank #(
     // Chains are stitched after placement
     assign scan_out = 6'd0;
 
+    // Reset pin register
+    // The reset reaches about 9,000 flops, so it is registered here like every other port and
+    // spreads over a full cycle. The bank enters and leaves reset one cycle after its pin.
+    reg reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     // Configuration and completion pin registers
     reg [31:0] window;
     reg [3:0]  retry_limit;
@@ -53,7 +62,7 @@ module slot_bank #(
     reg [1:0]  completion_code;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             completion_valid <= 1'b0;
         end else begin
             completion_valid <= cpl_valid;
@@ -75,7 +84,7 @@ module slot_bank #(
 
     bank_mesh_input u_mesh_input (
         .clk                 (clk),
-        .rst_n               (rst_n),
+        .rst_n               (reset_n),
         .scan_en             (scan_en),
         .mesh_req_valid      (mesh_req_valid),
         .mesh_req_ready      (mesh_req_ready),
@@ -102,7 +111,7 @@ module slot_bank #(
         .SLOTS (SLOTS)
     ) u_free_list (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (reset_n),
         .free_vector    (free_vector),
         .take           (first_valid),
         .give           (status_taken),
@@ -126,7 +135,7 @@ module slot_bank #(
         .SLOTS (SLOTS)
     ) u_slot_table (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .scan_en      (scan_en),
         .first_valid  (first_valid),
         .first_slot   (free_slot),
@@ -191,7 +200,7 @@ module slot_bank #(
         .SLOTS (SLOTS)
     ) u_scheduler (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .ready_vector (ready_vector),
         .iss_credit   (iss_credit),
         .read_grant   (read_grant),
@@ -201,7 +210,7 @@ module slot_bank #(
 
     bank_issue_output u_issue_output (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (reset_n),
         .scan_en    (scan_en),
         .read_grant (read_grant),
         .read_slot  (pick_slot),
@@ -223,7 +232,7 @@ module slot_bank #(
         .SLOTS (SLOTS)
     ) u_status_queue (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .scan_en         (scan_en),
         .push            (status_push),
         .push_slot       (status_slot),

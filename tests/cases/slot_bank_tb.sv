@@ -411,18 +411,19 @@ module slot_bank_tb;
     // Mesh port rules
     int live_stores;
     bit expect_second = 1'b0;
-    bit reset_seen = 1'b0;
+    int reset_edges = 0;
 
-    // Ready is a flop with a synchronous reset, so it is low from the second edge in reset
+    // The bank registers its reset pin and its ready flop has a synchronous reset, so ready is
+    // low from the third edge in reset
     always @(posedge clk) begin
         if (!rst_n) begin
-            if (mesh_req_ready && reset_seen) begin
+            if (mesh_req_ready && reset_edges >= 2) begin
                 fail("ready high in reset");
             end
-            reset_seen = 1'b1;
+            reset_edges++;
             expect_second = 1'b0;
         end else begin
-            reset_seen = 1'b0;
+            reset_edges = 0;
         end
         if (rst_n && mesh_req_valid && mesh_req_ready) begin
             if (!expect_second && !mesh_req_last) begin
