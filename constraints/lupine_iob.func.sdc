@@ -75,13 +75,13 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
-# rst_n is asserted at any time and only reaches the clear pins of its synchronizer, so it gets a bound of one clk period and no hold check.
+# rst_n is asserted at any time and reaches only the clear pins of its two reset synchronizers (on clk and on reg_clk), so it gets a bound of one clk period and no hold check.
 set_max_delay -ignore_clock_latency 833 -from [get_ports rst_n]
-# Hold is meaningless for an asynchronous assertion, as above.
+# Hold has no meaning for an asynchronous assertion, as above.
 set_false_path -hold -from [get_ports rst_n]
 # reg_rst_n likewise reaches only the clear pins of its own synchronizer on reg_clk.
 set_max_delay -ignore_clock_latency 833 -from [get_ports reg_rst_n]
-# Hold is meaningless for an asynchronous assertion, as above.
+# Hold has no meaning for an asynchronous assertion, as above.
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Register handshake between reg_clk and clk
