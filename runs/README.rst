@@ -21,6 +21,7 @@ Run                                         Level         Stage      WNS (ps)  T
 `slot_bank_payload_rows`_ F                 slot_bank     placement  +40.2     0         -6.9     553             5873
 `slot_bank_payload_rows`_ G                 slot_bank     placement  +51.1     0         -6.9     2283            5862
 `slot_bank_payload_rows`_ H                 slot_bank     placement  +45.0     0         -6.9     1123            5862
+`slot_bank_payload_rows`_ I                 slot_bank     placement  +37.3     0         -6.9     82              5777
 `issue_engine_first_placement`_ six         issue_engine  placement  +15.4     0         -6.8     109             11771
 `issue_engine_first_placement`_ seven       issue_engine  placement  +21.2     0         -6.8     3               11776
 `issue_engine_first_placement`_ repair      issue_engine  placement  +44.3     0         -6.8     5               11805
@@ -31,6 +32,8 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_first_placement`_ 5             lupine_iob    placement  +71.4     0         +23.2    227             4215
 `lupine_iob_first_placement`_ e             lupine_iob    placement  +95.1     0         -4.1     2840            3634
 `lupine_iob_first_placement`_ f             lupine_iob    placement  +72.1     0         +22.2    8279            3833
+`lupine_iob_first_placement`_ g             lupine_iob    placement  +55.0     0         +21.6    21168           3859
+`lupine_iob_first_placement`_ h             lupine_iob    placement  +94.9     0         +23.2    6540            3847
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst

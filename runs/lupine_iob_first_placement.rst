@@ -113,7 +113,7 @@ loads all lie inside it, and the floorplan check holds the stations and the
 adapters to their regions.
 
 With fences that hold, which ones to draw was tried in turn. Runs a, b and c
-used the bank of run E, runs d to f the bank of commit f58207f (113.8 um
+used the bank of run E, runs d to g the bank of commit f58207f (113.8 um
 wide):
 
 =====  ===========================================  =======  ========  ===============
@@ -128,6 +128,8 @@ d      stations, adapters, control registers        -21.1    116596    all
 e      stations                                     +95.1    2840      559, 160, 468,
                                                                         601 of 680
 f      stations, adapters                           +72.1    8279      all
+g      as f, bank controls at the east end          +55.0    21168     all
+h      as f, bank of commit 737b402                 +94.9    6540      all
 =====  ===========================================  =======  ========  ===============
 
 A fence on the west end (run c) or on the control registers (run d) leaves
@@ -146,6 +148,14 @@ above 100%.
 
 The control registers settle in the north band over the engine, not in the
 west end of the plan, because a fence there costs far more than it keeps.
+
+Run g moved each bank's controls to the east end of its north edge, which
+faces the engine and the control registers in every copy. The bank alone
+gained (132 against 185 tracks), but the top's overflow rose to 21,168
+with the worst spot (147%) in the south band under the west station
+channel, so the controls stay at the west end. On the bank of commit
+737b402, which registers its reset at the pin, the kept layout (run h)
+meets timing by 94.9 ps with an overflow of 6,540 tracks.
 
 Not checked: no clock tree, so the port skew, the tap spread and hold across
 the partitions are open, and the partitions' views carry ideal clocks.

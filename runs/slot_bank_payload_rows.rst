@@ -91,3 +91,8 @@ Placement that looks at routes as well (``global_placement
 -routability_driven``) gave run F's layout again, to the last track, so the
 congestion stays below the point at which it swells cells. The flow does
 not set it.
+
+The bank of commit 737b402 registers its reset at the pin. With the kept
+layout (run I) it is 113.4 x 118.8 um at 61.8%, meets timing by 37.3 ps,
+and overflows by 82 tracks. Its deepest paths run from the scheduler and
+the status queue into a slot's state, 14 to 17 stages.
