@@ -56,41 +56,76 @@ proc leaf_nets {root_name} {
     return $leaves
 }
 
-proc net_driver_center {net} {
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            return [$iterm getInst]
         }
     }
-    return {}
+    return NULL
 }
 
-# Each SRAM clock pin joins the leaf net of its old net whose driver stands
-# nearest, so it is clocked with the flops around it.
+proc inst_input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# An SRAM clock pin loads 25 fF, more than a whole leaf of flops, so it
+# never joins a leaf net. Each pin gets a buffer of its own at the leaf
+# level, fed by the net that feeds the nearest leaf buffer of its old net.
 proc attach_macro_clocks {detached} {
     set block [ord::get_db_block]
+    set buffers {}
     foreach entry $detached {
         lassign $entry inst_name pin_name root_name
         set iterm [[$block findInst $inst_name] findITerm $pin_name]
         lassign [$iterm getAvgXY] found x y
-        set best ""
+        set best NULL
         set best_distance inf
         foreach net [leaf_nets $root_name] {
-            lassign [net_driver_center $net] driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            set box [[net_driver $net] getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
             if {$distance < $best_distance} {
                 set best $net
                 set best_distance $distance
             }
         }
-        if {$best eq ""} {
+        if {$best eq "NULL"} {
             error "clock: no register leaf under $root_name for $inst_name/$pin_name"
         }
-        $iterm connect $best
-        puts [format "clock: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
-            [expr {$best_distance / 1000.0}]]
+        set leaf_buffer [net_driver $best]
+        $iterm connect [inst_input_net $leaf_buffer]
+        set pin [get_pins [get_full_name [get_cells $inst_name]]/$pin_name]
+        lappend buffers [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $pin \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_macro -net_name clock_macro] $pin
     }
+    puts "clock: [expr {[llength $buffers] / 2}] SRAM clock pins on buffers of their own at the leaf level"
+    return $buffers
+}
+
+# Each SRAM clock buffer takes the size whose arrival at the slow corner
+# comes closest to the registers' mean.
+proc balance_macro_clocks {buffers sizes} {
+    estimate_parasitics -placement
+    set mean [lindex [clock_arrivals ss [register_clock_pins]] 1]
+    foreach {buffer pin} $buffers {
+        set best {}
+        foreach size $sizes {
+            replace_cell $buffer $size
+            estimate_parasitics -placement
+            set arrival [lindex [clock_arrivals ss [list $pin]] 1]
+            if {![llength $best] || abs($arrival - $mean) < abs([lindex $best 1] - $mean)} {
+                set best [list $size $arrival]
+            }
+        }
+        replace_cell $buffer [lindex $best 0]
+        puts [format "clock: %s on %s at %.1f ps, registers %.1f ps" [get_full_name $pin] {*}$best $mean]
+    }
+    estimate_parasitics -placement
 }
 
 # Clock arrival at register and SRAM clock pins, midway between early and
@@ -110,10 +145,11 @@ proc clock_arrivals {scene pins} {
         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
+# Flop clock pins, named CLK in every ASAP7 flop
 proc register_clock_pins {} {
     set pins {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {![get_property [$pin instance] is_macro]} {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
             lappend pins $pin
         }
     }
@@ -122,15 +158,59 @@ proc register_clock_pins {} {
 
 proc macro_clock_pins {} {
     set pins {}
-    foreach inst [get_cells -quiet -filter "is_macro"] {
-        foreach name $::macro_clock_pins {
-            set pin [get_pins -quiet [get_full_name $inst]/$name]
-            if {[llength $pin]} {
-                lappend pins {*}$pin
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in $::macro_clock_pins && [$iterm getNet] ne "NULL"} {
+                lappend pins [get_pins [get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]]
             }
         }
     }
     return $pins
+}
+
+proc slow_insertion {} {
+    estimate_parasitics -placement
+    lindex [clock_arrivals ss [register_clock_pins]] 1
+}
+
+# Buffers after the clock port until the mean insertion at the slow corner
+# is within the tolerance of the target. One buffer moves it by 15 to 25 ps,
+# so the last two take the pair of sizes that comes closest.
+proc add_root_delay {target tolerance sizes} {
+    set insertion [slow_insertion]
+    puts [format "clock: insertion at ss %.1f ps before root delay, target %.1f ps" $insertion $target]
+    set added {}
+    while {$target - $insertion > $tolerance} {
+        set root_net [[[ord::get_db_block] findBTerm clk] getNet]
+        lappend added [insert_buffer -buffer_cell [lindex $sizes 0] -net [$root_net getName] \
+            -buffer_name clock_root_delay -net_name clock_root_delay]
+        set best {}
+        set last [lrange $added end-1 end]
+        foreach first_size [expr {[llength $last] > 1 ? $sizes : [list {}]}] {
+            if {$first_size ne ""} {
+                replace_cell [lindex $last 0] $first_size
+            }
+            foreach size $sizes {
+                replace_cell [lindex $last end] $size
+                set insertion [slow_insertion]
+                if {![llength $best] || abs($insertion - $target) < abs([lindex $best 2] - $target)} {
+                    set best [list $first_size $size $insertion]
+                }
+            }
+        }
+        lassign $best first_size size insertion
+        if {$first_size ne ""} {
+            replace_cell [lindex $last 0] $first_size
+        }
+        replace_cell [lindex $last end] $size
+        set insertion [slow_insertion]
+    }
+    puts [format "clock: root delay cells %s, insertion at ss %.1f ps" \
+        [lmap buffer $added {get_property $buffer ref_name}] $insertion]
+    if {abs($insertion - $target) > $tolerance} {
+        error [format "clock: insertion %.1f ps misses the target of %.1f ps by over %.1f ps" $insertion $target $tolerance]
+    }
 }
 
 # Insertion and spread at the registers and SRAMs of each corner

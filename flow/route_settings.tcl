@@ -1,0 +1,32 @@
+# Settings of the stages after placement, shared by both partitions
+
+# Cells
+# Scan flops may be resized, which placement barred, because a weak SDFHx1
+# at a port can't drive its wire in time. The HB delay cells, which the
+# platform's xp pattern bars, are freed for hold repair.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+set hold_delay_cells {HB*xp67_ASAP7_75t_*}
+
+# Clock tree
+set clock_layers M4-M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 60
+
+# Insertion shared by both partition kinds
+# Both kinds are built to the same mean insertion at the slow corner, from
+# the clock pin to the flops. The engine's own tree reaches about 310 ps,
+# and the bank makes up the rest with buffers after its clock pin.
+set clock_insertion_target 310
+set clock_insertion_tolerance 4
+set clock_root_delays {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+# Repair margins
+# Hold keeps 5 ps in hand for flat timing, where a partition's hold reads
+# a few ps worse than alone.
+set setup_margin 10
+set hold_margin 5
+
+# Global route capacity kept back on each layer for the detailed router
+set layer_adjustments {M2-M5 0.20}
