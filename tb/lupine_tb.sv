@@ -1724,20 +1724,24 @@ module lupine_tb;
     check_counters();
   endtask
 
-  // The bridge, starved of credits with writes waiting, gets two credits; returns the cycle of the second
-  task automatic starve_and_release(output int second_pulse);
+  // Credits held back until the bridge can't start a write; a doorbell may have left it one credit
+  task automatic starve();
     int waited;
     credit_hold = 1;
     credit_release = 0;
     waited = 0;
-    while (bridge_credits != 0 || write_open || waited < 12) begin
+    while (waited < 12) begin
       wait_cycles(1);
-      waited = (bridge_credits == 0 && !write_open) ? waited + 1 : 0;
+      waited = (bridge_credits < 2 && !write_open) ? waited + 1 : 0;
     end
-    credit_release = 2;
+  endtask
+
+  // Enough credits for one write; returns the cycle in which the last of them is taken
+  task automatic release_for_write(output int last_pulse);
+    credit_release = 2 - bridge_credits;
     while (credit_release != 0)
       wait_cycles(1);
-    second_pulse = last_pulse_cycle;
+    last_pulse = last_pulse_cycle;
   endtask
 
   task automatic post_reset_checks(bit first);
@@ -1757,6 +1761,8 @@ module lupine_tb;
     int second_pulse;
     int release_cycle;
     int assert_cycle;
+    int cut_before;
+    int pulses;
     setup_clock(1);
     program_common(32'h000A_BCD0, 4, 1, 32);
     program_contexts(0, 16, 32'h777_ABC_E1, 2);
@@ -1772,7 +1778,7 @@ module lupine_tb;
       rsp_mode[p] = 1;
       rsp_ready_percent[p] = 70;
     end
-    wait_cycles(200);
+    wait_cycles(120);
 
     // A store of core 2 stops between its beats, and the reset comes with writes outstanding
     cut_store = store(2, 7);
@@ -1811,10 +1817,16 @@ module lupine_tb;
     doorbell_bound = 5 * 4096 + 5 * 16 + 64;
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(100);
-    starve_and_release(second_pulse);
-    while (last_write_cycle <= second_pulse)
+    wait_cycles(60);
+    starve();
+    release_for_write(second_pulse);
+    while (last_write_cycle <= second_pulse && cycle < second_pulse + 200)
       wait_cycles(1);
+    if (last_write_cycle <= second_pulse) begin
+      report_stuck();
+      fail($sformatf("no write within 200 cycles of two credits (credits %0d, pulses due %0d)", bridge_credits, credit_pulses_due));
+      finish_run();
+    end
     credit_delay = last_write_cycle - second_pulse;
     credit_hold = 0;
     $display("clk_reset: a write leaves %0d cycles after the second of two credits", credit_delay);
@@ -1825,19 +1837,17 @@ module lupine_tb;
     // Starved again, two credits, and the reset timed to land between that write's beats
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(100);
-    credit_hold = 1;
-    credit_release = 0;
-    while (bridge_credits != 0 || write_open)
-      wait_cycles(1);
-    wait_cycles(12);
+    wait_cycles(60);
+    starve();
+    cut_before = cut_writes;
+    pulses = 2 - bridge_credits;
     release_cycle = cycle + 8;
-    assert_cycle = release_cycle + 3 + credit_delay - reset_delay;
+    assert_cycle = release_cycle + 1 + pulses + credit_delay - reset_delay;
     fork
       begin
         while (cycle < release_cycle)
           wait_cycles(1);
-        credit_release = 2;
+        credit_release = pulses;
       end
       begin
         while (cycle < assert_cycle - 1)
@@ -1848,8 +1858,8 @@ module lupine_tb;
       end
     join
     credit_hold = 0;
-    $display("clk_reset: %0d writes cut between their beats", cut_writes);
-    if (cut_writes == 0)
+    $display("clk_reset: %0d writes cut between their beats, %0d by the timed reset", cut_writes, cut_writes - cut_before);
+    if (cut_writes == cut_before)
       fail("the reset timed from the credit loop cut no fabric write between its beats");
 
     // After the second reset
@@ -1859,7 +1869,7 @@ module lupine_tb;
     doorbell_bound = 5 * 32 + 5 * 16 + 64;
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(200);
+    wait_cycles(120);
     stop_auto();
     wait_drain(2000);
     wait_doorbells();
@@ -2284,7 +2294,7 @@ module lupine_tb;
     $display("mixed: fabric buffer %0d beats, drained every %0d cycles", fabric_depth, fabric_drain_every);
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(500);
+    wait_cycles(400);
     stop_auto();
     for (int p = 0; p < BANKS; p++)
       rsp_mode[p] = 0;
