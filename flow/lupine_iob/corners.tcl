@@ -33,3 +33,28 @@ foreach corner {SS FF} {
 read_db $::env(START_DB)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+
+# New cells in a fence
+# The mesh adapters' fences cover the band over every bank and keep other
+# cells out, so a clock, hold or repair buffer that lands in one joins it
+# rather than being pushed to the nearest channel.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set regions [$block getRegions]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach region $regions {
+            foreach boundary [$region getBoundaries] {
+                if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
+                    $region addInst $inst
+                    incr joined
+                }
+            }
+        }
+    }
+    puts "fences: $joined new cells joined the fence they stand in"
+}

@@ -1,17 +1,25 @@
 # Top clock tree stage: the clk H-tree, local trees under its sub-taps and on reg_clk, then repair at both corners
 
 source [file join [file dirname [info script]] corners.tcl]
+source $flow_dir/common/pins.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/$design/setup.tcl
+
+# Cells
+# The HB delay cells stay usable for hold repair, as the platform's xp
+# pattern would bar them too.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB*xp67_ASAP7_75t_*}
 set_routing_layers -signal $route_layers -clock $route_layers
 
 source $flow_dir/$design/htree.tcl
 
 # Local trees
 # Only the sub-tap nets and reg_clk are listed, so the H-tree above them is
-# kept as built.
-clock_tree_synthesis -clk_nets [concat $htree_subtap_names reg_clk]
+# kept as built. The trees are built without timing, because flops are never
+# clocked late for hold.
+clock_tree_synthesis -clk_nets [concat $htree_subtap_names reg_clk] -no_timing -max_skew 20 -max_slew 60 \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -35,35 +43,58 @@ proc mean_arrival {pins} {
 }
 
 # Sub-taps balanced to the partitions
-# A zone of top registers gets whole delay buffers at its sub-tap until its
-# mean arrival is within half a buffer of the flops of its partition, which
-# sit the view's insertion behind the partition's clock pin.
-set delay_cell BUFx4_ASAP7_75t_R
-foreach tap $taps {
-    lassign $tap name pin tap_x
-    set partition [[[$block findInst $name] getMaster] getName]
-    set target [expr {[get_property [get_pins $name/clk] arrival_max_rise] + [view_insertion $partition]}]
-    set zone_pins [dict get $zone_pins_of $name]
+# A zone of top registers gets whole delay buffers behind its sub-tap until
+# its mean arrival is within half a buffer of the flops of its partition,
+# which sit the view's insertion behind the partition's clock pin.
+proc add_delay {name} {
+    set net [$::block findNet [get_full_name [get_nets -of_objects [get_pins htree_${name}_subtap/Y]]]]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [[$::block findInst htree_${name}_subtap] findITerm Y]]
+    set count [llength [lsearch -all [lmap inst $::htree_buffers {$inst getName}] htree_${name}_delay*]]
+    lassign [center_of [[$::block findInst htree_${name}_subtap] getBBox]] x y
+    set output [add_buffer htree_${name}_delay$count [expr {$x + 1.0 + $count}] $y $net]
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+}
+
+# A placed view has no tree and a clock pin that carries every flop, so
+# its zones are left unbalanced, and boundary hold waits for the routed views.
+set routed_views 1
+foreach partition $partitions {
+    if {[view_insertion $partition] == 0} {
+        puts "cts: the $partition view has no clock tree, so no zone is balanced"
+        set routed_views 0
+    }
+}
+dict for {zone branch} [expr {$routed_views ? $branch_of : {}}] {
+    set partition [[[$block findInst $branch] getMaster] getName]
+    set target [expr {[get_property [get_pins $branch/clk] arrival_max_rise] + [view_insertion $partition]}]
+    set zone_pins [dict get $zone_pins_of $zone]
     set before [mean_arrival $zone_pins]
     set added 0
     set step 0.0
     while {$added < 40} {
-        set late [expr {$target - [mean_arrival $zone_pins]}]
-        if {$late < max($step, 10.0) / 2.0} break
-        set driver [get_pins htree_${name}_subtap/Y]
-        set location [list [expr {$tap_x + 1.0}] [expr {$band_y - 1.0}]]
+        set early [expr {$target - [mean_arrival $zone_pins]}]
+        if {$early < max($step, 10.0) / 2.0} break
         set start [mean_arrival $zone_pins]
-        insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $driver]] \
-            -location $location -buffer_name htree_${name}_delay -net_name htree_${name}_delay
+        add_delay $zone
+        estimate_parasitics -placement
         set step [expr {[mean_arrival $zone_pins] - $start}]
         incr added
     }
-    puts [format "cts: %s tap %.1f ps, target %.1f ps, zone of %d registers from %.1f to %.1f ps with %d delay buffers" \
-        $name [get_property [get_pins $name/clk] arrival_max_rise] $target [llength $zone_pins] \
-        $before [mean_arrival $zone_pins] $added]
+    puts [format "cts: zone %s target %.1f ps, %d registers from %.1f to %.1f ps with %d delay buffers" \
+        $zone $target [llength $zone_pins] $before [mean_arrival $zone_pins] $added]
 }
 
-# Tap arrivals, late at the slow corner and early at the fast one
+# The inputs of the last stages show the H-tree's own match, whatever the
+# partitions' pins load.
+foreach tap $taps {
+    set pin [get_pins htree_[lindex $tap 0]_$htree_stages/A]
+    lappend last_stage_arrivals [get_property $pin arrival_max_rise]
+}
+puts [format "cts: last stage inputs %s ps, spread %.1f ps" [lmap value $last_stage_arrivals {format %.1f $value}] \
+    [expr {[tcl::mathfunc::max {*}$last_stage_arrivals] - [tcl::mathfunc::min {*}$last_stage_arrivals]}]]
 set late_arrivals {}
 set early_arrivals {}
 foreach tap $taps {
@@ -77,6 +108,7 @@ puts [format "cts: tap spread late %.1f ps, early %.1f ps" \
     [expr {[tcl::mathfunc::max {*}$early_arrivals] - [tcl::mathfunc::min {*}$early_arrivals]}]]
 report_clock_latency -clock clk -corner SS
 report_clock_latency -clock clk -corner FF
+join_fences
 detailed_placement
 
 # Repair after the tree
@@ -87,7 +119,10 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+if {$routed_views} {
+    repair_timing -hold -skip_pin_swap -hold_margin 5
+}
+join_fences
 detailed_placement
 check_placement -verbose
 

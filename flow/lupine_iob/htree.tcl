@@ -12,7 +12,7 @@ proc um {value} {
 }
 
 proc center_of {box} {
-    list [expr {($box xMin + $box xMax) / 2.0 / $::dbu}] [expr {($box yMin + $box yMax) / 2.0 / $::dbu}]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
 proc add_buffer {name x y input_net} {
@@ -130,39 +130,64 @@ foreach tap $taps {
     $pin disconnect
     $pin connect $net
 
-    # Sub-tap for the top's registers, on the same net as the last stage
-    set subtap [add_buffer htree_${name}_subtap $tap_x [expr {$band_y + 0.54}] $feed]
-    lappend subtap_nets $subtap
-    dict set subtap_of $name $subtap
+    # Every branch also feeds one zone driver beside its last stage, so each
+    # last stage sees the same load whatever zones hang on the branch.
+    dict set feed_of $name [add_buffer htree_${name}_zones $tap_x [expr {$band_y + 0.54}] $feed]
     dict set tap_x_of $name $tap_x
     puts [format "htree: %s tap at %.3f um, stage lengths %s um" $name $tap_x [join $lengths " "]]
 }
 
-# The top's own clk registers move to the sub-tap nearest to them
-set moved 0
-foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [$inst getName] eq "htree_root"} continue
-    lassign [center_of [$inst getBBox]] x y
+# Zones of the top's own clk registers
+# A fenced register belongs to its fence's zone (a mesh adapter or a
+# station channel), any other to the zone of the tap nearest to it.
+proc nearest_tap {x} {
     set nearest ""
     set nearest_distance 1e9
-    dict for {name tap_x} $tap_x_of {
+    dict for {name tap_x} $::tap_x_of {
         if {abs($x - $tap_x) < $nearest_distance} {
             set nearest_distance [expr {abs($x - $tap_x)}]
             set nearest $name
         }
     }
-    $iterm disconnect
-    $iterm connect [dict get $subtap_of $nearest]
-    dict incr sinks_of $nearest
-    dict lappend zone_pins_of $nearest "[$inst getName]/[[$iterm getMTerm] getName]"
-    incr moved
+    return $nearest
 }
-dict for {name count} $sinks_of {
-    puts "htree: sub-tap of $name takes $count top registers"
+
+set zone_iterms {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst getName] eq "htree_root"} continue
+    lassign [center_of [$inst getBBox]] x y
+    set region [$inst getRegion]
+    set zone [expr {$region ne "NULL" ? [$region getName] : "near_[nearest_tap $x]"}]
+    dict lappend zone_iterms $zone $iterm
+    dict lappend zone_x $zone $x
+    dict lappend zone_y $zone $y
+}
+
+# Sub-taps
+# Each zone's sub-tap stands at the middle of its registers and is fed by
+# the zone driver of the branch nearest to it.
+set subtap_nets {}
+dict for {zone iterms} $zone_iterms {
+    set xs [dict get $zone_x $zone]
+    set ys [dict get $zone_y $zone]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set branch [nearest_tap $x]
+    set subtap [add_buffer htree_${zone}_subtap $x $y [dict get $feed_of $branch]]
+    lappend subtap_nets $subtap
+    dict set branch_of $zone $branch
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $subtap
+        dict lappend zone_pins_of $zone "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    puts [format "htree: zone %s, %d registers, sub-tap at %.1f %.1f um on the %s branch" \
+        $zone [llength $iterms] $x $y $branch]
 }
 
 # Legal sites in the band, then the tree stays where it is
+join_fences
 detailed_placement
 foreach inst $htree_buffers {
     $inst setPlacementStatus FIRM
