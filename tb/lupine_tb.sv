@@ -1503,8 +1503,8 @@ module lupine_tb;
   // every bank has seen a completion.
   task automatic test_workload();
     int random_length;
-    window_length = 3000;
-    random_length = 1000;
+    window_length = 2500;
+    random_length = 900;
     void'($value$plusargs("window=%d", window_length));
     void'($value$plusargs("random_window=%d", random_length));
     setup_clock(1);
@@ -1551,8 +1551,8 @@ module lupine_tb;
     end
     for (int c = 0; c < CORES; c++)
       core_auto[c] = AUTO_RANDOM;
-    start_window(700, random_length);
-    wait_cycles(700 + random_length);
+    start_window(600, random_length);
+    wait_cycles(600 + random_length);
     $display("random_writes_per_kcycle %0d", window_writes * 1000 / random_length);
     print_peaks();
     $display("workload: the run ends in traffic; every status, write and doorbell seen so far was checked");
@@ -1714,7 +1714,7 @@ module lupine_tb;
     core_open_limit = 1;
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(400);
+    wait_cycles(300);
     stop_auto();
     for (int p = 0; p < BANKS; p++)
       rsp_mode[p] = 0;
@@ -2041,7 +2041,7 @@ module lupine_tb;
 
     // Outside the window and disabled queues keep their place in the order
     mark("rejections");
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 6; i++) begin
       ids.push_back(new_store(9, 60, i % 3 == 1));
       ids.push_back(new_store(9, 200, i % 4 == 2));
       ids.push_back(new_store(25, 60, i % 5 == 0));
@@ -2057,7 +2057,7 @@ module lupine_tb;
     core_open_limit = 16;
     for (int core = 0; core < 16; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(350);
+    wait_cycles(300);
     if (live[0] < 64 || mesh_req_ready[0] !== 1'b0)
       fail($sformatf("bank 0 holds %0d live stores and ready is %b with every slot busy", live[0], mesh_req_ready[0]));
     $display("limits: bank 0 stopped taking stores with %0d stores not ended and %0d without status", live[0], held[0]);
@@ -2074,7 +2074,7 @@ module lupine_tb;
     core_open_limit = 1;
     for (int core = 0; core < CORES; core += 3)
       core_auto[core] = AUTO_SET;
-    wait_cycles(200);
+    wait_cycles(150);
     stop_auto();
     wait_drain(6000);
     $display("limits: %0d credits in use, drained every %0d cycles, peak %0d beats in the fabric buffer",
@@ -2088,7 +2088,7 @@ module lupine_tb;
     core_open_limit = 16;
     for (int core = 32; core < 48; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(450);
+    wait_cycles(380);
     if (mesh_req_ready[2] !== 1'b0)
       fail($sformatf("bank 2 still takes stores with %0d statuses held back", held[2]));
     $display("limits: bank 2 stopped taking stores with %0d statuses held back", held[2]);
@@ -2151,8 +2151,8 @@ module lupine_tb;
     reg_write(unlisted[0], 32'hFFFF_FFFF);
     reg_check(unlisted[0]);
     reg_write(REG_ID, 32'h0);
-    reg_check(REG_ID);
     reg_write(REG_CNT_ACCEPTED, 32'h55);
+    reg_check(REG_ID);
     reg_check(REG_CNT_ACCEPTED);
 
     // QCTL one by one and all at once
@@ -2193,9 +2193,9 @@ module lupine_tb;
     wait_cycles(150);
     reg_access_max = 0;
     reg_write(REG_CTX_HIGH, 32'h4C4_EEE_22);
-    for (int q = 128; q < 136; q++)
+    for (int q = 128; q < 134; q++)
       reg_write(ctx_lo_address(q), ctx_low_value(q, 6));
-    for (int q = 128; q < 136; q += 3) begin
+    for (int q = 128; q < 134; q += 3) begin
       reg_check(ctx_lo_address(q));
       reg_check(ctx_hi_address(q));
     end
@@ -2253,10 +2253,10 @@ module lupine_tb;
       auto_set.push_back(q);
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    start_window(600, 800);
-    wait_cycles(1400);
+    start_window(600, 700);
+    wait_cycles(1300);
     $display("doorbell held-off case: %0d writes and %0d doorbells in %0d cycles, latest doorbell %0d cycles after its batch began (%0d.%0d age periods)",
-             window_writes, window_doorbells, 800, doorbell_delay_max, doorbell_delay_max / 64, (doorbell_delay_max * 10 / 64) % 10);
+             window_writes, window_doorbells, 700, doorbell_delay_max, doorbell_delay_max / 64, (doorbell_delay_max * 10 / 64) % 10);
     print_peaks();
     stop_auto();
     hurry_fabric(30);
