@@ -92,6 +92,8 @@ module lupine_iob (
     wire         reg_rst_sync_n;
     wire         clk_rst_reg_sync_n;
     reg  [3:0]   bank_rst_n;
+    reg  [3:0]   adapter_rst_hold_n;
+    wire [3:0]   adapter_rst_n;
     reg          engine_rst_n;
     reg          station_rst_n;
     reg          top_rst_n;
@@ -304,10 +306,19 @@ module lupine_iob (
         front_rst_n <= reg_rst_sync_n & clk_rst_reg_sync_n;
     end
 
+    // A bank registers its reset at the pin, so each mesh adapter leaves
+    // reset one cycle after its bank's reset flop, together with the bank's
+    // logic, and never takes a beat while the bank is still in reset.
+    always @(posedge clk) begin
+        adapter_rst_hold_n <= bank_rst_n;
+    end
+
+    assign adapter_rst_n = bank_rst_n & adapter_rst_hold_n;
+
     // Bank 0
     mesh_adapter u_mesh0 (
         .clk             (clk),
-        .rst_n           (bank_rst_n[0]),
+        .rst_n           (adapter_rst_n[0]),
         .port_req_valid  (mesh0_req_valid),
         .port_req_ready  (mesh0_req_ready),
         .port_req_data   (mesh0_req_data),
@@ -391,7 +402,7 @@ module lupine_iob (
     // Bank 1
     mesh_adapter u_mesh1 (
         .clk             (clk),
-        .rst_n           (bank_rst_n[1]),
+        .rst_n           (adapter_rst_n[1]),
         .port_req_valid  (mesh1_req_valid),
         .port_req_ready  (mesh1_req_ready),
         .port_req_data   (mesh1_req_data),
@@ -475,7 +486,7 @@ module lupine_iob (
     // Bank 2
     mesh_adapter u_mesh2 (
         .clk             (clk),
-        .rst_n           (bank_rst_n[2]),
+        .rst_n           (adapter_rst_n[2]),
         .port_req_valid  (mesh2_req_valid),
         .port_req_ready  (mesh2_req_ready),
         .port_req_data   (mesh2_req_data),
@@ -559,7 +570,7 @@ module lupine_iob (
     // Bank 3
     mesh_adapter u_mesh3 (
         .clk             (clk),
-        .rst_n           (bank_rst_n[3]),
+        .rst_n           (adapter_rst_n[3]),
         .port_req_valid  (mesh3_req_valid),
         .port_req_ready  (mesh3_req_ready),
         .port_req_data   (mesh3_req_data),
