@@ -55,6 +55,8 @@ lib: $(LIB_DIR)/done
 
 include tools/synth.mk
 -include tools/pnr.mk
+-include tools/route.mk
+-include tools/top.mk
 
 # The layout flow comes from the router's include; without it this step does nothing
 layout: $(if $(wildcard tools/pnr.mk),$(addprefix layout-,$(LEVELS)))
