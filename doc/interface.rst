@@ -199,13 +199,12 @@ Retries and doorbells
 ---------------------
 
 A retry completion puts the store's slot into retry-wait and raises its
-retry count. The bank makes the slot ready again between ``8 * backoff``
-and ``8 * backoff + 8`` cycles after the completion reaches it, and the
-write is sent again with the same tag. With no other traffic, the first
-beat is on the fabric port between ``8 * backoff + 12`` and
-``8 * backoff + 20`` cycles after the completion. When a retry arrives with
-the count already equal to the retry limit, the store ends with result 1.
-A limit of 0 therefore allows one attempt.
+retry count. The write is sent again with the same tag, never earlier than
+``8 * backoff + 12`` cycles after the completion at the fabric port, and
+with no other traffic no later than ``8 * backoff + 20`` cycles after it.
+When a retry arrives with the count already at or above the retry limit,
+the store ends with result 1. A limit of 0 therefore allows one attempt,
+and a limit lowered while a store waits applies at its next retry.
 
 The bridge counts accepted writes per queue. A doorbell for queue q is due
 when its count reaches the queue's batch threshold, or when the count is
