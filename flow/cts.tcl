@@ -8,15 +8,16 @@ source $flow_dir/stage_reports.tcl
 source $flow_dir/$design/setup.tcl
 source $flow_dir/route_settings.tcl
 read_constraints
+source $flow_dir/macro_tracks.tcl
 
 set_dont_use $dont_use_cells
-unset_dont_use $hold_delay_cells
 set_routing_layers -signal $route_layers -clock $clock_layers
 
 # Tree
 set detached [detach_macro_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only \
+    -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_size $clock_cluster_size
 set macro_buffers [attach_macro_clocks $detached]
 
 # Constraints again, with the port budgets taken from the built tree
@@ -37,7 +38,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -skip_last_gasp -few_cells -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 

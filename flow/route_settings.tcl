@@ -3,7 +3,9 @@
 # Cells
 # Scan flops may be resized, which placement barred, because a weak SDFHx1
 # at a port can't drive its wire in time. The HB delay cells, which the
-# platform's xp pattern bars, are freed for hold repair.
+# platform's xp pattern bars, are freed for hold repair alone. Freed for
+# every step, they were taken as slew buffers on long port wires (246 ps
+# for one stage at the slow corner).
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}
 
@@ -13,12 +15,17 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 60
+# Leaf nets are routed on the lower layers, whatever the tree was built
+# with, so a wide cluster of port flops along an edge came out 165 ps slow
+# on its global route. Clusters are kept small for that.
+set clock_cluster_diameter 20
+set clock_cluster_size 20
 
 # Insertion shared by both partition kinds
 # Both kinds are built to the same mean insertion at the slow corner, from
-# the clock pin to the flops. The engine's own tree reaches about 310 ps,
+# the clock pin to the flops. The engine's own tree reaches about 315 ps,
 # and the bank makes up the rest with buffers after its clock pin.
-set clock_insertion_target 310
+set clock_insertion_target 316
 set clock_insertion_tolerance 4
 set clock_root_delays {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
