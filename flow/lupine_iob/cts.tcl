@@ -23,15 +23,32 @@ clock_tree_synthesis -clk_nets [concat $htree_subtap_names reg_clk] -no_timing -
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Partition insertion, from the clock tree path of each slow view
-proc view_insertion {partition} {
+# Partition insertion at the slow corner: the clock tree path of the view,
+# at the slew that the tap gives its clock pin
+proc view_insertion {partition {slew 0.0}} {
     set channel [open $::env(BUILD_DIR)/$partition/abstract/${partition}_ss.lib]
     set text [read $channel]
     close $channel
-    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $text -> value]} {
+    if {![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
         error "cts: no max_clock_tree_path in the $partition view"
     }
-    return $value
+    set values [split $values ,]
+    if {$template eq "scalar"} {
+        return [lindex $values 0]
+    }
+    set pattern [format {lu_table_template\(%s\)[^\x7d]*index_1\("([^"]+)"\)} $template]
+    if {![regexp $pattern $text -> index]} {
+        error "cts: no index of $template in the $partition view"
+    }
+    set index [split $index ,]
+    for {set i 1} {$i < [llength $index] - 1} {incr i} {
+        if {$slew <= [lindex $index $i]} break
+    }
+    set x0 [lindex $index $i-1]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values $i-1]
+    set y1 [lindex $values $i]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
 }
 
 proc mean_arrival {pins} {
@@ -69,7 +86,9 @@ foreach partition $partitions {
 }
 dict for {zone branch} [expr {$routed_views ? $branch_of : {}}] {
     set partition [[[$block findInst $branch] getMaster] getName]
-    set target [expr {[get_property [get_pins $branch/clk] arrival_max_rise] + [view_insertion $partition]}]
+    set tap_pin [get_pins $branch/clk]
+    set target [expr {[get_property $tap_pin arrival_max_rise] + \
+        [view_insertion $partition [get_property $tap_pin slew_max_rise]]}]
     set zone_pins [dict get $zone_pins_of $zone]
     set before [mean_arrival $zone_pins]
     set added 0
@@ -118,8 +137,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
 if {$routed_views} {
+    repair_timing -setup -skip_pin_swap
     repair_timing -hold -skip_pin_swap -hold_margin 5
 }
 join_fences

@@ -24,8 +24,9 @@ estimate_parasitics -global_routing
 write_timing_reports $results/reports/global_route
 
 # Repair on the global route
-# Boundary hold closes at FF under OCV, so hold repair runs once the
-# partition views carry their trees.
+# Boundary hold closes at FF under OCV. Timing is repaired only against
+# views that carry their trees: a placed view's clock pin loads every flop
+# of the partition, which puts its flops 1.5 ns late.
 set routed_views 1
 foreach partition $partitions {
     set channel [open $::env(BUILD_DIR)/$partition/abstract/${partition}_ss.lib]
@@ -35,8 +36,8 @@ foreach partition $partitions {
     close $channel
 }
 repair_design
-repair_timing -setup -skip_pin_swap
 if {$routed_views} {
+    repair_timing -setup -skip_pin_swap
     repair_timing -hold -skip_pin_swap -hold_margin 5
 }
 join_fences
