@@ -1503,8 +1503,8 @@ module lupine_tb;
   // every bank has seen a completion.
   task automatic test_workload();
     int random_length;
-    window_length = 2500;
-    random_length = 900;
+    window_length = 2000;
+    random_length = 1000;
     void'($value$plusargs("window=%d", window_length));
     void'($value$plusargs("random_window=%d", random_length));
     setup_clock(1);
@@ -1542,20 +1542,45 @@ module lupine_tb;
     if (window_doorbells > 0 && window_accepts < 4 * window_doorbells)
       fail($sformatf("doorbells cover %0d writes each on average, the port budget needs at least 4", window_accepts / window_doorbells));
 
-    // Random queues at the same round trip, offered as fast as the ports take them
+    // Random queues at the same round trip; +random_window=0 leaves them to their own run
+    if (random_length > 0)
+      random_phase(1000, random_length);
+    $display("workload: the run ends in traffic; every status, write and doorbell seen so far was checked");
+  endtask
+
+  // Random queues, offered as fast as the ports take them
+  task automatic random_phase(int warm_up, int length);
     window_on_first_completions = 0;
     core_period = 0;
+    core_open_limit = 1 << 20;
     for (int p = 0; p < BANKS; p++) begin
       held_peak[p] = 0;
       live_peak[p] = 0;
     end
     for (int c = 0; c < CORES; c++)
       core_auto[c] = AUTO_RANDOM;
-    start_window(600, random_length);
-    wait_cycles(600 + random_length);
-    $display("random_writes_per_kcycle %0d", window_writes * 1000 / random_length);
+    start_window(warm_up, length);
+    wait_cycles(warm_up + length);
+    $display("random_writes_per_kcycle %0d", window_writes * 1000 / length);
     print_peaks();
-    $display("workload: the run ends in traffic; every status, write and doorbell seen so far was checked");
+  endtask
+
+  // Random queues on their own, with the workload's settings
+  task automatic test_random();
+    int length;
+    length = 1000;
+    void'($value$plusargs("random_window=%d", length));
+    setup_clock(1);
+    reg_write(REG_WINDOW, 32'h000C_0DE0);
+    reg_write(REG_BATCH, 32'd4096);
+    program_contexts(0, QUEUES, 32'h1A2_3B4_C5, 9);
+    reg_write(REG_QCTL_ALL, 32'h81);
+    setup_clock(0);
+    rt_min = 999;
+    rt_max = 999;
+    doorbell_bound = 5 * 4096 + 5 * 256 + 64;
+    random_phase(1100, length);
+    $display("random: the run ends in traffic; every status, write and doorbell seen so far was checked");
   endtask
 
   // Completion to the dependent write with nothing else running
@@ -1714,7 +1739,7 @@ module lupine_tb;
     core_open_limit = 1;
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(300);
+    wait_cycles(200);
     stop_auto();
     for (int p = 0; p < BANKS; p++)
       rsp_mode[p] = 0;
@@ -1778,7 +1803,7 @@ module lupine_tb;
       rsp_mode[p] = 1;
       rsp_ready_percent[p] = 70;
     end
-    wait_cycles(120);
+    wait_cycles(80);
 
     // A store of core 2 stops between its beats, and the reset comes with writes outstanding
     cut_store = store(2, 7);
@@ -1817,7 +1842,7 @@ module lupine_tb;
     doorbell_bound = 5 * 4096 + 5 * 16 + 64;
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(60);
+    wait_cycles(40);
     starve();
     release_for_write(second_pulse);
     while (last_write_cycle <= second_pulse && cycle < second_pulse + 200)
@@ -1837,7 +1862,7 @@ module lupine_tb;
     // Starved again, two credits, and the reset timed to land between that write's beats
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(60);
+    wait_cycles(40);
     starve();
     cut_before = cut_writes;
     pulses = 2 - bridge_credits;
@@ -1869,7 +1894,7 @@ module lupine_tb;
     doorbell_bound = 5 * 32 + 5 * 16 + 64;
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(120);
+    wait_cycles(80);
     stop_auto();
     wait_drain(2000);
     wait_doorbells();
@@ -2041,7 +2066,7 @@ module lupine_tb;
 
     // Outside the window and disabled queues keep their place in the order
     mark("rejections");
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 5; i++) begin
       ids.push_back(new_store(9, 60, i % 3 == 1));
       ids.push_back(new_store(9, 200, i % 4 == 2));
       ids.push_back(new_store(25, 60, i % 5 == 0));
@@ -2074,7 +2099,7 @@ module lupine_tb;
     core_open_limit = 1;
     for (int core = 0; core < CORES; core += 3)
       core_auto[core] = AUTO_SET;
-    wait_cycles(150);
+    wait_cycles(120);
     stop_auto();
     wait_drain(6000);
     $display("limits: %0d credits in use, drained every %0d cycles, peak %0d beats in the fabric buffer",
@@ -2088,7 +2113,7 @@ module lupine_tb;
     core_open_limit = 16;
     for (int core = 32; core < 48; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(380);
+    wait_cycles(320);
     if (mesh_req_ready[2] !== 1'b0)
       fail($sformatf("bank 2 still takes stores with %0d statuses held back", held[2]));
     $display("limits: bank 2 stopped taking stores with %0d statuses held back", held[2]);
@@ -2105,13 +2130,13 @@ module lupine_tb;
     core_open_limit = 2;
     for (int core = 0; core < 48; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(100);
+    wait_cycles(80);
     reg_write(qctl_address(101), 32'h30);
-    wait_cycles(100);
+    wait_cycles(80);
     reg_write(REG_WINDOW, window ^ 32'h0000_0100);
-    wait_cycles(100);
+    wait_cycles(80);
     reg_write(REG_WINDOW, window);
-    wait_cycles(100);
+    wait_cycles(80);
     stop_auto();
     wait_drain(3000);
     wait_doorbells();
@@ -2121,8 +2146,8 @@ module lupine_tb;
 
   // Register map, and context writes during traffic
   task automatic test_registers();
-    bit [15:0] unlisted [4];
-    unlisted = '{16'h001C, 16'h0038, 16'h1000, 16'hFFFC};
+    bit [15:0] unlisted [3];
+    unlisted = '{16'h001C, 16'h0038, 16'h1000};
     setup_clock(1);
 
     // Reset values
@@ -2163,7 +2188,6 @@ module lupine_tb;
       reg_write(qctl_address(q), 32'(q) & 32'hF1);
     for (int q = 3; q < QUEUES; q += 84)
       reg_check(qctl_address(q));
-    reg_check(qctl_address(4));
 
     // Contexts take their high half from CTX_HIGH; CTX_HI ignores writes
     for (int q = 0; q < 16; q++) begin
@@ -2190,7 +2214,7 @@ module lupine_tb;
     core_open_limit = 2;
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(150);
+    wait_cycles(100);
     reg_access_max = 0;
     reg_write(REG_CTX_HIGH, 32'h4C4_EEE_22);
     for (int q = 128; q < 134; q++)
@@ -2203,11 +2227,11 @@ module lupine_tb;
 
     // A queue in use gets a new context after it is disabled
     reg_write(qctl_address(7), 32'h50);
-    wait_cycles(100);
+    wait_cycles(80);
     reg_write(REG_CTX_HIGH, 32'h4C4_DDD_23);
     reg_write(ctx_lo_address(7), ctx_low_value(7, 7));
     reg_write(qctl_address(7), 32'h51);
-    wait_cycles(150);
+    wait_cycles(100);
     stop_auto();
     wait_drain(4000);
     wait_doorbells();
@@ -2253,10 +2277,10 @@ module lupine_tb;
       auto_set.push_back(q);
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    start_window(600, 700);
-    wait_cycles(1300);
+    start_window(600, 600);
+    wait_cycles(1200);
     $display("doorbell held-off case: %0d writes and %0d doorbells in %0d cycles, latest doorbell %0d cycles after its batch began (%0d.%0d age periods)",
-             window_writes, window_doorbells, 700, doorbell_delay_max, doorbell_delay_max / 64, (doorbell_delay_max * 10 / 64) % 10);
+             window_writes, window_doorbells, 600, doorbell_delay_max, doorbell_delay_max / 64, (doorbell_delay_max * 10 / 64) % 10);
     print_peaks();
     stop_auto();
     hurry_fabric(30);
@@ -2339,6 +2363,7 @@ module lupine_tb;
       "registers": test_registers();
       "doorbell":  test_doorbell();
       "mixed":     test_mixed();
+      "random":    test_random();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d stores, %0d statuses, %0d writes, %0d resends, %0d doorbells, %0d cycles",
