@@ -272,7 +272,6 @@ module lupine_tb;
   logic [5:0]  rsp_stalled_core [BANKS];
   logic [15:0] rsp_stalled_status [BANKS];
   int  statuses_received;
-  int  rejected_statuses;
 
   localparam int DRIVE_IDLE  = 0;
   localparam int DRIVE_BEAT0 = 1;
@@ -333,12 +332,9 @@ module lupine_tb;
   int     fabric_writes;
   int     fabric_resends;
   int     fabric_doorbells;
-  int     doorbell_writes;
   int     doorbell_delay_max;
   int     doorbell_bound;
   int     dependent_max;
-  int     dependent_samples;
-  int last_accept_cycle;
 
   // Register changes in flight
   bit [31:0] window_old;
@@ -559,7 +555,7 @@ module lupine_tb;
         fail("beat on the fabric port while fab_link is low");
       end else begin
         if (bridge_credits <= 0)
-          fail($sformatf("beat sent without a credit, %0d beats in the fabric buffer of %0d", fabric_buffer, fabric_depth));
+          fail($sformatf("beat sent without a credit, %0d beats in the fabric buffer", fabric_buffer));
         bridge_credits--;
         fabric_buffer++;
         if (fabric_buffer > fabric_buffer_peak)
@@ -712,7 +708,6 @@ module lupine_tb;
     message = model.doorbell(queue_index, count, cycle, DOORBELL_INCLUDE);
     if (message != "")
       fail(message);
-    doorbell_writes += count;
     if (cycle >= window_start && cycle < window_end)
       window_doorbells++;
   endfunction
@@ -749,7 +744,6 @@ module lupine_tb;
       end
     end else begin
       model.note_accept(queue_index, cycle);
-      last_accept_cycle = cycle;
       if (cycle >= window_start && cycle < window_end)
         window_accepts++;
       st_result[id] = RESULT_ACCEPTED;
@@ -860,7 +854,6 @@ module lupine_tb;
         else if (status[7:4] != 0)
           fail($sformatf("status 0x%04h of a rejected store counts retries", status));
         model.note_rejected();
-        rejected_statuses++;
         st_allow[id] = (result == RESULT_DISABLED) ? ALLOW_DISABLED : ALLOW_OUTSIDE;
       end
       default:
@@ -1436,7 +1429,6 @@ module lupine_tb;
     window_round_trip_min = 1 << 30;
     doorbell_bound = 5 * 256 + 5 * 256 + 64;
     dependent_max = 0;
-    dependent_samples = 0;
     window_change_until = -1;
     qctl_change_until = -1;
     for (int q = 0; q < QUEUES; q++)
@@ -1604,7 +1596,6 @@ module lupine_tb;
         wait_status(ids[i], 2000);
       for (int i = 1; i < 3; i++) begin
         latency = int'(st_write_cycle[ids[i]] - st_end_cycle[ids[i - 1]]);
-        dependent_samples++;
         if (latency > dependent_max)
           dependent_max = latency;
         $display("dependent_write bank %0d queue %0d: completion at %0d, first beat at %0d, %0d cycles",
