@@ -77,9 +77,10 @@ Bits           Field
 
 Statuses of stores from one core to one queue index come back in the order
 of the stores, whatever their results. Statuses for different queues can
-come back in any order. Ready on the request channel goes low once the bank
-has no free slot (the mesh adapter can still take the beats it has room
-for), and is low while the ``clk`` domain is in reset.
+come back in any order. Once every slot of the bank is held, the port
+takes at most one more store (both its beats), which waits in the mesh
+adapter until a slot is freed, and then holds request ready low. Ready is
+also low while the ``clk`` domain is in reset.
 
 Fabric port
 -----------
