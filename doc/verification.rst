@@ -225,8 +225,8 @@ The nine runs took 36.2 s in all, against a budget of 40 s, and between
 36 and 41 s over the day as the machine's load changed. Most of it is the
 design itself, which simulates at about one clock edge of either clock per
 millisecond, and the 256 context writes that the workload needs take 8 s of
-the workload's 11. The other runs with seeds 2, 3 and 4, and all runs in
-the four-state simulator, gave the same results.
+the workload's 11. All nine runs in the four-state simulator, and the
+other eight with seeds 2, 3 and 4 there, gave the same results.
 
 The three failing runs fail on one rule. Each mesh port takes a store while
 the 128 slots of its bank are held (129 live stores, one over), first at
@@ -288,4 +288,6 @@ What the bench does not check
   specification (Throughput and the sizing parameter), to keep the runs
   within their time budget. With the offered rate fixed, the count per
   1,000 cycles does not depend on the window's length beyond rounding.
-* Coverage, mutants and gate-level runs were not run with this bench yet.
+* Coverage and gate-level runs were not run with this bench yet. The
+  sign-off mutant check was started once and stopped before drawing any
+  mutant, because ``workload`` does not pass with no mutant on.
