@@ -1,10 +1,10 @@
 include = "signoff/slot_bank.limits.toml"
 design = "designs/slot_bank.json"
 
-# Until the bank is routed, the placed DEF stands for the layout
 [files]
 synth = "build/slot_bank/synth/synth.v"
-def = "build/slot_bank/place.def"
+def = "build/slot_bank/final.def"
+gds = "build/slot_bank/final.gds"
 
 [[mode]]
 name = "func"
