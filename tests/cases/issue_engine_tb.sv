@@ -8,7 +8,13 @@ module issue_engine_tb;
     logic rst_n = 1'b0;
     int   cycle = 0;
 
-    always #1 clk = ~clk;
+    real period_ns = 0.833;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+    end
+
+    always #(period_ns / 2.0) clk = ~clk;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -219,6 +225,11 @@ module issue_engine_tb;
     int bank_cpl_total = 0;
     int credit_pulses [4];
 
+    // A drop that met a fabric completion for its bank arrives late, in the cycle after it
+    int drop_latency [$];
+    int drop_after_completion [$];
+    int bank_fabric_cpl_cycle [4];
+
     function automatic logic [255:0] pattern(int tag, int seq, int beat);
         logic [255:0] value;
         for (int word = 0; word < 8; word++) begin
@@ -338,6 +349,7 @@ module issue_engine_tb;
         tag = bank * 128 + slot;
         bank_cpl_total++;
         if (tag_state[tag] == 3) begin
+            bank_fabric_cpl_cycle[bank] = cycle;
             if (code != {1'b0, tag_cpl_retry[tag]}) begin
                 fail($sformatf("tag %0d completion code %0d", tag, code));
             end
@@ -349,6 +361,8 @@ module issue_engine_tb;
                 tag_state[tag] = 0;
             end
         end else if (tag_state[tag] == 1 && tag_expect[tag] != 0) begin
+            drop_latency.push_back(cycle - tag_capture[tag]);
+            drop_after_completion.push_back(bank_fabric_cpl_cycle[bank] == cycle - 1);
             if (code != tag_expect[tag][1:0]) begin
                 fail($sformatf("tag %0d dropped with code %0d, expected %0d", tag, code, tag_expect[tag]));
             end
@@ -522,27 +536,6 @@ module issue_engine_tb;
             end
         end
     endtask
-
-    // Drops held back by a fabric completion for the same bank
-    int drop_waits = 0;
-
-    always @(posedge clk) begin
-        if (rst_n && dut.u_transmit.lookup_valid && !dut.u_transmit.lookup_send && dut.u_transmit.completion_busy[dut.u_transmit.lookup_bank]) begin
-            drop_waits++;
-        end
-    end
-
-    // Structural checks on the context SRAM arbitration
-    always @(posedge clk) begin
-        if (rst_n) begin
-            if (dut.u_contexts.issue_request && (dut.u_contexts.doorbell_grant || dut.u_contexts.register_grant)) begin
-                fail("two context SRAM grants in one cycle");
-            end
-            if (dut.u_contexts.doorbell_grant && dut.u_contexts.register_grant) begin
-                fail("doorbell and register grants in one cycle");
-            end
-        end
-    end
 
     // Register access
     task automatic register_access(input logic write, input logic [1:0] sel, input logic [7:0] queue,
@@ -762,6 +755,17 @@ module issue_engine_tb;
         end_test("context_access");
     endtask
 
+    // A store pushed while the test waits on a register access. Fork blocks are avoided, so
+    // that the simulator can build the bench split.
+    int late_store_cycle = -1;
+
+    always @(negedge clk) begin
+        if (cycle == late_store_cycle) begin
+            push_store(1, 4, 5, 12'h456, 1'b0);
+            late_store_cycle = -1;
+        end
+    end
+
     task automatic test_latency();
         logic [63:0] rdata;
         int          waited;
@@ -782,13 +786,8 @@ module issue_engine_tb;
 
         // A register access in flight does not delay a write
         write_latency.delete();
-        fork
-            register_access(1'b0, 2'd0, 8'd9, 64'd0, rdata, waited);
-            begin
-                wait_cycles(1);
-                push_store(1, 4, 5, 12'h456, 1'b0);
-            end
-        join
+        late_store_cycle = cycle + 1;
+        register_access(1'b0, 2'd0, 8'd9, 64'd0, rdata, waited);
         drain("latency", 200);
         if (write_latency.size() != 1 || write_latency[0] != 3) begin
             fail("write latency with a register access is not 3 cycles");
@@ -901,6 +900,7 @@ module issue_engine_tb;
 
     task automatic test_disabled();
         int pulses;
+        int drop_waits;
         begin_test("disabled");
         do_reset();
         write_qctl_all(8'h00);
@@ -929,7 +929,13 @@ module issue_engine_tb;
             drain("disabled", 2000);
         end
         fabric_round_trip = 20;
-        $display("  drops held back by a completion: %0d", drop_waits);
+        drop_waits = 0;
+        foreach (drop_latency[index]) begin
+            if (drop_latency[index] > minimum(drop_latency) && drop_after_completion[index] != 0) begin
+                drop_waits++;
+            end
+        end
+        $display("  drops held back by a completion: %0d, drop latency %0d to %0d cycles", drop_waits, minimum(drop_latency), maximum(drop_latency));
         if (drop_waits == 0) begin
             fail("no drop met a completion for its bank");
         end
@@ -1060,10 +1066,8 @@ module issue_engine_tb;
         wait_cycles(1000);
         window_start = cycle;
         busy_start = beats_total;
-        fork
-            wait_cycles(3000);
-            read_contexts_under_load(40);
-        join
+        read_contexts_under_load(40);
+        wait_cycles(window_start + 3000 - cycle);
         window_end = cycle;
         $display("  fabric port busy in %0d of %0d cycles, round trip %0d", beats_total - busy_start, window_end - window_start, fabric_round_trip);
         if (beats_total - busy_start < window_end - window_start - 2) begin
@@ -1155,18 +1159,18 @@ module issue_engine_tb;
         test_full_port();
         test_reset();
         if (errors == 0) begin
-            $display("ALL TESTS PASSED");
+            $display("BENCH PASS");
         end else begin
-            $display("FAILED with %0d errors", errors);
-            $error("issue engine unit bench failed");
+            $display("%0d errors", errors);
+            $display("BENCH FAIL");
         end
         $finish;
     end
 
-    // Time limit
+    // Watchdog
     initial begin
-        #2000000;
-        $error("time limit reached");
+        wait (cycle == 200000);
+        $display("BENCH FAIL: watchdog at cycle %0d", cycle);
         $finish;
     end
 

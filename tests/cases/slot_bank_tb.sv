@@ -3,12 +3,7 @@
 
 module slot_bank_tb;
 
-    // The bank is built at its default size unless BANK_SLOTS names another
-`ifdef BANK_SLOTS
-    localparam int SLOTS = `BANK_SLOTS;
-`else
     localparam int SLOTS = 128;
-`endif
     localparam int MAX_STORES = 8192;
     localparam real PERIOD = 0.833;
 
@@ -41,13 +36,7 @@ module slot_bank_tb;
     wire          evt_tail_drop;
     wire  [5:0]   scan_out;
 
-    slot_bank
-`ifdef BANK_SLOTS
-    #(
-        .SLOTS (SLOTS)
-    )
-`endif
-    dut (
+    slot_bank dut (
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (1'b0),
@@ -302,13 +291,20 @@ module slot_bank_tb;
         end
     endtask
 
-    // Credits and completions are driven at the falling edge
+    // Credits and completions are driven at the falling edge. While credits are held, only
+    // the number released goes back, whenever it is due.
+    bit credit_hold = 1'b0;
+    int credit_release = 0;
+
     always @(negedge clk) begin
         iss_credit = 1'b0;
-        if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+        if (credit_due.size() > 0 && (credit_hold ? credit_release > 0 : credit_due[0] <= cycle)) begin
             void'(credit_due.pop_front());
             iss_credit = 1'b1;
             beats_held--;
+            if (credit_hold) begin
+                credit_release--;
+            end
         end
     end
 
@@ -857,6 +853,198 @@ module slot_bank_tb;
         drain(500);
     endtask
 
+    // Every slot is held by an issued store, and the pair k, k + 1 is freed and refilled while
+    // the scheduler has no credit, so both are ready when credits return and the lower must
+    // go first. Pairs from the top down wrap round from the last pick, pairs from the bottom
+    // up are found above it.
+    int slot_store [128];
+
+    task automatic pick_pair(input int low);
+        int lower;
+        int upper;
+        complete(slot_store[low]);
+        complete(slot_store[low + 1]);
+        wait_state(slot_store[low + 1], ST_DONE, 60);
+        repeat (4) @(negedge clk);
+        lower = new_store(low % 64, st_queue[slot_store[low]], 1'b0, 0, 0);
+        send_store(lower, 0);
+        upper = new_store((low + 1) % 64, st_queue[slot_store[low + 1]], 1'b0, 0, 0);
+        send_store(upper, 0);
+        repeat (4) @(negedge clk);
+        credit_release = 4;
+        wait_issued(lower, 60);
+        wait_issued(upper, 60);
+        if (st_slot[lower] != low || st_slot[upper] != low + 1) begin
+            fail($sformatf("case needs slots %0d and %0d, got %0d and %0d", low, low + 1, st_slot[lower], st_slot[upper]));
+        end else if (st_issue_cycle[lower] > st_issue_cycle[upper]) begin
+            fail($sformatf("slot %0d picked before slot %0d", low + 1, low));
+        end
+        slot_store[low] = lower;
+        slot_store[low + 1] = upper;
+    endtask
+
+    task automatic case_pick_order();
+        $display("case: pick order over every pair of slots");
+        reset_bank();
+        auto_complete = 1'b0;
+        for (int n = 0; n < SLOTS; n++) begin
+            if (n == SLOTS - 4) begin
+                wait_issued(slot_store[n - 1], 600);
+                repeat (20) @(negedge clk);
+                credit_hold = 1'b1;
+                credit_release = 0;
+            end
+            slot_store[n] = new_store(n % 64, n, 1'b0, 0, 0);
+            send_store(slot_store[n], 0);
+        end
+        wait_issued(slot_store[SLOTS - 1], 100);
+        for (int n = 0; n < SLOTS; n++) begin
+            if (st_slot[slot_store[n]] != n) begin
+                fail("case needs the stores in slot order");
+            end
+        end
+        for (int low = SLOTS - 2; low >= 0; low--) begin
+            pick_pair(low);
+        end
+        for (int low = 2; low < SLOTS - 1; low += 2) begin
+            pick_pair(low);
+        end
+        credit_hold = 1'b0;
+    endtask
+
+    // Two stores of one queue in two given free slots, while every other slot is held by a
+    // store of another queue. The second must wait for the first.
+    task automatic queue_pairs(input int base, input int first_slot, input int second_slot);
+        int first;
+        int second;
+        for (int queue = base; queue < base + 128; queue++) begin
+            first = new_store(queue % 64, queue, 1'b0, 0, 0);
+            send_store(first, 0);
+            second = new_store((queue + 1) % 64, queue, 1'b0, 0, 0);
+            send_store(second, 0);
+            wait_issued(first, 60);
+            repeat (8) @(negedge clk);
+            complete(first);
+            wait_issued(second, 60);
+            if (st_slot[first] != first_slot || st_slot[second] != second_slot) begin
+                fail($sformatf("case needs slots %0d and %0d, got %0d and %0d", first_slot, second_slot, st_slot[first], st_slot[second]));
+            end
+            complete(second);
+            wait_state(second, ST_DONE, 60);
+            repeat (4) @(negedge clk);
+        end
+    endtask
+
+    task automatic case_every_queue();
+        int holder [128];
+        int spare [3];
+        int other;
+        $display("case: tail entry of every queue, from slots 126, 125 and 0");
+        for (int half = 0; half < 2; half++) begin
+            reset_bank();
+            auto_complete = 1'b0;
+            other = (1 - half) * 128;
+            for (int n = 0; n < SLOTS; n++) begin
+                holder[n] = new_store(n % 64, other + n, 1'b0, 0, 0);
+                send_store(holder[n], 0);
+            end
+            wait_issued(holder[SLOTS - 1], 600);
+
+            // Slots 126 and 127 free: every slot bit but the lowest set in the first store's
+            complete(holder[126]);
+            complete(holder[127]);
+            wait_state(holder[127], ST_DONE, 60);
+            repeat (4) @(negedge clk);
+            queue_pairs(half * 128, 126, 127);
+
+            // Slots 125 and 127 free: the lowest bit set
+            spare[0] = new_store(1, other + 126, 1'b0, 0, 0);
+            send_store(spare[0], 0);
+            wait_issued(spare[0], 60);
+            complete(holder[125]);
+            wait_state(holder[125], ST_DONE, 60);
+            repeat (4) @(negedge clk);
+            queue_pairs(half * 128, 125, 127);
+
+            // Slots 0 and 1 free: no bit set
+            spare[1] = new_store(2, other + 125, 1'b0, 0, 0);
+            send_store(spare[1], 0);
+            spare[2] = new_store(3, other + 127, 1'b0, 0, 0);
+            send_store(spare[2], 0);
+            wait_issued(spare[2], 60);
+            complete(holder[0]);
+            complete(holder[1]);
+            wait_state(holder[1], ST_DONE, 60);
+            repeat (4) @(negedge clk);
+            queue_pairs(half * 128, 0, 1);
+        end
+    endtask
+
+    // Every slot retries once with the longest backoff, whose deadline wraps the tick count
+    // to its own value, and ends at the retry limit on its second retry
+    task automatic case_slot_retries();
+        int ids [128];
+        $display("case: every slot in the longest backoff, then at the retry limit");
+        reset_bank();
+        auto_complete = 1'b1;
+        cpl_delay_min = 4;
+        cpl_delay_max = 40;
+        cfg_retry_limit = 4'd1;
+        cfg_backoff = 8'd255;
+        repeat (4) @(negedge clk);
+        for (int n = 0; n < SLOTS; n++) begin
+            ids[n] = new_store(n % 64, n, 1'b0, 3, 0);
+            send_store(ids[n], 0);
+        end
+        drain(8000);
+        for (int n = 0; n < SLOTS; n++) begin
+            if (st_result[ids[n]] != 1 || st_retries[ids[n]] != 1) begin
+                fail($sformatf("store %0d ended with result %0d after %0d retries", ids[n], st_result[ids[n]], st_retries[ids[n]]));
+            end
+        end
+        cfg_retry_limit = 4'd4;
+        cfg_backoff = 8'd4;
+    endtask
+
+    // A reset of one cycle at the bank's pin, with a first beat taken at the edge at which the
+    // bank's flops see it. The beat is cut, and its second beat is dropped as a lone one.
+    task automatic case_short_reset();
+        int cut;
+        int after;
+        int drops;
+        $display("case: one-cycle reset as a first beat is taken");
+        reset_bank();
+        auto_complete = 1'b1;
+        store(13, 31, 0, after);
+        drain(500);
+        repeat (20) @(negedge clk);
+        cut = new_store(13, 32, 1'b0, 0, 0);
+        drops = tail_drops;
+        rst_n = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b1;
+        mesh_req_valid = 1'b1;
+        mesh_req_data = beat_pattern(cut, 0);
+        mesh_req_addr = st_addr[cut];
+        mesh_req_core = st_core[cut][5:0];
+        mesh_req_last = 1'b0;
+        if (!mesh_req_ready) begin
+            fail("case needs ready high at the edge that resets the bank");
+        end
+        @(negedge clk);
+        mesh_req_valid = 1'b0;
+        st_state[cut] = ST_DONE;
+        repeat (3) @(negedge clk);
+        current_store = -1;
+        send_beat(cut, 1, 1'b1);
+        repeat (4) @(negedge clk);
+        if (tail_drops != drops + 1) begin
+            fail("second beat of a store cut by a one-cycle reset not dropped");
+        end
+        store(13, 32, 0, after);
+        drain(500);
+    endtask
+
     // Random traffic
     bit random_ready = 1'b0;
 
@@ -925,6 +1113,10 @@ module slot_bank_tb;
         case_pending_tail();
         case_status_order();
         case_reset();
+        case_short_reset();
+        case_pick_order();
+        case_every_queue();
+        case_slot_retries();
         case_random(2500);
         $display("stores %0d, statuses %0d, second beats held back %0d, lone second beats dropped %0d", store_count, statuses, second_stalls, tail_drops);
         $display("FIGURE dependent_beat0_cycles %0d", latency_worst);
