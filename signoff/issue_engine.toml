@@ -1,10 +1,11 @@
 include = "signoff/issue_engine.limits.toml"
 design = "designs/issue_engine.json"
 
-# Until the engine is routed, the placed DEF stands for the layout
+# The routed and filled layout, and its GDS streamed by KLayout
 [files]
 synth = "build/issue_engine/synth/synth.v"
-def = "build/issue_engine/place.def"
+def = "build/issue_engine/final.def"
+gds = "build/issue_engine/final.gds"
 
 [[mode]]
 name = "func"
@@ -53,3 +54,9 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "unread_input"
 names = ["bank*_iss_addr", "test_mode"]
 reason = "store address bits above the page offset are used in the bank alone, and the engine has no reset synchronizer"
+
+# Unit bench of the engine on its own, with bank and fabric models
+[[extra_bench]]
+top = "issue_engine_tb"
+files = ["tests/cases/issue_engine_tb.sv"]
+plusargs = ["+seed=1"]

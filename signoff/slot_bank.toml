@@ -56,3 +56,15 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the bank has no reset synchronizer for test_mode to bypass"
+
+# Unit bench of the bank on its own, with directed cases and random traffic
+[[extra_bench]]
+top = "slot_bank_tb"
+files = ["tests/cases/slot_bank_tb.sv"]
+plusargs = ["+seed=1"]
+
+# The state register takes only its six named codes from reset on
+[[coverage.exclude]]
+module = "bank_slot"
+text = ["default: begin"]
+reason = "the slot state is reset to FREE and every transition names one of its six states, so the two spare codes are never reached"
