@@ -1,11 +1,10 @@
 include = "signoff/issue_engine.limits.toml"
 design = "designs/issue_engine.json"
 
-# The routed and filled layout, and its GDS streamed by KLayout
+# Until the engine is routed, the placed DEF stands for the layout
 [files]
 synth = "build/issue_engine/synth/synth.v"
-def = "build/issue_engine/final.def"
-gds = "build/issue_engine/final.gds"
+def = "build/issue_engine/place.def"
 
 [[mode]]
 name = "func"
