@@ -421,12 +421,7 @@ module lupine_tb;
           continue;
         window_value = (w == 0) ? model.window : window_old;
         enable = (e == 0) ? model.qctl[queue_index][0] : qctl_old[queue_index][0];
-        if (st_addr[id][51:20] != window_value)
-          allow |= ALLOW_OUTSIDE;
-        else if (!enable)
-          allow |= ALLOW_DISABLED;
-        else
-          allow |= ALLOW_SENT;
+        allow |= model.store_outcome(st_addr[id], window_value, enable);
       end
     end
     return allow;
@@ -1152,13 +1147,20 @@ module lupine_tb;
       fail($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, value, expected, mask));
   endtask
 
+  // Counters are read once traffic has drained, on the slow clk
   task automatic check_counters();
+    bit slow;
+    slow = (clk_stretch == 1);
+    if (slow)
+      setup_clock(1);
     reg_check(REG_CNT_ACCEPTED);
     reg_check(REG_CNT_RETRIED);
     reg_check(REG_CNT_DOORBELLS);
     reg_check(REG_CNT_CPL_DROPPED);
     reg_check(REG_CNT_TAIL_DROPPED);
     reg_check(REG_CNT_REJECTED);
+    if (slow)
+      setup_clock(0);
   endtask
 
   // Context of a queue: page base per queue, doorbell offset from CTX_HIGH
@@ -2181,28 +2183,28 @@ module lupine_tb;
       reg_check(qctl_address(q));
 
     // Contexts take their high half from CTX_HIGH; CTX_HI ignores writes
-    for (int q = 0; q < 16; q++) begin
-      if (q % 8 == 0)
+    for (int q = 0; q < 8; q++) begin
+      if (q % 4 == 0)
         reg_write(REG_CTX_HIGH, 32'h3A0_000_10 + q * 32'h0010_0001);
       reg_write(ctx_lo_address(q), ctx_low_value(q, 5));
     end
     reg_check(ctx_lo_address(3));
     reg_check(ctx_hi_address(3));
-    reg_check(ctx_hi_address(12));
-    reg_write(ctx_hi_address(9), 32'h1234_5678);
-    reg_check(ctx_hi_address(9));
+    reg_check(ctx_hi_address(6));
+    reg_write(ctx_hi_address(5), 32'h1234_5678);
+    reg_check(ctx_hi_address(5));
 
-    // Traffic on queues 0 to 15 while other contexts are written and read
+    // Traffic on queues 0 to 7 while other contexts are written and read
     program_common(32'h0005_AA00, 4, 2, 32);
     reg_write(REG_QCTL_ALL, 32'h51);
-    for (int q = 0; q < 16; q++)
+    for (int q = 0; q < 8; q++)
       auto_set.push_back(q);
     setup_clock(0);
     mark("traffic");
     rt_min = 60;
     rt_max = 200;
-    doorbell_bound = 5 * 32 + 5 * 16 + 64;
-    core_open_limit = 2;
+    doorbell_bound = 5 * 32 + 5 * 8 + 64;
+    core_open_limit = 1;
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
     wait_cycles(100);

@@ -188,17 +188,11 @@ package lupine_ref_pkg;
       return (qctl[queue_index][7:4] == 0) ? 1 : int'(qctl[queue_index][7:4]);
     endfunction
 
-    function bit enabled(int queue_index);
-      return qctl[queue_index][0];
-    endfunction
-
-    // Store outcome against one window value and the queue enables
-    function int store_allow(bit [51:0] address, bit [31:0] window_value);
-      int queue_index;
-      queue_index = int'(address[19:12]);
+    // Store outcome against one WINDOW value and one enable of its queue
+    function int store_outcome(bit [51:0] address, bit [31:0] window_value, bit enable);
       if (address[51:20] != window_value)
         return ALLOW_OUTSIDE;
-      if (!enabled(queue_index))
+      if (!enable)
         return ALLOW_DISABLED;
       return ALLOW_SENT;
     endfunction
