@@ -1,10 +1,11 @@
 include = "signoff/issue_engine.limits.toml"
 design = "designs/issue_engine.json"
 
-# Until the engine is routed, the placed DEF stands for the layout
+# The routed and filled layout, and its GDS streamed by KLayout
 [files]
 synth = "build/issue_engine/synth/synth.v"
-def = "build/issue_engine/place.def"
+def = "build/issue_engine/final.def"
+gds = "build/issue_engine/final.gds"
 
 [[mode]]
 name = "func"
