@@ -36,10 +36,10 @@ foreach corner $corners {
 read_db $::env(START_DB)
 
 # Constraints and wire model
-# Clock wires are estimated as M5, where the tree runs, and not at the
-# platform's average, which is nearly three times the resistance.
+# The estimates price clock trunks by the layers that they will be routed on,
+# whatever set_wire_rc -clock says (the tree came out the same with M3 and
+# M5 values), so the platform's values stand.
 proc read_constraints {} {
     read_sdc $::env(SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
-    set_wire_rc -clock -layer M5
 }

@@ -9,6 +9,7 @@ source $flow_dir/$design/setup.tcl
 source $flow_dir/route_settings.tcl
 read_constraints
 source $flow_dir/macro_tracks.tcl
+source $flow_dir/port_buffers.tcl
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layers -clock $clock_layers
@@ -31,12 +32,20 @@ add_root_delay $clock_insertion_target $clock_insertion_tolerance $clock_root_de
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Repair
+# Design rules
+# scan_en is held at 0 in functional mode, and the repair leaves a net
+# under case analysis with all its loads. Freed for the repair, it gets
+# its buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Timing
 # Setup repair leaves the tree alone, because the partitions' insertion is
 # matched and flops are never clocked late for hold. It changes only the
 # cells of failing paths, rather than resizing every cell for area.
-estimate_parasitics -placement
-repair_design
 repair_timing -setup -skip_pin_swap -skip_last_gasp -few_cells -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin

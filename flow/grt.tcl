@@ -26,13 +26,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on the global routes, then the routes of the changed nets again
+# Design rules on the global routes, then the routes of the changed nets
+# again. Timing is only reported here: the global routes priced the bank's
+# clock 26 ps slower than its extracted routes (349 against 323 ps of mean
+# insertion at the slow corner), so timing is repaired on the extracted
+# routes, in the ECO stage.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -skip_last_gasp -few_cells -setup_margin $setup_margin
-unset_dont_use $hold_delay_cells
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
-set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 tee -append -file $results/reports/grt_congestion.rpt [list global_route -end_incremental -verbose]

@@ -8,6 +8,7 @@
 # for one stage at the slow corner).
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}
+set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # Clock tree
 set clock_layers M4-M5

@@ -40,3 +40,16 @@ proc write_stage_reports {stage} {
     write_clock_report ${prefix}_clock.rpt
     puts "$stage: [string map {\n "  "} [string trim [read [set channel [open ${prefix}_summary.rpt]]][close $channel]]]"
 }
+
+# Markers in a router report
+proc router_markers {file} {
+    set markers 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $channel
+    return $markers
+}

@@ -1,0 +1,52 @@
+# Timing ECO on the routed database: repair on extracted parasitics, then route the changed nets
+
+source [file join [file dirname [info script]] corners.tcl]
+source $flow_dir/common/pins.tcl
+source $flow_dir/common/reports.tcl
+source $flow_dir/clock_tree.tcl
+source $flow_dir/stage_reports.tcl
+source $flow_dir/$design/setup.tcl
+source $flow_dir/route_settings.tcl
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $route_layers -clock $clock_layers
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# Timing on extracted wires
+# Extraction drops the router's patches, so a routed database that needs no
+# repair is kept as it was read.
+extract_parasitics -for_timing -allow_connection_faults
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "eco: setup %.1f ps, hold %.1f ps on extracted wires" $setup_slack $hold_slack]
+file mkdir $results/reports
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+    puts "eco: nothing to repair"
+    write_stage_reports eco
+    file copy -force $results/reports/route_summary.rpt $results/reports/eco_route.rpt
+    file copy -force $::env(START_DB) $results/eco.odb
+    return
+}
+
+# Repair, placement of the new cells, and routes of the changed nets
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -skip_last_gasp -few_cells
+unset_dont_use $hold_delay_cells
+repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $results/reports/eco_drc.rpt \
+    -bottom_routing_layer [lindex [split $route_layers -] 0] \
+    -top_routing_layer [lindex [split $route_layers -] 1] -verbose 1
+set channel [open $results/reports/eco_route.rpt w]
+puts $channel "router_markers [router_markers $results/reports/eco_drc.rpt]"
+close $channel
+write_db $results/eco.odb
+
+extract_parasitics -for_timing -allow_connection_faults
+write_stage_reports eco
