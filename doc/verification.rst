@@ -123,7 +123,7 @@ Run                  What it does                                               
                      4096, threshold 8, ``RETRY`` at reset. The 2,000-cycle window
                      opens once every bank has seen a completion. The cores then send
                      to random queues as fast as the ports take them, for a second
-                     window of 1,000 cycles after 1,000 more. The run ends in traffic.
+                     window of 800 cycles after 1,000 more. The run ends in traffic.
 ``latency``          Three stores to one queue in each bank, one bank at a time, with
                      nothing else running. Measures completion to the next write.
 ``order``            Six stores to one queue with 0 to 5 planned retries at limit 3,      R1
@@ -165,8 +165,7 @@ Results
 
 These figures and times come from one pass of all nine runs in the
 simulator that the sign-off command uses (Verilator), one after another, on
-the RTL as it stood when they were made, on a machine shared with other jobs (load
-about 11 on 15 cores).
+the RTL as it stood when they were made.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +186,7 @@ about 11 on 15 cores).
      - 13 in all 8 samples (limit 16)
      - ``latency``
    * - Writes per 1,000 cycles, random queues
-     - 389 (375 in ``+test=random``)
+     - 378 (375 in ``+test=random``)
      - ``workload``, second window
    * - Latest doorbell, port held full
      - 378 cycles after its batch began (5.9 age periods of 64)
@@ -203,29 +202,31 @@ The workload figure follows from the offered rate: 64 cores at one store per
 152 cycles make 421 writes per 1,000 cycles, and the bridge keeps up with
 it. Over the workload window doorbells are few, because at ``BATCH`` 4096
 and threshold 8 a queue's first doorbell falls due after some 4,900 cycles.
-The random-queue figure comes from one window of 1,000 cycles, about one
+The random-queue figure comes from one window of 800 cycles, less than a
 round trip, so it is a rough measure. Both values sit at the
 specification's estimate of 0.38 to 0.39 writes per cycle.
 
 ===============  =======  =============  ======================================
 Run              Result   Wall time (s)  Cycles
 ===============  =======  =============  ======================================
-``workload``     fail     10.9           10,219 (5,092 of them at a slow clk)
-``latency``      pass     1.0            1,065
-``order``        pass     3.2            3,214
-``clk_reset``    pass     4.0            4,301
-``reg_reset``    pass     2.8            2,923
-``limits``       fail     3.3            3,476
-``registers``    pass     4.7            3,979
-``doorbell``     fail     3.6            3,833
-``mixed``        pass     2.7            2,992
+``workload``     fail     13.2           10,019 (5,092 of them at a slow clk)
+``latency``      pass     1.1            880
+``order``        pass     3.5            3,030
+``clk_reset``    pass     4.6            3,937
+``reg_reset``    pass     3.2            2,742
+``limits``       fail     3.7            3,295
+``registers``    pass     3.3            3,050
+``doorbell``     fail     4.4            3,648
+``mixed``        pass     3.4            2,902
 ===============  =======  =============  ======================================
 
-The nine runs took 36.2 s in all, against a budget of 40 s, and between
-36 and 41 s over the day as the machine's load changed. Most of it is the
-design itself, which simulates at about one clock edge of either clock per
-millisecond, and the 256 context writes that the workload needs take 8 s of
-the workload's 11. All nine runs in the four-state simulator, and the
+The nine runs took 40.5 s in all on this pass, with the machine's load at
+13 on 15 cores, and between 36 and 41 s over the day as that load changed.
+The budget is 40 s, so there is no room left on a busy machine. The runs
+are bound by the processor (user time equals wall time), and most of it is
+the design itself, which simulates at about one clock edge of either clock
+per millisecond. The 256 context writes that the workload needs take 8 s
+of the workload's 13. All nine runs in the four-state simulator, and the
 other eight with seeds 2, 3 and 4 there, gave the same results.
 
 The three failing runs fail on one rule. Each mesh port takes a store while

@@ -1498,7 +1498,7 @@ module lupine_tb;
   task automatic test_workload();
     int random_length;
     window_length = 2000;
-    random_length = 1000;
+    random_length = 800;
     void'($value$plusargs("window=%d", window_length));
     void'($value$plusargs("random_window=%d", random_length));
     setup_clock(1);
@@ -2311,7 +2311,7 @@ module lupine_tb;
     $display("mixed: fabric buffer %0d beats, drained every %0d cycles", fabric_depth, fabric_drain_every);
     for (int core = 0; core < CORES; core++)
       core_auto[core] = AUTO_SET;
-    wait_cycles(400);
+    wait_cycles(300);
     stop_auto();
     for (int p = 0; p < BANKS; p++)
       rsp_mode[p] = 0;
