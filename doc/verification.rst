@@ -203,7 +203,7 @@ The workload figure follows from the offered rate: 64 cores at one store per
 it. Over the workload window doorbells are few, because at ``BATCH`` 4096
 and threshold 8 a queue's first doorbell falls due after some 4,900 cycles.
 The random-queue figure comes from one window of 800 cycles, less than a
-round trip, so it is a rough measure. Both values sit at the
+round trip, so it is a rough measure. Both values lie just under the
 specification's estimate of 0.38 to 0.39 writes per cycle.
 
 ===============  =======  =============  ======================================
@@ -243,11 +243,12 @@ Bad inputs
 ----------
 
 The bench was run in the four-state simulator on copies of the design, each
-with one fault planted, and failed every time. The copies were made under
-``build/`` and are not kept.
+with one fault planted, and failed every time on the check below. In
+``limits`` that came after the slot failure that the unchanged design shows
+too. The copies were made under ``build/`` and are not kept.
 
 =====================================  =============  ==============================================
-Fault                                  Run            First failure
+Fault                                  Run            Failure
 =====================================  =============  ==============================================
 Retry count left out of the status     ``order``      Status ``0x1400`` where ``0x1420`` was due
 Tail table never links a store         ``mixed``      A write sent while the store ahead of it is
