@@ -112,7 +112,9 @@ Some rules leave room, and the bench reads them as follows.
 Runs
 ----
 
-Each run is one ``+test`` entry, with ``+seed`` for variety.
+Each run is one ``+test`` entry, with ``+seed`` for variety. The last
+column names the findings of the Lupine-IOB design review that a run
+covers.
 
 ===================  ===================================================================  ==================
 Run                  What it does                                                         Review finding
