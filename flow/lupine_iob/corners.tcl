@@ -31,6 +31,10 @@ foreach corner {SS FF} {
 }
 
 read_db $::env(START_DB)
+
+# Clock nets keep off M2 and M3, which the channels' logic crowds, so the
+# local trees keep their slew
+set clock_layers M4-M7
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
@@ -57,4 +61,23 @@ proc join_fences {} {
         }
     }
     puts "fences: $joined new cells joined the fence they stand in"
+}
+
+# Clock arrival at each partition's clock pin, late at the slow corner and
+# early at the fast one, and the latency of the registers at each corner
+proc report_taps {stage} {
+    set late {}
+    set early {}
+    foreach inst [get_cells *] {
+        if {[get_property $inst ref_name] ni {slot_bank issue_engine}} continue
+        set pin [get_pins [get_full_name $inst]/clk]
+        lappend late [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+        puts [format "%s: tap %s late %.1f ps, early %.1f ps" $stage [get_full_name $inst] [lindex $late end] [lindex $early end]]
+    }
+    puts [format "%s: tap spread late %.1f ps, early %.1f ps" $stage \
+        [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
+        [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]]
+    report_clock_latency -clock clk -corner SS
+    report_clock_latency -clock clk -corner FF
 }

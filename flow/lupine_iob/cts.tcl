@@ -10,7 +10,7 @@ source $flow_dir/$design/setup.tcl
 # pattern would bar them too.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_layers -signal $route_layers -clock $clock_layers
 
 source $flow_dir/$design/htree.tcl
 
@@ -114,19 +114,7 @@ foreach tap $taps {
 }
 puts [format "cts: last stage inputs %s ps, spread %.1f ps" [lmap value $last_stage_arrivals {format %.1f $value}] \
     [expr {[tcl::mathfunc::max {*}$last_stage_arrivals] - [tcl::mathfunc::min {*}$last_stage_arrivals]}]]
-set late_arrivals {}
-set early_arrivals {}
-foreach tap $taps {
-    set pin [get_pins [lindex $tap 0]/clk]
-    lappend late_arrivals [get_property $pin arrival_max_rise]
-    lappend early_arrivals [get_property $pin arrival_min_rise]
-    puts [format "cts: tap %s late %.1f ps, early %.1f ps" [lindex $tap 0] [lindex $late_arrivals end] [lindex $early_arrivals end]]
-}
-puts [format "cts: tap spread late %.1f ps, early %.1f ps" \
-    [expr {[tcl::mathfunc::max {*}$late_arrivals] - [tcl::mathfunc::min {*}$late_arrivals]}] \
-    [expr {[tcl::mathfunc::max {*}$early_arrivals] - [tcl::mathfunc::min {*}$early_arrivals]}]]
-report_clock_latency -clock clk -corner SS
-report_clock_latency -clock clk -corner FF
+report_taps cts
 join_fences
 detailed_placement
 
@@ -137,9 +125,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# Hold waits for the global route, because the placement estimate of the
+# zones' trees was 50 to 100 ps off the routed one and hold buffers sized on
+# it cost setup later.
 if {$routed_views} {
     repair_timing -setup -skip_pin_swap
-    repair_timing -hold -skip_pin_swap -hold_margin 5
 }
 join_fences
 detailed_placement

@@ -1,6 +1,5 @@
-# clk H-tree: a root buffer at the clock pin, one branch of equal stages to
-# each partition's clock pin, and a sub-tap beside each tap for the top's
-# own registers
+# clk H-tree from the clock pin: one branch of equal stages to each
+# partition's clock pin, and zones of the top's registers on sub-taps
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -65,11 +64,17 @@ foreach tap $taps {
 set stage_length [expr {$longest / $htree_stages}]
 set die_width [expr {[$die xMax] / double($dbu)}]
 
+proc reach {path} {
+    set sum 0.0
+    foreach point $path {
+        set sum [expr {$sum + abs($point)}]
+    }
+    return $sum
+}
+
 proc branch_path {distance} {
     set stages $::htree_stages
     set step $::stage_length
-    set best_error 1e9
-    set best {}
     # Even steps straight to the tap
     set path {}
     for {set i 1} {$i <= $stages} {incr i} {
@@ -77,7 +82,10 @@ proc branch_path {distance} {
     }
     set best_error [expr {abs(abs($distance) / $stages - $step)}]
     set best $path
-    # Zigzags of full steps, the last step taking the rest
+    set best_reach [reach $path]
+    # Zigzags of full steps, the last step taking the rest. Of two as good,
+    # the one that keeps nearer the root is taken, since the band over the
+    # engine is the least crowded.
     for {set signs 0} {$signs < (1 << ($stages - 1))} {incr signs} {
         set position 0.0
         set path {}
@@ -94,24 +102,24 @@ proc branch_path {distance} {
                 set inside 0
             }
         }
-        if {$inside && $error < $best_error - 1e-6} {
+        if {!$inside || $error > $best_error + 1e-6} continue
+        if {$error < $best_error - 1e-6 || [reach $path] < $best_reach} {
             set best_error $error
             set best $path
+            set best_reach [reach $path]
         }
     }
     return $best
 }
 
-# Root buffer on the clock pin, and the first stage of every branch beside it
+# The first stage of every branch stands at the clock pin, which drives
+# nothing else once the top's registers have moved to their zones.
 set htree_buffers {}
-set root_net [add_buffer htree_root $root_x $band_y $clock_net]
-set htree_nets [list $root_net]
-set htree_report {}
-set subtap_nets {}
+set htree_nets {}
 foreach tap $taps {
     lassign $tap name pin tap_x tap_y
     set path [branch_path [expr {$tap_x - $root_x}]]
-    set net [add_buffer htree_${name}_0 $root_x $band_y $root_net]
+    set net [add_buffer htree_${name}_0 $root_x $band_y $clock_net]
     lappend htree_nets $net
     set previous_x $root_x
     set stage 1
@@ -133,6 +141,7 @@ foreach tap $taps {
     # Every branch also feeds one zone driver beside its last stage, so each
     # last stage sees the same load whatever zones hang on the branch.
     dict set feed_of $name [add_buffer htree_${name}_zones $tap_x [expr {$band_y + 0.54}] $feed]
+    lappend htree_nets [dict get $feed_of $name]
     dict set tap_x_of $name $tap_x
     puts [format "htree: %s tap at %.3f um, stage lengths %s um" $name $tap_x [join $lengths " "]]
 }
@@ -155,7 +164,7 @@ proc nearest_tap {x} {
 set zone_iterms {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [$inst getName] eq "htree_root"} continue
+    if {[[$inst getMaster] isBlock] || [string match htree_* [$inst getName]]} continue
     lassign [center_of [$inst getBBox]] x y
     set region [$inst getRegion]
     set zone [expr {$region ne "NULL" ? [$region getName] : "near_[nearest_tap $x]"}]
@@ -194,12 +203,18 @@ foreach inst $htree_buffers {
 }
 set_dont_touch [lmap inst $htree_buffers {get_cells [$inst getName]}]
 
-# Trunk on M6 and drops on M7, at double width and spacing
+# Trunk on M6 and drops on M7, at double width and spacing, and the zone
+# drivers' nets to their sub-taps alike
 set htree_net_names [lmap net $htree_nets {$net getName}]
 create_ndr -name htree_wide -width *2 -spacing *2
 foreach name $htree_net_names {
     assign_ndr -ndr htree_wide -net $name
 }
-set_net_routing -layers M6-M7 [get_nets $htree_net_names]
 set_dont_touch [get_nets $htree_net_names]
 set htree_subtap_names [lmap net $subtap_nets {$net getName}]
+
+# Layers and lengths of the tree nets take the router's own commands,
+# which stand in a hook of the tools folder.
+if {[info exists ::env(HTREE_ROUTING_HOOK)]} {
+    source $::env(HTREE_ROUTING_HOOK)
+}

@@ -1,5 +1,7 @@
-# Top routing stage: global route and repair at both corners, detailed route, fillers, extraction and the final views
+# Top routing stage: global route and repair at both corners, then detailed route
 
+# The port budgets follow the built tree
+set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
 source $flow_dir/common/pins.tcl
 source $flow_dir/common/reports.tcl
@@ -14,13 +16,17 @@ unset_dont_use {HB*xp67_ASAP7_75t_*}
 # The partitions' abstracts block M1 to M5 over them, so the top's wires
 # there keep to M6 and M7, and lower layers serve only the channels and
 # bands where the top's own cells stand.
-set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_layers -signal $route_layers -clock $clock_layers
 set_global_routing_layer_adjustment $route_layers 0.25
+if {[info exists ::env(HTREE_ROUTING_HOOK)]} {
+    source $::env(HTREE_ROUTING_HOOK)
+}
 
 # Global route, judged before detailed routing
 file mkdir $results/reports
 global_route -congestion_report_file $results/reports/route_congestion_markers.rpt -verbose
 estimate_parasitics -global_routing
+report_taps global_route
 write_timing_reports $results/reports/global_route
 
 # Repair on the global route
@@ -46,25 +52,24 @@ check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $results/reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
+report_taps global_repaired
 write_timing_reports $results/reports/global_repaired
+write_db $results/grt.odb
 
 # Detailed route
 detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 write_db $results/route.odb
 
-# Fillers and supplies of the new cells
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
-global_connect
-check_placement
-
-# Final views, written before extraction, which drops the router's patches
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog $results/final.v
-write_utilization $results/reports/final_utilization.rpt
-
-# Extracted timing at the slow corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
-write_timing_reports $results/reports/final
+# Router markers, for the run table
+set markers 0
+set channel [open $results/reports/route_drc.rpt]
+foreach line [split [read $channel] \n] {
+    if {[string match "violation type*" $line]} {
+        incr markers
+    }
+}
+close $channel
+set channel [open $results/reports/route_summary.rpt w]
+puts $channel "router_markers $markers"
+close $channel
+puts "route: $markers router markers"

@@ -1,0 +1,33 @@
+# Top final stage: fillers, the final views and parasitics, and timing on extracted wires
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] corners.tcl]
+source $flow_dir/common/pins.tcl
+source $flow_dir/common/reports.tcl
+source $flow_dir/$design/setup.tcl
+set_propagated_clock [all_clocks]
+file mkdir $results/reports
+
+# Fillers and supplies of the new cells
+# Plain fillers only: decap cells have M1 of their own, which can break
+# spacing to wires that are already routed.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# Final views, written before extraction, which drops the router's patches
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $results/final.v
+write_utilization $results/reports/final_utilization.rpt
+
+# Extracted timing at both corners
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -allow_connection_faults
+write_spef $results/final.spef
+read_spef $results/final.spef
+report_taps final
+write_timing_reports $results/reports/final
