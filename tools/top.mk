@@ -11,31 +11,42 @@ top_gds_lefs = $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(top_cell_lefs) \
 
 # Clock tree: H-tree, local trees under its sub-taps, repair at SS and FF
 $(TOP)/cts.sha: FORCE $(TOP)/place.odb
-	$(call stamp,$(TOP)/place.odb $(top_flow) flow/lupine_iob/htree.tcl flow/lupine_iob/cts.tcl $(top_partition_views),$(PNR_THREADS))
+	$(call stamp,$(TOP)/place.odb $(top_flow) flow/lupine_iob/htree.tcl flow/lupine_iob/cts.tcl tools/htree_routing.tcl $(top_partition_views),$(PNR_THREADS))
 
 $(TOP)/cts.odb: $(TOP)/cts.sha
-	$(call pnr_run,lupine_iob,flow/lupine_iob/cts.tcl,START_DB=$(TOP)/place.odb,cts)
+	$(call pnr_run,lupine_iob,flow/lupine_iob/cts.tcl,START_DB=$(TOP)/place.odb HTREE_ROUTING_HOOK=tools/htree_routing.tcl,cts)
 	grep -h '^cts: \(last\|tap spread\|zone\)' $(TOP)/logs/cts.log
 	tr '\n' ' ' < $(TOP)/reports/cts_summary.rpt; echo
 
-# Global and detailed route, fillers, final views and parasitics
+# Global route and repair at both corners, then detailed route
 $(TOP)/route.sha: FORCE $(TOP)/cts.odb
-	$(call stamp,$(TOP)/cts.odb $(top_flow) flow/lupine_iob/route.tcl $(top_partition_views),$(PNR_THREADS))
+	$(call stamp,$(TOP)/cts.odb $(top_flow) flow/lupine_iob/route.tcl tools/htree_routing.tcl $(top_partition_views),$(PNR_THREADS))
 
-$(TOP)/final.odb: $(TOP)/route.sha
-	$(call pnr_run,lupine_iob,flow/lupine_iob/route.tcl,START_DB=$(TOP)/cts.odb,route)
+$(TOP)/route.odb: $(TOP)/route.sha
+	$(call pnr_run,lupine_iob,flow/lupine_iob/route.tcl,START_DB=$(TOP)/cts.odb HTREE_ROUTING_HOOK=tools/htree_routing.tcl,route)
 	tr '\n' ' ' < $(TOP)/reports/global_repaired_summary.rpt; echo
+	cat $(TOP)/reports/route_summary.rpt
+
+# Fillers, final views and parasitics, timing on extracted wires
+$(TOP)/final.sha: FORCE $(TOP)/route.odb
+	$(call stamp,$(TOP)/route.odb $(top_flow) flow/lupine_iob/final.tcl $(top_partition_views),$(PNR_THREADS))
+
+$(TOP)/final.odb: $(TOP)/final.sha
+	$(call pnr_run,lupine_iob,flow/lupine_iob/final.tcl,START_DB=$(TOP)/route.odb,final)
+	grep -h '^final: tap spread' $(TOP)/logs/final.log
 	tr '\n' ' ' < $(TOP)/reports/final_summary.rpt; echo
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 
-# GDS of the top with its partitions empty, then the partitions' own GDS merged in
-$(TOP)/top_only.gds: $(TOP)/final.def flow/gds.py
+# GDS of the top with its partitions as empty cells, for sign-off, which
+# takes the partitions' own GDS beside it, and the assembled top with the
+# partitions' GDS merged in
+$(TOP)/final.gds: $(TOP)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(TOP)/final.def --lyt $(PNR_PLATFORM)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(top_gds_lefs)) $(addprefix --cells ,$(top_cell_gds)) \
 		--allow-empty 'fake.*|slot_bank|issue_engine' --out $@ > $(TOP)/logs/gds.log 2>&1 || { cat $(TOP)/logs/gds.log; exit 1; }
 
-$(TOP)/final.gds: $(TOP)/top_only.gds flow/lupine_iob/gds.py build/slot_bank/final.gds build/issue_engine/final.gds
+$(TOP)/assembled.gds: $(TOP)/final.gds flow/lupine_iob/gds.py build/slot_bank/final.gds build/issue_engine/final.gds
 	$(PYTHON_EXE) flow/lupine_iob/gds.py --top $< --partition slot_bank=build/slot_bank/final.gds \
 		--partition issue_engine=build/issue_engine/final.gds --out $@ > $(TOP)/logs/merge.log 2>&1 || { cat $(TOP)/logs/merge.log; exit 1; }
 	cat $(TOP)/logs/merge.log
@@ -124,6 +135,6 @@ $(TOP)/checks/selftest: $(FLAT)/verdict.txt $(TOP)/checks/shares.txt $(SCAN)/pas
 
 top-checks: $(TOP)/checks/selftest
 
-top-lupine_iob: $(TOP)/final.gds top-checks
+top-lupine_iob: $(TOP)/assembled.gds top-checks
 
 .PHONY: flat-timing cell-shares scan-shift top-checks top-lupine_iob
