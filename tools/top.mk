@@ -113,7 +113,7 @@ scan-shift: $(SCAN)/pass
 
 # Each check on a bad input: a tap moved 30 ps later, a report cut short,
 # a netlist of hold buffers and SLVT cells, a scan chain cut in the bank
-$(TOP)/checks/selftest: $(FLAT)/verdict.txt $(TOP)/checks/shares.txt $(SCAN)/pass tests/cases/shares_bad_top.v
+$(TOP)/checks/own_selftest: $(FLAT)/verdict.txt $(TOP)/checks/shares.txt $(SCAN)/pass tests/cases/shares_bad_top.v
 	mkdir -p $(TOP)/checks/bad $(SCAN)/bad
 	awk '/^tap u_bank3 / {$$3 = $$3 + 30} {print}' $(FLAT)/SS_func.rpt > $(TOP)/checks/bad/SS_func.rpt
 	if python3 checks/flat_checks.py $(TOP)/checks/bad/SS_func.rpt $(filter-out %/SS_func.rpt,$(flat_reports)) > $(TOP)/checks/bad/flat_tap.txt; then \
@@ -133,7 +133,7 @@ $(TOP)/checks/selftest: $(FLAT)/verdict.txt $(TOP)/checks/shares.txt $(SCAN)/pas
 	grep -E '^scan: [0-9]+ passed, [1-9][0-9]* failed' $(SCAN)/bad/sim.log
 	touch $@
 
-top-checks: $(TOP)/checks/selftest
+top-checks: $(TOP)/checks/own_selftest
 
 top-lupine_iob: $(TOP)/assembled.gds top-checks
 
