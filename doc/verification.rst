@@ -105,6 +105,12 @@ Some rules leave room, and the bench reads them as follows.
   on the slots in use, because a slot is freed only later.
 * A store that ends with result 1 reports the retry limit in bits
   ``[7:4]``, as the Lupine-IOB specification (Statuses) states.
+* The interface specification puts a resend within ``8 * backoff + 8``
+  cycles of its retry. The way back to the fabric port takes about 13
+  cycles more (design review S2), so the bench allows 24 cycles beyond that
+  in ``latency`` and 40 in the first part of ``order``, and checks the lower
+  bound exactly. At backoff 0 the longest resend came 17 cycles after its
+  retry.
 * Stores that meet a ``WINDOW`` write within 8 cycles of its acknowledge, or
   a ``QCTL`` write before its acknowledge, may have either outcome. So may
   a doorbell's address right after a context write.
@@ -126,8 +132,10 @@ Run                  What it does                                               
                      opens once every bank has seen a completion. The cores then send
                      to random queues as fast as the ports take them, for a second
                      window of 800 cycles after 1,000 more. The run ends in traffic.
-``latency``          Three stores to one queue in each bank, one bank at a time, with
+``latency``          Three stores to one queue in each bank, one bank at a time, with     S2, S3
                      nothing else running. Measures completion to the next write.
+                     Then a store retried to limit 15 at backoff 0, and one retried
+                     at limit 0, which allows one attempt.
 ``order``            Six stores to one queue with 0 to 5 planned retries at limit 3,      R1
                      core 5 sending to queue 80 (always retried) and 81 (accepted),
                      slot reuse across queues, a tail held in status-pending under
@@ -150,7 +158,7 @@ Run                  What it does                                               
                      ``QCTL_ALL``, contexts with ``CTX_HIGH``, contexts written and
                      read during traffic, and a queue given a new context after it is
                      disabled.
-``doorbell``         Nine writes at threshold 4 (two batches and one by age), then        R4
+``doorbell``         Five writes at threshold 2 (two batches and one by age), then        R4
                      round trips of 500 cycles with every slot busy and a port that
                      credits keep full, at threshold 15 and an age period of 64.
 ``mixed``            Random retries, rejections, back-pressure, gaps and fabric buffer
@@ -191,7 +199,7 @@ the RTL as it stood when they were made.
      - 378 (375 in ``+test=random``)
      - ``workload``, second window
    * - Latest doorbell, port held full
-     - 378 cycles after its batch began (5.9 age periods of 64)
+     - 370 cycles after its batch began (5.7 age periods of 64)
      - ``doorbell``
    * - Longest register access during traffic
      - 8 ``reg_clk`` cycles
@@ -211,25 +219,26 @@ specification's estimate of 0.38 to 0.39 writes per cycle.
 ===============  =======  =============  ======================================
 Run              Result   Wall time (s)  Cycles
 ===============  =======  =============  ======================================
-``workload``     fail     13.2           10,019 (5,092 of them at a slow clk)
-``latency``      pass     1.1            880
-``order``        pass     3.5            3,030
-``clk_reset``    pass     4.6            3,937
-``reg_reset``    pass     3.2            2,742
-``limits``       fail     3.7            3,295
+``workload``     fail     12.1           10,019 (5,092 of them at a slow clk)
+``latency``      pass     1.5            1,534
+``order``        pass     3.1            2,967
+``clk_reset``    pass     3.9            3,937
+``reg_reset``    pass     3.0            2,742
+``limits``       fail     3.2            3,295
 ``registers``    pass     3.3            3,050
-``doorbell``     fail     4.4            3,648
-``mixed``        pass     3.4            2,902
+``doorbell``     fail     4.2            3,644
+``mixed``        pass     2.9            2,902
 ===============  =======  =============  ======================================
 
-The nine runs took 40.5 s in all on this pass, with the machine's load at
-13 on 15 cores, and between 36 and 41 s over the day as that load changed.
-The budget is 40 s, so there is no room left on a busy machine. The runs
-are bound by the processor (user time equals wall time), and most of it is
-the design itself, which simulates at about one clock edge of either clock
-per millisecond. The 256 context writes that the workload needs take 8 s
-of the workload's 13. All nine runs in the four-state simulator, and the
-other eight with seeds 2, 3 and 4 there, gave the same results.
+The nine runs took 37.2 s in all on this pass, with the machine's load at
+about 8 on 15 cores, and between 36 and 41 s over the day as that load
+changed. The budget is 40 s, so there is little room left on a busy
+machine. The runs are bound by the processor (user time equals wall time),
+and most of it is the design itself, which simulates at about one clock
+edge of either clock per millisecond. The 256 context writes that the
+workload needs take 8 s of the workload's 12. All nine runs in the
+four-state simulator, and the other eight with seeds 2, 3 and 4 there, gave
+the same results.
 
 The three failing runs fail on one rule. Each mesh port takes a store while
 the 128 slots of its bank are held (129 live stores, one over), first at

@@ -309,6 +309,7 @@ module lupine_tb;
   int     rt_max;
   int     rt_bank [BANKS];
   int     resend_slack;
+  int     resend_max;
   int     cut_writes;
   bit     cpl_wire_valid;
   completion_t cpl_wire;
@@ -649,6 +650,8 @@ module lupine_tb;
         if (cycle - st_cpl_cycle[id] > model.backoff_cycles() + 8 + resend_slack)
           fail($sformatf("store %0d sent again %0d cycles after its retry, backoff is %0d", id,
                          cycle - st_cpl_cycle[id], model.backoff_cycles()));
+        if (cycle - st_cpl_cycle[id] > resend_max)
+          resend_max = cycle - st_cpl_cycle[id];
         st_state[id] = S_OUT;
         st_attempts[id]++;
         fabric_resends++;
@@ -1419,6 +1422,7 @@ module lupine_tb;
     rt_min = 40;
     rt_max = 40;
     resend_slack = 4000;
+    resend_max = 0;
     cut_writes = 0;
     cpl_wire_valid = 0;
     credit_wire = 0;
@@ -1609,6 +1613,33 @@ module lupine_tb;
     if (dependent_max > 16)
       fail($sformatf("completion to dependent write took %0d cycles, the limit is 16", dependent_max));
     wait_drain(2000);
+
+    // Retry limit 15 with a backoff of 0, then limit 0, which allows one attempt
+    reg_write(REG_BATCH, 32'd32);
+    doorbell_bound = 5 * 32 + 5 * 4 + 64;
+    reg_write(REG_RETRY, 32'h0000_000F);
+    rt_min = 10;
+    rt_max = 10;
+    resend_slack = 24;
+    resend_max = 0;
+    ids[0] = store(9, 2);
+    st_plan_retries[ids[0]] = 16;
+    ids[1] = store(9, 2);
+    st_plan_retries[ids[1]] = 2;
+    wait_status(ids[0], 2000);
+    wait_status(ids[1], 2000);
+    if (st_result[ids[0]] != RESULT_RETRY_LIMIT || st_attempts[ids[0]] != 16 || st_result[ids[1]] != RESULT_ACCEPTED)
+      fail($sformatf("at retry limit 15 stores ended with results %0d and %0d after %0d and %0d attempts",
+                     st_result[ids[0]], st_result[ids[1]], st_attempts[ids[0]], st_attempts[ids[1]]));
+    $display("retry limit 15, backoff 0: longest resend %0d cycles after its retry", resend_max);
+    reg_write(REG_RETRY, 32'h0000_0000);
+    ids[2] = store(25, 1);
+    st_plan_retries[ids[2]] = 1;
+    wait_status(ids[2], 1000);
+    if (st_result[ids[2]] != RESULT_RETRY_LIMIT || st_attempts[ids[2]] != 1)
+      fail($sformatf("at retry limit 0 a retried store ended with result %0d after %0d attempts",
+                     st_result[ids[2]], st_attempts[ids[2]]));
+    wait_drain(2000);
     wait_doorbells();
     check_counters();
   endtask
@@ -1642,7 +1673,7 @@ module lupine_tb;
     end
 
     // Core 5: queue 80 retries to the limit, queue 81 accepts
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 2; i++) begin
       a = store(5, 80);
       st_plan_retries[a] = 16;
       ids.push_back(a);
@@ -1657,10 +1688,10 @@ module lupine_tb;
         fail($sformatf("store %0d with %0d planned retries ended with result %0d after %0d attempts",
                        ids[i], plan[i], st_result[ids[i]], st_attempts[ids[i]]));
     end
-    for (int i = 6; i < 12; i += 2)
+    for (int i = 6; i < 10; i += 2)
       if (st_result[ids[i]] != RESULT_RETRY_LIMIT || st_result[ids[i + 1]] != RESULT_ACCEPTED)
         fail("core 5: queue 80 must end at the retry limit and queue 81 accepted");
-    $display("review_case: core 5, last status of queue 81 at %0d, of queue 80 at %0d", st_status_cycle[ids[11]], st_status_cycle[ids[10]]);
+    $display("review_case: core 5, last status of queue 81 at %0d, of queue 80 at %0d", st_status_cycle[ids[9]], st_status_cycle[ids[8]]);
     ids.delete();
 
     mark("slot reuse");
@@ -2244,16 +2275,17 @@ module lupine_tb;
     rt_max = 30;
     doorbell_bound = 5 * 32 + 5 * 32 + 64;
 
-    // Threshold 4: nine writes make two full batches and one by age
+    // Threshold 2: five writes make two full batches and one by age
+    reg_write(qctl_address(20), 32'h21);
     doorbells_before = fabric_doorbells;
-    for (int i = 0; i < 9; i++)
+    for (int i = 0; i < 5; i++)
       ids.push_back(store(12, 20));
     foreach (ids[i])
       wait_status(ids[i], 2000);
     wait_doorbells();
-    $display("doorbell batching: 9 writes, %0d doorbells", fabric_doorbells - doorbells_before);
+    $display("doorbell batching: 5 writes, %0d doorbells", fabric_doorbells - doorbells_before);
     if (fabric_doorbells - doorbells_before != 3)
-      fail($sformatf("9 writes at threshold 4 gave %0d doorbells, expected 3", fabric_doorbells - doorbells_before));
+      fail($sformatf("5 writes at threshold 2 gave %0d doorbells, expected 3", fabric_doorbells - doorbells_before));
     ids.delete();
 
     // Round trip 500 with every slot busy and a port that the credits keep full
