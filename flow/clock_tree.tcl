@@ -174,6 +174,17 @@ proc slow_insertion {} {
     lindex [clock_arrivals ss [register_clock_pins]] 1
 }
 
+# Mean register insertion at the slow corner in a clock tree report
+proc reference_insertion {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^ss\s+registers\s+\d+\s+([0-9.]+)} $text -> mean]} {
+        error "clock: no slow-corner register insertion in $file"
+    }
+    return $mean
+}
+
 # Buffers after the clock port until the mean insertion at the slow corner
 # is within the tolerance of the target. One buffer moves it by 15 to 25 ps,
 # so the last two take the pair of sizes that comes closest.

@@ -28,7 +28,10 @@ set_propagated_clock [all_clocks]
 balance_macro_clocks $macro_buffers $clock_buffers
 
 # Root delay, so that both partition kinds have the same insertion
-add_root_delay $clock_insertion_target $clock_insertion_tolerance $clock_root_delays
+if {$design ne $clock_reference} {
+    set target [reference_insertion $::env(BUILD_DIR)/$clock_reference/reports/cts_clock.rpt]
+    add_root_delay $target $clock_insertion_tolerance $clock_root_delays
+}
 read_constraints
 set_propagated_clock [all_clocks]
 

@@ -1,10 +1,13 @@
 # A buffer at every port that meets logic
 
 # Sign-off wants a buffer or pad between each switching port and the
-# logic. Synthesis put reset AND gates straight on a few inputs, and the
-# last flop of a chain drives its scan_out pin, so those nets get one.
+# logic, where a flop or an SRAM at the pin also serves. Synthesis put
+# reset AND gates straight on a few inputs, and a scan_out pin can share
+# its net with logic, so those nets get a buffer. The clock port is left to
+# the tree.
 proc is_port_buffer {inst} {
-    regexp {^(BUF|HB)} [[$inst getMaster] getName]
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [regexp {^(BUF|HB|SDF|DFF)} [$master getName]]}
 }
 
 proc buffer_bare_ports {buffer_cell} {
@@ -12,12 +15,19 @@ proc buffer_bare_ports {buffer_cell} {
     set buffered {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] eq "clk"} continue
         set bare 0
+        set loads 0
         foreach iterm [$net getITerms] {
-            if {![is_port_buffer [$iterm getInst]]} {
-                set bare 1
+            if {[$iterm isInputSignal]} {
+                incr loads
+                if {![is_port_buffer [$iterm getInst]]} {
+                    set bare 1
+                }
             }
+        }
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            set bare [expr {$loads > 0}]
         }
         if {$bare && [llength [$net getITerms]]} {
             lappend buffered [$bterm getName] [$net getName]
@@ -26,7 +36,7 @@ proc buffer_bare_ports {buffer_cell} {
     foreach {port net} $buffered {
         insert_buffer -buffer_cell $buffer_cell -net $net -buffer_name port_buffer -net_name port_buffer
     }
-    puts "ports: [expr {[llength $buffered] / 2}] ports buffered: [lmap {port net} $buffered {set port}]"
+    puts "ports: [expr {[llength $buffered] / 2}] ports buffered: [lrange [lmap {port net} $buffered {set port}] 0 19]"
 }
 
 buffer_bare_ports $port_buffer_cell

@@ -24,10 +24,11 @@ set clock_cluster_size 20
 
 # Insertion shared by both partition kinds
 # Both kinds are built to the same mean insertion at the slow corner, from
-# the clock pin to the flops. The engine's own tree reaches about 315 ps,
-# and the bank makes up the rest with buffers after its clock pin.
-set clock_insertion_target 316
-set clock_insertion_tolerance 4
+# the clock pin to the flops. The engine's tree is the deeper one and is
+# built first, and the bank makes up the difference with buffers after its
+# clock pin, to the engine's figure in its clock tree report.
+set clock_reference issue_engine
+set clock_insertion_tolerance 5
 set clock_root_delays {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # Repair margins
