@@ -17,11 +17,15 @@ define route_markers
 	if [ "$$markers" != 0 ] && ! grep -qE '^($(1)|\*):routing' signoff/pending; then exit 1; fi
 endef
 
+# The partition whose tree sets the insertion that the other one matches
+CLOCK_REFERENCE = issue_engine
+clock_reference_report = $(if $(filter-out $(CLOCK_REFERENCE),$(1)),build/$(CLOCK_REFERENCE)/reports/cts_clock.rpt)
+
 define route_rules
 
 # Clock tree of $(1), and repair against it
-build/$(1)/cts.sha: FORCE build/$(1)/place.odb
-	$$(call stamp,build/$(1)/place.odb flow/cts.tcl $(route_common) $(call route_settings,$(1)),$(PNR_THREADS))
+build/$(1)/cts.sha: FORCE build/$(1)/place.odb $(if $(call clock_reference_report,$(1)),build/$(CLOCK_REFERENCE)/cts.odb)
+	$$(call stamp,build/$(1)/place.odb flow/cts.tcl $(route_common) $(call route_settings,$(1)) $(call clock_reference_report,$(1)),$(PNR_THREADS))
 
 build/$(1)/cts.odb: build/$(1)/cts.sha
 	$$(call pnr_run,$(1),flow/cts.tcl,START_DB=build/$(1)/place.odb,cts)
