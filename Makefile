@@ -58,8 +58,10 @@ include tools/synth.mk
 -include tools/route.mk
 -include tools/top.mk
 
-# The layout flow comes from the router's include; without it this step does nothing
-layout: $(if $(wildcard tools/pnr.mk),$(addprefix layout-,$(LEVELS)))
+# The layout flow comes from the router's includes; without them this step does nothing.
+# The partitions are routed and the top is finished as far as those includes go.
+layout: $(if $(wildcard tools/pnr.mk),$(addprefix layout-,$(LEVELS))) \
+	$(if $(wildcard tools/route.mk),route) $(if $(wildcard tools/top.mk),top-lupine_iob)
 
 # Sign-off checks, each run in its own folder and on a pinned number of cores
 SIGNOFF_THREADS ?= 4
