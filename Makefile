@@ -18,7 +18,7 @@ space = $(empty) $(empty)
 all:
 	$(MAKE) synth
 	$(MAKE) layout
-	$(MAKE) early equivalence
+	$(MAKE) early equivalence $(top_checks)
 
 .PHONY: all lib layout bench mutants early model ci signoff FORCE
 FORCE:
@@ -59,9 +59,12 @@ include tools/synth.mk
 -include tools/top.mk
 
 # The layout flow comes from the router's includes; without them this step does nothing.
-# The partitions are routed and the top is finished as far as those includes go.
+# The partitions are routed and the top is laid out to its assembled GDS as far as those includes go.
 layout: $(if $(wildcard tools/pnr.mk),$(addprefix layout-,$(LEVELS))) \
-	$(if $(wildcard tools/route.mk),route) $(if $(wildcard tools/top.mk),top-lupine_iob)
+	$(if $(wildcard tools/route.mk),route) $(if $(wildcard tools/top.mk),build/lupine_iob/assembled.gds)
+
+# The project's own flat checks of the assembled top, outside CI
+top_checks = $(if $(wildcard tools/top.mk),top-checks)
 
 # Sign-off checks, each run in its own folder and on a pinned number of cores
 SIGNOFF_THREADS ?= 4
