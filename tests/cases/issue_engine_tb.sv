@@ -1124,6 +1124,133 @@ module issue_engine_tb;
         end_test("reset_in_traffic");
     endtask
 
+    // The response register holds its value between register accesses
+    logic [63:0] response_held;
+    logic        response_seen = 1'b0;
+    logic        request_was_valid = 1'b0;
+
+    always @(negedge clk) begin
+        if (ctx_rsp_valid) begin
+            response_held = ctx_rsp_rdata;
+            response_seen = 1'b1;
+        end else if (response_seen && !ctx_req_valid && !request_was_valid && ctx_rsp_rdata !== response_held) begin
+            fail("response data changed between register accesses");
+            response_held = ctx_rsp_rdata;
+        end
+        request_was_valid = ctx_req_valid;
+    end
+
+    // Per-queue threshold pattern: flipping any one bit of the queue index changes it
+    function automatic logic [3:0] threshold_of(int queue, logic invert);
+        logic [7:0] index;
+        index = queue[7:0];
+        return (index[3:0] ^ index[7:4]) ^ {4{invert}};
+    endfunction
+
+    function automatic int batch_of(logic [3:0] threshold);
+        return (threshold == 4'd0) ? 1 : int'(threshold);
+    endfunction
+
+    task automatic test_qctl_every_queue();
+        logic [63:0] rdata;
+        int          waited;
+        begin_test("qctl_every_queue");
+        do_reset();
+        for (int pass = 0; pass < 2; pass++) begin
+            write_qctl_all(8'h00);
+            for (int queue = 0; queue < 256; queue++) begin
+                write_qctl(queue, {threshold_of(queue, pass[0]), 4'h1});
+            end
+            for (int queue = 0; queue < 256; queue++) begin
+                register_access(1'b0, 2'd1, queue[7:0], 64'd0, rdata, waited);
+                if (rdata != {56'd0, qctl_model[queue]}) begin
+                    fail($sformatf("QCTL[%0d] reads %h, written %h", queue, rdata, qctl_model[queue]));
+                end
+            end
+        end
+        end_test("qctl_every_queue");
+    endtask
+
+    // One doorbell per queue at its own threshold, queue by queue from the top, so the search
+    // always wraps round from the last doorbell to find the one queue that is due
+    task automatic wait_one_doorbell(string name, int queue, int count);
+        int start;
+        start = cycle;
+        while (doorbell_cycles.size() == 0 && cycle < start + 300) begin
+            wait_cycles(1);
+        end
+        wait_cycles(10);
+        if (doorbell_cycles.size() != 1) begin
+            fail($sformatf("%s: %0d doorbells for queue %0d", name, doorbell_cycles.size(), queue));
+        end else if (doorbell_queues[0] != queue || doorbell_counts[0] != count) begin
+            fail($sformatf("%s: doorbell for queue %0d covers %0d, expected queue %0d and %0d", name, doorbell_queues[0], doorbell_counts[0], queue, count));
+        end
+        count_doorbell -= doorbell_cycles.size();
+        doorbell_cycles.delete();
+        doorbell_counts.delete();
+        doorbell_queues.delete();
+    endtask
+
+    task automatic test_threshold_every_queue();
+        int batch;
+        begin_test("threshold_every_queue");
+        cfg_age_period = 16'hFFFF;
+        do_reset();
+        for (int queue = 0; queue < 256; queue++) begin
+            write_qctl(queue, {threshold_of(queue, 1'b0), 4'h1});
+        end
+        for (int queue = 255; queue >= 0; queue--) begin
+            batch = batch_of(threshold_of(queue, 1'b0));
+            for (int index = 0; index < batch; index++) begin
+                push_store(index % 4, queue % 32 * 4 + index / 4, queue, index, 1'b0);
+            end
+            drain("threshold_every_queue", 500);
+            wait_one_doorbell("threshold_every_queue", queue, batch);
+        end
+
+        // Single writes from the bottom up, so the one due queue is always above the last
+        write_qctl_all(8'h11);
+        for (int queue = 0; queue < 256; queue++) begin
+            push_store(queue % 4, queue % 128, queue, queue, 1'b0);
+            drain("threshold_every_queue", 200);
+            wait_one_doorbell("threshold_every_queue", queue, 1);
+        end
+        cfg_age_period = 16'd1000;
+        check_events("threshold_every_queue");
+        end_test("threshold_every_queue");
+    endtask
+
+    // Doorbells by age for every queue, in two rounds by the parity of the queue index, so
+    // that every queue that waits has idle neighbours one index bit away
+    task automatic test_age_every_queue();
+        int slot [4];
+        begin_test("age_every_queue");
+        cfg_age_period = 16'd32;
+        do_reset();
+        write_qctl_all(8'hF1);
+        for (int parity = 0; parity < 2; parity++) begin
+            for (int bank = 0; bank < 4; bank++) begin
+                slot[bank] = 0;
+            end
+            for (int queue = 0; queue < 256; queue++) begin
+                if ($countones(queue[7:0]) % 2 == parity) begin
+                    push_store(queue % 4, slot[queue % 4], queue, queue, 1'b0);
+                    slot[queue % 4]++;
+                end
+            end
+            drain("age_every_queue", 3000);
+            wait_doorbells("age_every_queue", 3000);
+            for (int queue = 0; queue < 256; queue++) begin
+                if (doorbell_total[queue] != accepted[queue]) begin
+                    fail($sformatf("age_every_queue: queue %0d doorbells cover %0d of %0d accepts", queue, doorbell_total[queue], accepted[queue]));
+                end
+            end
+        end
+        cfg_age_period = 16'd1000;
+        check_events("age_every_queue");
+        end_test("age_every_queue");
+    endtask
+
     // Context SRAM starts empty in the model
     initial begin
         for (int queue = 0; queue < 256; queue++) begin
@@ -1158,6 +1285,9 @@ module issue_engine_tb;
         test_doorbell_race();
         test_full_port();
         test_reset();
+        test_qctl_every_queue();
+        test_threshold_every_queue();
+        test_age_every_queue();
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
