@@ -242,7 +242,7 @@ the same results.
 
 The three failing runs fail on one rule. Each mesh port takes a store while
 the 128 slots of its bank are held (129 live stores, one over), first at
-cycle 8,253 (``workload``, random phase), 990 (``limits``) and 1,494
+cycle 8,253 (``workload``, random phase), 990 (``limits``) and 1,426
 (``doorbell``). The interface specification (Mesh ports) keeps ready low
 while no slot is free, while the Lupine-IOB specification (Store arrival and
 slot allocation) lets the mesh adapter hold a store in its two-entry buffer
