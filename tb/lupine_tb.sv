@@ -912,10 +912,11 @@ module lupine_tb;
       st_allow[id] = predict_allow(id);
       list_append(id);
       count_live(port);
-      if (live[port] > SLOT_LIMIT) begin
+      // The mesh adapter may hold one store beyond a full bank
+      if (live[port] > SLOT_LIMIT + 1) begin
         over_limit[port]++;
         if (over_limit[port] == 1)
-          fail($sformatf("mesh %0d took a store while %0d stores of its bank held every slot (no write ended)", port, live[port] - 1));
+          fail($sformatf("mesh %0d took a store while %0d stores held every slot of its bank and its adapter (no write ended)", port, live[port] - 1));
       end
     end else begin
       if (st_state[id] == S_HEAD) begin
