@@ -1251,6 +1251,55 @@ module issue_engine_tb;
         end_test("age_every_queue");
     endtask
 
+    // Two queues that come due by age on the same tick, one below and one above the queue of
+    // the last doorbell. The search goes round from the last doorbell, so the upper one goes
+    // first. A pair that came due on different ticks says nothing and is skipped.
+    task automatic test_search_order();
+        int pointer;
+        int lower;
+        int upper;
+        int first;
+        int judged = 0;
+        begin_test("search_order");
+        cfg_age_period = 16'd64;
+        do_reset();
+        write_qctl_all(8'hF1);
+        for (int group = 1; group < 15; group++) begin
+            pointer = group * 16 + 8;
+            lower = pointer - 5 - (group % 2) * 16;
+            upper = pointer + 20;
+            write_qctl(pointer, 8'h11);
+            push_store(0, group, pointer, 1, 1'b0);
+            drain("search_order", 200);
+            wait_one_doorbell("search_order", pointer, 1);
+            write_qctl(pointer, 8'hF1);
+            push_store(1, group, lower, 2, 1'b0);
+            push_store(2, group, upper, 3, 1'b0);
+            drain("search_order", 200);
+            wait_doorbells("search_order", 600);
+            if (doorbell_cycles.size() != 2) begin
+                fail($sformatf("search_order: %0d doorbells for two queues", doorbell_cycles.size()));
+            end else if (doorbell_cycles[1] - doorbell_cycles[0] < 16) begin
+                judged++;
+                first = doorbell_queues[0];
+                if (first != upper) begin
+                    fail($sformatf("search_order: queue %0d went before queue %0d after the doorbell of queue %0d", first, upper, pointer));
+                end
+            end
+            count_doorbell -= doorbell_cycles.size();
+            doorbell_cycles.delete();
+            doorbell_counts.delete();
+            doorbell_queues.delete();
+        end
+        $display("  %0d of 14 pairs came due together", judged);
+        if (judged < 7) begin
+            fail("search_order: too few pairs came due together");
+        end
+        cfg_age_period = 16'd1000;
+        check_events("search_order");
+        end_test("search_order");
+    endtask
+
     // Context SRAM starts empty in the model
     initial begin
         for (int queue = 0; queue < 256; queue++) begin
@@ -1288,6 +1337,7 @@ module issue_engine_tb;
         test_qctl_every_queue();
         test_threshold_every_queue();
         test_age_every_queue();
+        test_search_order();
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
