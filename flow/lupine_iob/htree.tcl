@@ -173,6 +173,33 @@ foreach iterm [$clock_net getITerms] {
     dict lappend zone_y $zone $y
 }
 
+# A zone of a few free registers joins the zone whose middle is nearest,
+# rather than taking a delay chain of its own.
+set smallest_zone 32
+dict for {zone iterms} $zone_iterms {
+    set xs [dict get $zone_x $zone]
+    dict set zone_middle $zone [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+}
+dict for {zone iterms} $zone_iterms {
+    if {[llength $iterms] >= $smallest_zone} continue
+    set nearest ""
+    set nearest_distance 1e9
+    dict for {other middle} $zone_middle {
+        if {$other eq $zone || ![dict exists $zone_iterms $other]} continue
+        if {[llength [dict get $zone_iterms $other]] < $smallest_zone} continue
+        set distance [expr {abs($middle - [dict get $zone_middle $zone])}]
+        if {$distance < $nearest_distance} {
+            set nearest $other
+            set nearest_distance $distance
+        }
+    }
+    dict lappend zone_iterms $nearest {*}$iterms
+    dict lappend zone_x $nearest {*}[dict get $zone_x $zone]
+    dict lappend zone_y $nearest {*}[dict get $zone_y $zone]
+    dict unset zone_iterms $zone
+    puts "htree: zone $zone of [llength $iterms] registers joins $nearest"
+}
+
 # Sub-taps
 # Each zone's sub-tap stands at the middle of its registers and is fed by
 # the zone driver of the branch nearest to it.
