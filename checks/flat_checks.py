@@ -18,6 +18,7 @@ NUMBER = r"(-?[0-9.]+|none)"
 LINES = [
     ("head", re.compile(r"^flat corner (\w+) mode (\w+) stage (\w+)$")),
     ("unannotated", re.compile(r"^unannotated_nets (\d+)$")),
+    ("unannotated_driver", re.compile(r"^unannotated_driver (\S+)$")),
     ("design", re.compile(r"^design (setup|hold) wns (-?[0-9.]+|inf|-inf) tns (-?[0-9.]+)$")),
     ("boundary", re.compile(r"^boundary (\S+) (input|output) (setup|hold) endpoints (\d+) worst " + NUMBER
                             + r" failing (\d+) tns (-?[0-9.]+) between (\S*)$")),
@@ -48,6 +49,8 @@ def parse(path):
         groups = match.groups()
         if kind == "head":
             report["corner"], report["mode"], report["stage"] = groups
+        elif kind == "unannotated_driver":
+            report.setdefault("unannotated_drivers", []).append(groups[0])
         elif kind == "unannotated":
             report["unannotated"] = int(groups[0])
         elif kind == "design":

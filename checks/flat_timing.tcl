@@ -59,10 +59,28 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */
 set report [open $report_file w]
 puts $report "flat corner $corner mode $mode stage $stage"
 
-# Parasitics coverage
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found\s+(\d+)\s+unannotated} $annotation -> unannotated]} {
-    set unannotated [regexp -all -line {^\s+\S} $annotation]
+# Parasitics coverage: drivers of loaded nets that no SPEF annotates
+# (a tie cell or an SRAM bit that drives nothing has no wire to annotate)
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found\s+(\d+)\s+unannotated drivers} $annotation -> listed]} {
+    error "flat: no count in the parasitics annotation report"
+}
+set unannotated 0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+        error "flat: unparsed line of the annotation report: $line"
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads]} {
+        incr unannotated
+        puts $report "unannotated_driver $name"
+    }
 }
 puts $report "unannotated_nets $unannotated"
 
