@@ -1193,19 +1193,30 @@ module issue_engine_tb;
 
     task automatic test_threshold_every_queue();
         int batch;
+        logic [3:0] threshold;
         begin_test("threshold_every_queue");
         cfg_age_period = 16'hFFFF;
         do_reset();
-        for (int queue = 0; queue < 256; queue++) begin
-            write_qctl(queue, {threshold_of(queue, 1'b0), 4'h1});
-        end
-        for (int queue = 255; queue >= 0; queue--) begin
-            batch = batch_of(threshold_of(queue, 1'b0));
-            for (int index = 0; index < batch; index++) begin
-                push_store(index % 4, queue % 32 * 4 + index / 4, queue, index, 1'b0);
+        // Thresholds of 0 on the queues of one index parity and of 1 to 15 on the others, so
+        // that every queue differs from each neighbour one index bit away in both ways
+        for (int parity = 0; parity < 2; parity++) begin
+            for (int queue = 0; queue < 256; queue++) begin
+                threshold = threshold_of(queue, 1'b0);
+                if ($countones(queue[7:0]) % 2 == parity) begin
+                    threshold = 4'd0;
+                end else if (threshold == 4'd0) begin
+                    threshold = 4'd15;
+                end
+                write_qctl(queue, {threshold, 4'h1});
             end
-            drain("threshold_every_queue", 500);
-            wait_one_doorbell("threshold_every_queue", queue, batch);
+            for (int queue = 255; queue >= 0; queue--) begin
+                batch = batch_of(qctl_model[queue][7:4]);
+                for (int index = 0; index < batch; index++) begin
+                    push_store(index % 4, queue % 32 * 4 + index / 4, queue, index, 1'b0);
+                end
+                drain("threshold_every_queue", 500);
+                wait_one_doorbell("threshold_every_queue", queue, batch);
+            end
         end
 
         // Single writes from the bottom up, so the one due queue is always above the last
@@ -1300,6 +1311,88 @@ module issue_engine_tb;
         end_test("search_order");
     endtask
 
+    // Sets of queues that come due by age together after a doorbell has set the search
+    // pointer. Doorbells are split into bursts at gaps, since a set can straddle an age tick,
+    // and each burst must go round from the queue of the doorbell before it.
+    function automatic int round_key(int queue, int pointer);
+        return (queue - pointer - 1 + 512) % 256;
+    endfunction
+
+    task automatic search_burst_trial(int pointer, int queues [$]);
+        int last;
+        int burst [$];
+        int previous;
+        write_qctl(pointer, 8'h11);
+        push_store(0, 100, pointer, 1, 1'b0);
+        drain("search_bursts", 200);
+        wait_one_doorbell("search_bursts", pointer, 1);
+        write_qctl(pointer, 8'hF1);
+        foreach (queues[index]) begin
+            push_store(index % 4, index / 4, queues[index], index, 1'b0);
+        end
+        drain("search_bursts", 400);
+        wait_doorbells("search_bursts", 2000);
+        if (doorbell_cycles.size() != queues.size()) begin
+            fail($sformatf("search_bursts: %0d doorbells for %0d queues", doorbell_cycles.size(), queues.size()));
+        end
+        last = pointer;
+        previous = -100;
+        foreach (doorbell_cycles[index]) begin
+            if (doorbell_cycles[index] - previous > 32) begin
+                if (burst.size() > 0) begin
+                    last = burst[$];
+                end
+                burst.delete();
+            end
+            if (burst.size() > 0 && round_key(doorbell_queues[index], last) < round_key(burst[$], last)) begin
+                fail($sformatf("search_bursts: queue %0d went after queue %0d, searching round from queue %0d", doorbell_queues[index], burst[$], last));
+            end
+            burst.push_back(doorbell_queues[index]);
+            previous = doorbell_cycles[index];
+        end
+        count_doorbell -= doorbell_cycles.size();
+        doorbell_cycles.delete();
+        doorbell_counts.delete();
+        doorbell_queues.delete();
+    endtask
+
+    task automatic test_search_bursts();
+        int queues [$];
+        begin_test("search_bursts");
+        cfg_age_period = 16'd256;
+        do_reset();
+        write_qctl_all(8'hF1);
+
+        // Queues below the pointer, each half in eight sets, with one queue above it
+        for (int half = 0; half < 2; half++) begin
+            for (int set = 0; set < 8; set++) begin
+                queues.delete();
+                for (int queue = half * 128; queue < half * 128 + 126; queue++) begin
+                    if (queue % 8 == set) begin
+                        queues.push_back(queue);
+                    end
+                end
+                queues.push_back(half * 128 + 127);
+                search_burst_trial(half * 128 + 126, queues);
+            end
+        end
+
+        // Queues of one group above the pointer at its first member, and one queue beyond
+        for (int group = 0; group < 16; group++) begin
+            queues.delete();
+            for (int member = 1; member < 16; member++) begin
+                queues.push_back(group * 16 + member);
+            end
+            if (group < 15) begin
+                queues.push_back((group * 16 + 37) % 256);
+            end
+            search_burst_trial(group * 16, queues);
+        end
+        cfg_age_period = 16'd1000;
+        check_events("search_bursts");
+        end_test("search_bursts");
+    endtask
+
     // Context SRAM starts empty in the model
     initial begin
         for (int queue = 0; queue < 256; queue++) begin
@@ -1338,6 +1431,7 @@ module issue_engine_tb;
         test_threshold_every_queue();
         test_age_every_queue();
         test_search_order();
+        test_search_bursts();
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
