@@ -8,6 +8,19 @@ source $flow_dir/$design/setup.tcl
 set_propagated_clock [all_clocks]
 file mkdir $results/reports
 
+# Faster Vt for the H-tree buffers that the tuning chose
+set channel [open $::env(TUNE_SWAPS)]
+foreach line [split [read $channel] \n] {
+    if {[llength $line] != 2} continue
+    lassign $line name master
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch 1
+    puts "final: $name is now $master"
+}
+close $channel
+
 # Fillers and supplies of the new cells
 # Plain fillers only: decap cells have M1 of their own, which can break
 # spacing to wires that are already routed.
