@@ -27,12 +27,20 @@ $(TOP)/route.odb: $(TOP)/route.sha
 	tr '\n' ' ' < $(TOP)/reports/global_repaired_summary.rpt; echo
 	cat $(TOP)/reports/route_summary.rpt
 
+# Tap tuning on extracted wires: faster Vt for the latest branches
+$(TOP)/tune.sha: FORCE $(TOP)/route.odb
+	$(call stamp,$(TOP)/route.odb $(top_flow) flow/lupine_iob/tune.tcl $(top_partition_views),$(PNR_THREADS))
+
+$(TOP)/tune_swaps.txt: $(TOP)/tune.sha
+	$(call pnr_run,lupine_iob,flow/lupine_iob/tune.tcl,START_DB=$(TOP)/route.odb,tune)
+	grep -h '^tune: ' $(TOP)/logs/tune.log
+
 # Fillers, final views and parasitics, timing on extracted wires
-$(TOP)/final.sha: FORCE $(TOP)/route.odb
-	$(call stamp,$(TOP)/route.odb $(top_flow) flow/lupine_iob/final.tcl $(top_partition_views),$(PNR_THREADS))
+$(TOP)/final.sha: FORCE $(TOP)/route.odb $(TOP)/tune_swaps.txt
+	$(call stamp,$(TOP)/route.odb $(TOP)/tune_swaps.txt $(top_flow) flow/lupine_iob/final.tcl $(top_partition_views),$(PNR_THREADS))
 
 $(TOP)/final.odb: $(TOP)/final.sha
-	$(call pnr_run,lupine_iob,flow/lupine_iob/final.tcl,START_DB=$(TOP)/route.odb,final)
+	$(call pnr_run,lupine_iob,flow/lupine_iob/final.tcl,START_DB=$(TOP)/route.odb TUNE_SWAPS=$(TOP)/tune_swaps.txt,final)
 	grep -h '^final: tap spread' $(TOP)/logs/final.log
 	tr '\n' ' ' < $(TOP)/reports/final_summary.rpt; echo
 
