@@ -21,6 +21,90 @@ proc detach_macro_clocks {} {
     return $detached
 }
 
+# A macro flush with the north edge beside the clock pin is a wall for the
+# tree: no layer from M2 to M5 crosses it east to west, and a leaf on one
+# side hung on a parent on the other got 60 ps of wire round its south end.
+# On the clock net and on every gated clock net, the sinks north of the
+# macro's south edge on the far side from the net's driver get a branch of
+# their own, rooted just below the macro's corner on their side. The tree's
+# only way round the macro is then that one wire, whose length the
+# estimates see.
+proc far_side {box x y driver_x} {
+    if {$y < [$box yMin]} {
+        return ""
+    }
+    if {$driver_x < [$box xMin] && $x >= [$box xMax]} {
+        return east
+    }
+    if {$driver_x >= [$box xMax] && $x < [$box xMin]} {
+        return west
+    }
+    return ""
+}
+
+proc split_net_at_macro {net box buffer_master index} {
+    set block [ord::get_db_block]
+    set driver_x ""
+    foreach bterm [$net getBTerms] {
+        set driver_x [[$bterm getBBox] xMin]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver_x [lindex [[$iterm getInst] getLocation] 0]
+        }
+    }
+    set moved {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set side [far_side $box $x $y $driver_x]
+        if {$side ne ""} {
+            lappend moved $iterm
+        }
+    }
+    if {![llength $moved]} {
+        return 0
+    }
+    set buffer [odb::dbInst_create $block $buffer_master clock_wall_$index]
+    set branch [odb::dbNet_create $block clock_wall_$index]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    set x [expr {$side eq "east" ? [$box xMax] + 1000 : [$box xMin] - 1000 - [$buffer_master getWidth]}]
+    $buffer setLocation $x [expr {[$box yMin] - 2000}]
+    $buffer setPlacementStatus PLACED
+    return [llength $moved]
+}
+
+proc split_clock_at_macro {macro_name root_name buffer_cell} {
+    set block [ord::get_db_block]
+    set box [[$block findInst $macro_name] getBBox]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set nets [list [$block findNet $root_name]]
+    foreach inst [$block getInsts] {
+        if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+            set gated [[$inst findITerm GCLK] getNet]
+            if {$gated ne "NULL"} {
+                lappend nets $gated
+            }
+        }
+    }
+    set index 0
+    set moved 0
+    foreach net $nets {
+        set count [split_net_at_macro $net $box $master $index]
+        if {$count} {
+            incr index
+            incr moved $count
+        }
+    }
+    puts "clock: $moved sinks of $index clock nets on branches round $macro_name"
+}
+
 proc is_tree_buffer {inst} {
     set master [$inst getMaster]
     expr {![$master isBlock] && [regexp {^(BUF|CLKBUF)} [$master getName]]}

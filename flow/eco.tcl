@@ -15,38 +15,48 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layers -clock $clock_layers
 set_extraction_rules_file $platform/rcx_patterns.rules
 
-# Timing on extracted wires
-# Extraction drops the router's patches, so a routed database that needs no
-# repair is kept as it was read.
-extract_parasitics -for_timing -allow_connection_faults
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-puts [format "eco: setup %.1f ps, hold %.1f ps on extracted wires" $setup_slack $hold_slack]
+# Rounds of repair on extracted wires
+# Each round repairs, places the new cells, routes the changed nets and is
+# saved. Extraction drops the router's patches, so the database is written
+# right after each route, and one that needs no repair is kept as read.
+# One round left a single long port wire in the engine 92 ps short.
 file mkdir $results/reports
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-    puts "eco: nothing to repair"
-    write_stage_reports eco
-    file copy -force $results/reports/route_summary.rpt $results/reports/eco_route.rpt
-    file copy -force $::env(START_DB) $results/eco.odb
-    return
+set eco_rounds 3
+set rounds 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    extract_parasitics -for_timing -allow_connection_faults
+    set setup_slack [sta::worst_slack -max]
+    set hold_slack [sta::worst_slack -min]
+    puts [format "eco: round %d, setup %.1f ps, hold %.1f ps on extracted wires" $round $setup_slack $hold_slack]
+    if {$setup_slack >= 0 && $hold_slack >= 0} {
+        break
+    }
+
+    global_route -start_incremental
+    repair_timing -setup -skip_pin_swap -skip_last_gasp -few_cells
+    unset_dont_use $hold_delay_cells
+    repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+    set_dont_use $hold_delay_cells
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $results/reports/eco_drc.rpt \
+        -bottom_routing_layer [lindex [split $route_layers -] 0] \
+        -top_routing_layer [lindex [split $route_layers -] 1] -verbose 1
+    write_db $results/eco.odb
+    incr rounds
 }
 
-# Repair, placement of the new cells, and routes of the changed nets
-global_route -start_incremental
-repair_timing -setup -skip_pin_swap -skip_last_gasp -few_cells
-unset_dont_use $hold_delay_cells
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
-set_dont_use $hold_delay_cells
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-detailed_route -output_drc $results/reports/eco_drc.rpt \
-    -bottom_routing_layer [lindex [split $route_layers -] 0] \
-    -top_routing_layer [lindex [split $route_layers -] 1] -verbose 1
-set channel [open $results/reports/eco_route.rpt w]
-puts $channel "router_markers [router_markers $results/reports/eco_drc.rpt]"
-close $channel
-write_db $results/eco.odb
-
-extract_parasitics -for_timing -allow_connection_faults
+if {!$rounds} {
+    puts "eco: nothing to repair"
+    file copy -force $results/reports/route_summary.rpt $results/reports/eco_route.rpt
+    file copy -force $::env(START_DB) $results/eco.odb
+} else {
+    set channel [open $results/reports/eco_route.rpt w]
+    puts $channel "router_markers [router_markers $results/reports/eco_drc.rpt]"
+    close $channel
+    if {$round > $eco_rounds} {
+        extract_parasitics -for_timing -allow_connection_faults
+    }
+}
 write_stage_reports eco

@@ -3,14 +3,28 @@
 # Sign-off wants a buffer or pad between each switching port and the
 # logic, where a flop or an SRAM at the pin also serves. Synthesis put
 # reset AND gates straight on a few inputs, and a scan_out pin can share
-# its net with logic, so those nets get a buffer. The clock port is left to
-# the tree.
+# its net with logic, so those nets get a buffer. An input whose nearest
+# load stands far from its pin gets one at the pin too, because the port's
+# own driver then reached its first buffer with 623 ps of slew in the
+# engine. The clock port is left to the tree.
 proc is_port_buffer {inst} {
     set master [$inst getMaster]
     expr {[$master isBlock] || [regexp {^(BUF|HB|SDF|DFF)} [$master getName]]}
 }
 
-proc buffer_bare_ports {buffer_cell} {
+proc nearest_load {bterm net} {
+    set box [$bterm getBBox]
+    set nearest inf
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set nearest [expr {min($nearest, abs($x - [$box xMin]) + abs($y - [$box yMin]))}]
+        }
+    }
+    return $nearest
+}
+
+proc buffer_bare_ports {buffer_cell reach} {
     set block [ord::get_db_block]
     set buffered {}
     foreach bterm [$block getBTerms] {
@@ -28,16 +42,21 @@ proc buffer_bare_ports {buffer_cell} {
         }
         if {[$bterm getIoType] eq "OUTPUT"} {
             set bare [expr {$loads > 0}]
+        } elseif {[nearest_load $bterm $net] > $reach * 1000} {
+            set bare 1
         }
         if {$bare && [llength [$net getITerms]]} {
             lappend buffered [$bterm getName] [$net getName]
         }
     }
     foreach {port net} $buffered {
-        insert_buffer -buffer_cell $buffer_cell -net $net -buffer_name port_buffer -net_name port_buffer
+        set box [[$block findBTerm $port] getBBox]
+        set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+        insert_buffer -buffer_cell $buffer_cell -net $net -location $location \
+            -buffer_name port_buffer -net_name port_buffer
     }
     puts "ports: [expr {[llength $buffered] / 2}] ports buffered: [lrange [lmap {port net} $buffered {set port}] 0 19]"
 }
 
-buffer_bare_ports $port_buffer_cell
+buffer_bare_ports $port_buffer_cell $port_buffer_reach
 detailed_placement

@@ -8,7 +8,8 @@
 # for one stage at the slow corner).
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}
-set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set port_buffer_reach 15
 
 # Clock tree
 set clock_layers M4-M5
@@ -21,6 +22,8 @@ set clock_max_slew 60
 # on its global route. Clusters are kept small for that.
 set clock_cluster_diameter 20
 set clock_cluster_size 20
+# SRAMs that the tree must not cross, by level
+set clock_walls {issue_engine u_contexts.u_contexts.u_macro}
 
 # Insertion shared by both partition kinds
 # Both kinds are built to the same mean insertion at the slow corner, from
