@@ -65,7 +65,7 @@ proc split_net_at_macro {net box buffer_master index} {
     if {![llength $moved]} {
         return 0
     }
-    set buffer [odb::dbInst_create $block $buffer_master clock_wall_$index]
+    set buffer [odb::dbInst_create $block $buffer_master clock_wall_buffer_$index]
     set branch [odb::dbNet_create $block clock_wall_$index]
     $branch setSigType CLOCK
     [$buffer findITerm A] connect $net
