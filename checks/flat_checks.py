@@ -151,8 +151,10 @@ def main():
 
     print("Worst paths")
     for report in reports:
-        for check, slack, levels, start, end in report["worst"][:5]:
-            print(f"  {report['corner']} {report['mode']:5} {check:5} {slack:8.1f} {levels:18} {start} -> {end}")
+        for kind in ("setup", "hold"):
+            paths = sorted((path for path in report["worst"] if path[0] == kind), key=lambda path: path[1])
+            for check, slack, levels, start, end in paths[:5]:
+                print(f"  {report['corner']} {report['mode']:5} {check:5} {slack:8.1f} {levels:18} {start} -> {end}")
 
     passed = all(results)
     print(f"flat: {sum(results)} passed, {len(results) - sum(results)} failed")
