@@ -19,7 +19,9 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 # Each round repairs, places the new cells, routes the changed nets and is
 # saved. Extraction drops the router's patches, so the database is written
 # right after each route, and one that needs no repair is kept as read.
-# One round left a single long port wire in the engine 92 ps short.
+# One round left a single long port wire in the engine 92 ps short, and
+# sign-off found 49 pins over the slew limit in the engine after three, so
+# each round repairs slew too.
 file mkdir $results/reports
 set eco_rounds 3
 set rounds 0
@@ -27,12 +29,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     extract_parasitics -for_timing -allow_connection_faults
     set setup_slack [sta::worst_slack -max]
     set hold_slack [sta::worst_slack -min]
-    puts [format "eco: round %d, setup %.1f ps, hold %.1f ps on extracted wires" $round $setup_slack $hold_slack]
-    if {$setup_slack >= 0 && $hold_slack >= 0} {
+    set slew_misses [sta::max_slew_violation_count]
+    puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d slew misses on extracted wires" \
+        $round $setup_slack $hold_slack $slew_misses]
+    if {$setup_slack >= 0 && $hold_slack >= 0 && !$slew_misses} {
         break
     }
 
     global_route -start_incremental
+    repair_design
     repair_timing -setup -skip_pin_swap -skip_last_gasp -few_cells
     unset_dont_use $hold_delay_cells
     repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
