@@ -71,12 +71,15 @@ $(FLAT)/%.rpt: $(flat_inputs) checks/flat_timing.tcl constraints/lupine_iob.func
 	laypnr -exit checks/flat_timing.tcl > $(FLAT)/$*.log 2>&1 || { tail -5 $(FLAT)/$*.log; exit 1; }
 	mv $@.new $@
 
+# The verdicts are kept whether they pass or not, so that the runs on bad
+# inputs below can start from them, and each check's target then judges.
 $(FLAT)/verdict.txt: $(flat_reports) checks/flat_checks.py
-	python3 checks/flat_checks.py $(flat_reports) > $@.new || { cat $@.new; exit 1; }
+	python3 checks/flat_checks.py $(flat_reports) > $@.new || true
 	mv $@.new $@
-	grep -E 'PASS|FAIL' $@
 
 flat-timing: $(FLAT)/verdict.txt
+	grep -E 'PASS|FAIL' $<
+	grep -q '^flat: PASS$$' $<
 
 # Hold-buffer and SLVT shares, flat
 share_args = --top $(TOP)/final.v --partition slot_bank=build/slot_bank/final.v \
@@ -84,11 +87,12 @@ share_args = --top $(TOP)/final.v --partition slot_bank=build/slot_bank/final.v 
 
 $(TOP)/checks/shares.txt: $(foreach level,$(LEVELS),build/$(level)/final.v) checks/cell_shares.py
 	mkdir -p $(dir $@)
-	python3 checks/cell_shares.py $(share_args) > $@.new || { cat $@.new; exit 1; }
+	python3 checks/cell_shares.py $(share_args) > $@.new || true
 	mv $@.new $@
-	cat $@
 
 cell-shares: $(TOP)/checks/shares.txt
+	cat $<
+	grep -q '^shares: PASS$$' $<
 
 # Scan shift through every chain of the final netlists, in the simulator
 SCAN = $(TOP)/scan
@@ -111,17 +115,27 @@ define scan_bench
 	cd $(2) && poppy sim -f files.f --top scan_shift_tb -nospecify --threads $(PNR_THREADS) > sim.log 2>&1
 endef
 
-$(SCAN)/pass: $(scan_netlists) $(scan_reports) $(SCAN)/cells.v checks/scan_shift.py
-	rm -f $@
-	$(call scan_bench,$(scan_netlists),$(SCAN)) || { grep -E 'FAIL|scan:' $(SCAN)/sim.log; exit 1; }
-	grep -E '^scan: ' $(SCAN)/sim.log
-	touch $@
+$(SCAN)/sim.log: $(scan_netlists) $(scan_reports) $(SCAN)/cells.v checks/scan_shift.py
+	$(call scan_bench,$(scan_netlists),$(SCAN)) || true
+	test -s $@
 
-scan-shift: $(SCAN)/pass
+scan-shift: $(SCAN)/sim.log
+	grep -E 'FAIL|^scan: ' $<
+	grep -qE '^scan: 34 passed, 0 failed$$' $<
+
+# The bank's netlist with its 500th scan input tied low, which cuts a chain
+$(SCAN)/bad/slot_bank.v: build/slot_bank/final.v
+	mkdir -p $(dir $@)
+	perl -pe 'if (/\.SI\(/ && ++$$n == 500) { s/\.SI\([^)]*\)/.SI(1'"'"'b0)/ }' $< > $@
+	grep -c "SI(1'b0)" $@
+
+$(SCAN)/bad/sim.log: $(SCAN)/bad/slot_bank.v build/issue_engine/final.v $(TOP)/final.v $(SCAN)/cells.v checks/scan_shift.py
+	$(call scan_bench,$(SCAN)/bad/slot_bank.v build/issue_engine/final.v $(TOP)/final.v,$(SCAN)/bad) || true
+	test -s $@
 
 # Each check on a bad input: a tap moved 30 ps later, a report cut short,
 # a netlist of hold buffers and SLVT cells, a scan chain cut in the bank
-$(TOP)/checks/own_selftest: $(FLAT)/verdict.txt $(TOP)/checks/shares.txt $(SCAN)/pass tests/cases/shares_bad_top.v
+$(TOP)/checks/own_selftest: $(FLAT)/verdict.txt $(TOP)/checks/shares.txt $(SCAN)/bad/sim.log tests/cases/shares_bad_top.v
 	mkdir -p $(TOP)/checks/bad $(SCAN)/bad
 	awk '/^tap u_bank3 / {$$3 = $$3 + 30} {print}' $(FLAT)/SS_func.rpt > $(TOP)/checks/bad/SS_func.rpt
 	if python3 checks/flat_checks.py $(TOP)/checks/bad/SS_func.rpt $(filter-out %/SS_func.rpt,$(flat_reports)) > $(TOP)/checks/bad/flat_tap.txt; then \
@@ -135,13 +149,10 @@ $(TOP)/checks/own_selftest: $(FLAT)/verdict.txt $(TOP)/checks/shares.txt $(SCAN)
 		echo "share check passed a netlist of hold buffers"; exit 1; fi
 	grep -E '^hold_buffer_share_pct .*FAIL$$' $(TOP)/checks/bad/shares.txt
 	grep -E '^slvt_share_pct .*FAIL$$' $(TOP)/checks/bad/shares.txt
-	perl -pe 'if (/\.SI\(/ && ++$$n == 500) { s/\.SI\([^)]*\)/.SI(1'"'"'b0)/ }' build/slot_bank/final.v > $(SCAN)/bad/slot_bank.v
-	if $(call scan_bench,$(SCAN)/bad/slot_bank.v build/issue_engine/final.v $(TOP)/final.v,$(SCAN)/bad); then \
-		echo "scan shift passed a cut chain"; exit 1; fi
 	grep -E '^scan: [0-9]+ passed, [1-9][0-9]* failed' $(SCAN)/bad/sim.log
 	touch $@
 
-top-checks: $(TOP)/checks/own_selftest
+top-checks: $(TOP)/checks/own_selftest flat-timing cell-shares scan-shift
 
 top-lupine_iob: $(TOP)/assembled.gds top-checks
 
