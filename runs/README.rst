@@ -34,8 +34,17 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_first_placement`_ f             lupine_iob    placement  +72.1     0         +22.2    8279            3833
 `lupine_iob_first_placement`_ g             lupine_iob    placement  +55.0     0         +21.6    21168           3859
 `lupine_iob_first_placement`_ h             lupine_iob    placement  +94.9     0         +23.2    6540            3847
+`lupine_iob_clock_tree`_ D                  lupine_iob    cts        +0.3      0         -8.4                     4326
+`lupine_iob_clock_tree`_ E                  lupine_iob    global     -330.8    -71557.5  +0.9     7747
+`lupine_iob_clock_tree`_ E                  lupine_iob    route      -309.4    -56531.4  -17.2              0     4755
+`lupine_iob_clock_tree`_ G                  lupine_iob    global     -398.6    -22004.0  -52.3    9544
+`lupine_iob_clock_tree`_ G                  lupine_iob    route      -320.5    -21894.6  -79.2              55    4440
+`lupine_iob_clock_tree`_ H                  lupine_iob    cts        -49.9     -315.8    -121.3                   3615
+`lupine_iob_clock_tree`_ H                  lupine_iob    global     -333.5    -6973.7   +0.6     6400
+`lupine_iob_clock_tree`_ H                  lupine_iob    route      -216.5    -6995.4   -12.3              0     4141
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst
 .. _issue_engine_first_placement: issue_engine_first_placement.rst
 .. _lupine_iob_first_placement: lupine_iob_first_placement.rst
+.. _lupine_iob_clock_tree: lupine_iob_clock_tree.rst
