@@ -21,30 +21,42 @@ The design
 
 Four copies of one slot bank and one issue engine are hardened as partitions
 and placed in a row under the top, ``lupine_iob``. Bank N serves the 16 cores
-on mesh port N.
+on mesh port N. The cell counts are from synthesis of the RTL at commit
+bef42c1 (tools README, Results), standard cells alone. The plan's estimates
+are kept beside them for comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 18 34
+   :widths: 16 28 14 14 28
 
    * - Level
      - Module and instances
-     - Cells (estimate)
+     - Cells
+     - Plan's estimate
      - Macros
    * - ``slot_bank``
      - ``slot_bank``, ``u_bank0`` to ``u_bank3``, west to east
+     - 28,572 each
      - 55,000 each
      - 8 ``sram_2p_128x64`` (payload), 1 ``sram_1p_128x64`` (address)
    * - ``issue_engine``
      - ``issue_engine``, ``u_engine``
+     - 57,964
      - 42,000
      - 1 ``sram_1p_256x64`` (queue contexts)
    * - ``lupine_iob``
      - the top, with its own logic
+     - 13,859
      - 23,000
      - none
 
-That is about 285,000 cells and 37 macros in all.
+That is 186,111 cells and 37 macros in all, about two thirds of the 285,000
+that the plan estimated. The bank came out at about half its estimate. The
+engine is about 40% over, because its per-queue doorbell state and its
+outstanding-tag table are flops, and flops make up 20,879 of its 57,964
+cells. After placement, the clock tree, hold repair and routing, the flow's
+final reports count 36,315 cells in the bank (run "bank 2" in the runs
+table) and 79,000 in the engine (run "engine 2").
 
 The slot bank holds the slot table (per-slot state, retry count, backoff
 timer, core ID, queue index and link to the queue's next slot), the tail
@@ -334,7 +346,9 @@ other traffic competes. Cycle 0 is the cycle in which ``fab_cpl_valid`` is
 high, and the count ends in the cycle in which the dependent write's first
 beat is on ``fab_req_valid``. Under load, back-to-back completions release
 writes faster than the port can send them, so only the empty pipeline has a
-fixed bound. The plan takes 13 cycles.
+fixed bound. The pipeline below takes 13 cycles, and the latency run
+(``test=latency``) measured 13 in all 8 of its samples
+(``dependent_write_cycles``, verification page, Results).
 
 .. list-table::
    :header-rows: 1
@@ -445,8 +459,14 @@ exactly, as follows.
 The figure ``fabric_writes_per_kcycle`` counts writes (tag bit 9 low) whose
 first beat leaves in a window of at least 10,000 cycles that starts once
 every bank has seen its first completion, scaled to 1,000 cycles. Under
-this workload it should read about 421. The bench also reports peak slot
-occupancy per bank, counting waiting, retry-wait and status-pending slots.
+this workload it should read about 421. The workload run
+(``test=workload``) measured 420 with a round trip of 999 cycles, and a peak
+of 112 live stores in each bank against the 108 held slots estimated above
+(verification page, Results). The bench counts a store as live from its
+first beat to its final completion, which is a lower bound on the slots in
+use. Its window is shorter than 10,000 cycles, to keep the runs within
+their time budget, which the verification page lists among what the bench
+does not check.
 
 With stores to random queues, a store finds its queue busy in its bank
 about 40% of the time (103 of 256 queues are busy). Queueing at each
@@ -454,17 +474,27 @@ about 40% of the time (103 of 256 queues are busy). Queueing at each
 137 slots for 0.4 writes per cycle. With 128 slots, about 101 distinct
 queues per bank are busy (256 x (1 - e^-0.5)), and the bridge sustains
 about 0.38 to 0.39 writes per cycle. This is the specification's limit for
-random traffic. Both numbers are estimates from a queueing model, and the
-random-queue run will replace them with its measured figure.
+random traffic. Both numbers are estimates from a queueing model. The
+workload run's second window, with every core sending to random queues as
+fast as the ports take them, measured 378 writes per 1,000 cycles (375 in
+the separate ``+test=random`` run). That window is only 800 cycles long, less
+than a round trip, so the figure is rough, but it lies just under the
+estimate.
 
 The sizing parameter is ``SLOTS`` in ``slot_bank``, with a default of 128
 and an accepted range of 64 to 128. The slot field of the tag has 7 bits, so
 128 is also the most the tag can name. At 64 slots the total falls by about
 a third and the round-trip bound falls to 600 cycles, with no margin left
-(63 of 64). We keep 128 because it leaves 20% of the slots free at the full
-workload and takes random traffic to within a few percent of the target. No
-level overrides the parameter. It changes only if the first synthesis of a
-bank does not fit the sign-off machine.
+(63 of 64).
+
+We kept 128. Synthesis at 128 slots gave 28,572 cells per bank, about half
+the plan's estimate of 55,000, so 128 is the value in the accepted range
+that comes nearest to the estimate, and any smaller value would move
+further away. Nothing was added to the bank to reach its estimated size.
+128 slots also hold the workload's peak of 112 live stores per bank and
+take random traffic to within a few percent of the target. Every level fits
+the sign-off machine at this size (the engine, the largest level, has 57,964
+cells). No level overrides the parameter.
 
 Fabric port beat budget
 -----------------------
@@ -673,9 +703,9 @@ receiving clock before it is used, so one ``clk`` period bounds its skew
 with margin, and the synchronizers' first flops need only a bounded delay.
 The reset pins are asynchronous inputs and get the same bound of 833 ps to
 their synchronizers with no hold check, since only the synchronized release
-is timed. Apart from the case analysis on
-``scan_en`` and ``test_mode``, these are the design's only timing
-exceptions.
+is timed. In ``func`` the top's scan ports also have no setup check (see
+`Top-level ports`_). Apart from these and the case analysis on ``scan_en``
+and ``test_mode``, there are no timing exceptions.
 
 Resets
 ~~~~~~
@@ -747,36 +777,48 @@ run during shift. Port registers and stations are never behind a clock gate,
 which keeps them at the mean clock arrival that the port budgets count from.
 No chain ends on a synchronizer's first flop.
 
+The flop counts are from synthesis at commit bef42c1 (tools README,
+Results), and the chain lengths from the scan chain reports of the placed
+levels (the layout's ``scan_chains.rpt``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 26 30
+   :widths: 30 12 18 20 20
 
    * - Part
      - Chains
-     - Flops (estimate)
-     - Per chain (estimate)
+     - Flops
+     - Per chain
+     - Plan's estimate
    * - Each bank
      - 6
-     - 8,500
-     - 1,400
+     - 9,077
+     - 1,512 to 1,513
+     - 8,500 flops
    * - Engine
      - 7
-     - 20,879 (trial synthesis)
-     - 2,983
+     - 20,879
+     - 2,982 to 2,983
+     - 19,500 flops
    * - Top, ``clk``
      - 2
-     - 4,800 (trial synthesis)
-     - 2,400
+     - 4,748
+     - 2,374
+     - 4,800 flops
    * - Top, ``reg_clk``
      - 1
-     - 40
-     - 40
+     - 91
+     - 91
+     - 40 flops
 
 The engine holds its ingress buffers (4 x 8 beats of 256 data bits plus
 the write fields, about 10,400 flops), the outstanding-tag table (512 tags
-with a queue index, 4,600) and the per-queue doorbell state (256 x 18 bits,
-4,600). The trial synthesis gave 20,879 flops, so the engine takes seven
-chains and the top's own ``clk`` logic two.
+with a queue index, about 4,600) and the per-queue doorbell state (256 x 18
+bits, about 4,600). Its 20,879 flops would make six chains of about 3,480,
+so the engine takes seven chains and the top's own ``clk`` logic two. The
+top has 4,845 flops at synthesis. The six flops of its three reset
+synchronizers have an asynchronous reset and no scan twin, so they stay off
+the chains.
 
 Ports and budgets
 -----------------
@@ -820,11 +862,16 @@ from the die edge. No ready or credit return crosses the top
 combinationally.
 
 The test budget leaves 6 ns of the 10 ns shift period for the wire from the
-west end to the farthest chain. In ``func`` the scan ports carry no data,
-but they keep every endpoint timed. The ``clk`` chains take the mesh
-budgets (375 ps in, 333 ps out), which leave about 380 ps for the 640 um
-from the west end to bank 3 (about 270 ps with repeaters), and the
-``reg_clk`` chain takes the register port's 1.6 ns.
+west end to the farthest chain. In ``func`` the scan ports keep the mesh
+budgets (375 ps in, 333 ps out) on the ``clk`` chains and the register
+port's 1.6 ns on the ``reg_clk`` chain, but their setup is checked in
+``shift`` alone and their hold in both modes. The reason is that
+``scan_en`` is held low in ``func``, so no flop loads its scan input and
+nothing samples ``scan_out``, and the equivalence proof of the placed
+netlist with ``scan_en`` at 0 shows that ``scan_in`` reaches no register.
+Bank 3's scan pins are about 690 um from the west end, and the top's first
+placement missed the functional budget on them by up to 510 ps (top's first
+placement record, run 1).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -895,108 +942,133 @@ Minimum delays of zero leave the cross-boundary hold terms to the top (see
 Floorplan
 ---------
 
-The die is a strip of about 654 x 129 um (5.1:1) between the core mesh to
-the north and the I/O fabric to the south. A band 8 um high along the north
-edge holds the mesh adapters, the partitions' reset flops and the clock tree
-buffers. Below it one row holds, west to east:
+The die is a strip of 694.17 x 129.06 um (5.4:1) between the core mesh to
+the north and the I/O fabric to the south. A band about 8 um high along the
+north edge holds the mesh adapters, the partitions' reset flops and the
+clock tree buffers. Below it one row holds, west to east, the regions below.
+The x positions are those of the layout that the floorplan script draws
+(``flow/lupine_iob/floorplan.tcl``, as printed in the top's floorplan log).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 26 40
 
    * - Region
      - x (um)
      - Contents
-   * - West end, 24 um
-     - 0 to 24
-     - Register port, control registers, reset synchronizers, scan ports
+   * - West end
+     - 0 to 24.000
+     - Register port, reset and scan pins
    * - Bank 0
-     - 24 to 149
+     - 24.000 to 137.400
      - ``u_bank0``
-   * - Channel, 12 um
-     - 149 to 161
+   * - Channel
+     - 137.400 to 149.376
      - Bank 0's bus rising to M6
    * - Bank 1
-     - 161 to 286
+     - 149.376 to 262.776
      - ``u_bank1``
-   * - Station channel, 12 um
-     - 286 to 298
+   * - Station channel
+     - 262.776 to 274.752
      - Stations of banks 0 and 1, hold buffers
    * - Engine
-     - 298 to 374
+     - 274.752 to 437.400
      - ``u_engine``
-   * - Station channel, 12 um
-     - 374 to 386
+   * - Station channel
+     - 437.400 to 449.376
      - Stations of banks 2 and 3, hold buffers
    * - Bank 2
-     - 386 to 511
+     - 449.376 to 562.776
      - ``u_bank2``, mirrored
-   * - Channel, 12 um
-     - 511 to 523
+   * - Channel
+     - 562.776 to 574.752
      - Bank 3's bus rising to M6
    * - Bank 3
-     - 523 to 648
+     - 574.752 to 688.152
      - ``u_bank3``, mirrored
-   * - East end, 6 um
-     - 648 to 654
-     - 
+   * - East end
+     - 688.152 to 694.170
+     -
 
-A 2 um band runs along the south edge. Partitions are 119 um high, from 2 to
-121 um.
+Partitions stand 2.016 um above the south edge and are 118.8 um high, up to
+120.816 um. Each partition's origin is rounded down onto the 48 nm grid of
+the M4 and M5 tracks, so every channel is 11.976 um wide rather than 12.
+The die width is the end of bank 3 plus the 6 um east end, rounded up to
+whole sites, and its height is the partition row plus the 8 um north band,
+rounded up to whole rows (129.06 um). The strip is 40 um wider than the
+plan's 654 um because the engine came out more than twice as wide as
+planned.
+
+The floorplan fences only the stations, into their station channels, and
+each mesh adapter with its bank's reset flop, into the north band over its
+bank. The register port front end and the control registers have no fence.
+A fence on the west end or on the control registers left their wide fan-out
+to the banks and the engine no room nearby, and the route's overflow ran
+away (runs c and d of the top's first placement record). Without one the
+control registers settle in the north band over the engine (run f of the
+same record).
 
 Partition sizes
 ~~~~~~~~~~~~~~~
 
-A partition's area is its cells at 0.12 um2 each plus its macros, divided by
-its starting utilization (cells and macros over the core at the start of
-placement).
+A partition's core is its cells, with every flop counted as its scan twin,
+plus its macros and its tap cells, divided by the utilization target. The
+width is the core area over the core height (118.8 um less two 0.54 um
+margins, 117.72 um) plus the margins, rounded up to 0.216 + k x 0.432 um.
+That keeps the core at whole sites and keeps a mirrored bank's north pins
+on the top's M5 tracks (``flow/common/partition_plan.tcl``). The cell areas
+below are those that the floorplan stage prints for the synthesized
+netlists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 22 14 16 14
+   :widths: 14 16 16 14 12 14 14
 
    * - Partition
-     - Cells (um2)
+     - Cells at synthesis (um2)
+     - With scan flops (um2)
      - Macros (um2)
-     - Utilization
-     - Needed (um2)
+     - Target
+     - Core with taps (um2)
      - Size (um)
    * - Bank
-     - 6,600
+     - 4,828
+     - 5,490
      - 8 x 280.9 + 361.2 = 2,608
      - 62%
-     - 14,852
-     - 125 x 119
+     - 13,061 + 128 = 13,190
+     - 113.4 x 118.8
    * - Engine
-     - 5,040
-     - 702.2
+     - 9,854
+     - 11,376
+     - 702
      - 64%
-     - 8,972
-     - 76 x 119
+     - 18,872 + 143 = 19,016
+     - 162.648 x 118.8
 
-The die width is 24 + 4 x 125 + 76 + 4 x 12 + 6 = 654 um and its height
-8 + 119 + 2 = 129 um. The top's own area (84,366 um2 less the partitions,
-15,822 um2) takes its 23,000 cells (2,760 um2) at about 17%.
+For the bank, (5,490 + 2,608) / 0.62 = 13,061 um2, and its 436 rows need
+about 79 um2 of taps, 128 um2 at 62%. Then 13,190 / 117.72 + 1.08 =
+113.12 um, which rounds up to 113.400 um (k = 262). The engine gives
+162.61 um and rounds up to 162.648 um (k = 376). At the start of placement
+the flow's floorplan reports give 61.8% for the bank and 63.9% for the
+engine. The plan's estimates gave 125 x 119 um and 76 x 119 um, so the bank
+shrank by 10% and the engine grew to more than twice its planned width.
 
-The floorplan script rounds each partition's width to a multiple of
-0.432 um (8 cell sites and 9 M5 tracks) and its height to a multiple of
-2.16 um (8 rows and 45 M4 tracks), keeping utilization at or below its
-target, because a mirrored bank must keep its north pins on the top's M5
-tracks. The bank is then 125.28 x 118.8 um (61.9%) and the engine
-76.032 x 118.8 um (63.6%). The east end shrinks to 4.85 um and the south
-band grows to 2.2 um. All of these numbers rest on the cell estimates and
-are replaced by the first synthesis's.
+The partitions take 73,210 um2 of the 89,590 um2 die, which leaves
+16,379 um2 for the top's own cells. Its 2,104 um2 at synthesis fill 12.8%
+of that, and 16.1% with scan flops and taps (2,629 um2 in the top's
+floorplan report).
 
 Pins
 ~~~~
 
 There is one bank layout, drawn with its engine bus on the east edge. Banks
 2 and 3 are placed mirrored (MY), so every bank's bus faces the engine. Pin
-counts and densities follow from the partition ports.
+counts follow from the partition ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 14 16 20
+   :widths: 34 22 14 14 16
 
    * - Edge
      - Pins
@@ -1005,34 +1077,40 @@ counts and densities follow from the partition ports.
      - Tracks per pin
    * - Bank north (mesh, cfg, scan, reset)
      - 341 + about 60
-     - 125
+     - 113.4
      - M5
-     - 6.5
+     - 5.9
    * - Bank, engine side
      - 326 + 1 + 10 = 337
-     - 119
+     - 118.8
      - M4
-     - 7.4
+     - 5 (bus rows)
    * - Engine, each side
      - 2 x 337 = 674
-     - 119
+     - 118.8
      - M4
-     - 3.7
+     - 2.5 (bus rows)
    * - Engine south (fabric)
      - 333
-     - 76
+     - 162.6
      - M5
-     - 4.8
+     - 10.2
    * - Engine north (ctx, cfg, events, scan)
      - about 180
-     - 76
+     - 162.6
      - M5
-     - 8.8
+     - 18.8
 
-The clock pin of each partition is at its north-edge midpoint. The top's
-mesh and fabric pins sit straight above or below their partition pins, so
-each runs on M5 without a turn. The register port, scan, ``reg_clk`` and
-the resets (156 pins) are on M6 along the 129 um west edge.
+The bus pins take one M4 row every five tracks, starting at y = 35.052 um
+just above the bank's south payload row. The engine uses the same rows for
+the two banks on each side and puts the second bank two tracks above the
+first, so bit k of a bank and the engine's pin for that bit sit at the same
+height. The bank's controls, resets and scan pins are at the west end of
+its north edge, ahead of the mesh pins (run F of the bank's payload row
+record). The clock pin of each partition is at its north-edge midpoint. The
+top's mesh and fabric pins sit straight above or below their partition
+pins, so each runs on M5 without a turn. The register port, scan,
+``reg_clk`` and the resets (156 pins) are on the west edge.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1041,34 +1119,44 @@ Macros face their pins toward the logic that uses them. A macro edge either
 abuts the core edge or another macro, or has at least 14 um of rows beside
 it, because narrower rows get no tap cells.
 
-In the bank the payload SRAMs stand in two rows of two face-to-face pairs
-(a mirrored macro, 14 um of rows, a plain macro, then the next pair back to
-back). That block is 4 x 8.36 + 2 x 14 = 61.4 um wide and 2 x 33.6 =
-67.2 um high. It sits on the south edge, 14 um in from the engine side so
-that the bus pins and port registers keep the whole edge. The write data
-comes down from the mesh side and the read data runs out to the ``iss``
-registers, both through the 14 um columns between the faces. The address
-SRAM stands north of the payload block with its pins toward the slot table.
+In the bank the eight payload SRAMs stand in two rows of four from the west
+edge. In each row they face each other in pairs across a 20.034 um channel
+of logic (a mirrored macro, the channel, a plain macro), and the two pairs
+stand back to back, so a channel serves two SRAMs and is one macro deep.
+SRAMs 0 to 3 (beat 0) are flush with the south edge. SRAMs 4 to 7 (beat 1)
+stand below a band of rows 14.58 um high along the north edge, which holds
+the mesh input registers, so their channels take write data from above and
+give read data below. About 36 um of rows separate the two macro rows. The
+address SRAM closes the south row, back to back with the last payload SRAM
+and facing east toward the engine bus that its read data feeds, and 22 um of
+rows stay east of it. The record of the bank's payload rows gives the
+placements that chose this layout. With the north row flush with the north
+edge, both data streams had to pass each channel's one mouth, and the route
+overflowed by 2,844 tracks, against 117 with the band and 20 um channels.
 
-In the engine the context SRAM abuts the north edge beside the clock pin,
-turned so that its pins face the arbiter and the fabric transmitter in the
-middle of the engine.
+In the engine the context SRAM is flush with the north edge, just east of
+the clock pin, facing west into the arbiter and transmitter logic, with
+61.5 um of rows east of it. Both bus edges stay free for the bank pins. No
+wire on M2 to M5 crosses the SRAM, so the clock tree stage splits the clock
+nets at it and roots the far side's sinks just below its corner (partition
+clock and route record). Room between the SRAM and the north edge would
+remove that wall and has not been tried.
+
+Each SRAM is moved 12 nm onto the M4 tracks at the clock tree stage, because
+the floorplan's positions leave their M4 pins off the router's grid.
 
 Buses and stations
 ~~~~~~~~~~~~~~~~~~
 
 An inner bank's bus crosses its station channel on M4. An outer bank's bus
-rises to M6 in the plain channel, crosses the inner bank on M6 (337 wires
-need 22 um of the 119 um at the M6 pitch) and drops to its station on M7.
-It needs no repeater. The stations sit in the station channel next to the
-engine, so the hop from station to engine is short, and rows there and in
-the north band are kept free for hold buffers.
+rises to M6 in the plain channel, crosses the inner bank on M6 and drops to
+its station on M7. It needs no repeater. On the top's first placement the
+buses over the inner banks took 16% of M6. The stations sit in the station
+channel next to the engine, so the hop from station to engine is short, and
+rows there and in the north band are kept free for hold buffers.
 
-The north band has 1,000 um2 above each bank. Its mesh adapter takes about
-950 scan flops (0.36 um2 each) and 1,000 hold buffers (0.07 um2 each), about
-420 um2 or 42%, beside the clock tree buffers. Each station channel has
-1,428 um2 for 674 station flops and about 3,000 hold buffers, about 470 um2
-or 33%.
+The north band has about 935 um2 above each bank, and each station channel
+1,423 um2. Each mesh adapter holds 680 flops and each station channel 674.
 
 Layers and power
 ----------------
@@ -1099,10 +1187,11 @@ the engine. Cell power comes from the workload run's activity.
 Clock tree
 ----------
 
-The ``clk`` root is the clock pin at the north-edge midpoint (x = 327 um).
-A scripted H-tree runs its trunk on M6 and its drops on M7, with its buffers
-in the north band, to one tap at each partition's clock pin. The top's own
-registers hang on sub-taps of the same tree.
+The ``clk`` root is the clock pin at the north-edge midpoint
+(x = 347.085 um). A scripted H-tree (``flow/lupine_iob/htree.tcl``) builds
+one branch from the root to each partition's clock pin, which is the tap at
+that partition's north-edge midpoint. Its nets run on M6 and M7 at double
+width and spacing, and its buffers stand in the north band.
 
 .. list-table::
    :header-rows: 1
@@ -1112,60 +1201,87 @@ registers hang on sub-taps of the same tree.
      - x (um)
      - Distance from the root (um)
    * - ``u_bank0``
-     - 86.5
-     - 240.5
+     - 80.700
+     - 266.4
    * - ``u_bank1``
-     - 223.5
-     - 103.5
+     - 206.076
+     - 141.0
    * - ``u_engine``
-     - 336
-     - 9
+     - 356.076
+     - 9.0
    * - ``u_bank2``
-     - 448.5
-     - 121.5
+     - 506.076
+     - 159.0
    * - ``u_bank3``
-     - 585.5
-     - 258.5
+     - 631.452
+     - 284.4
 
-The root is not at the row's center, because the west end is wider than the
-east end. Every branch is matched to the longest, the one to bank 3, by wire
-length and buffer delay, and the engine's branch carries a matched delay
-chain, so that the five taps arrive within 20 ps of each other at every
-corner. Sub-taps for the stations and adapters are balanced to the
-partitions' insertion.
+Every branch has four stages of ``BUFx12f_ASAP7_75t_R`` and, as near as it
+can, the stage length of the longest branch, the one to bank 3 (71.1 um).
+A shorter branch zigzags along the band to make up the length, as near the
+root as the stage lengths allow. The engine's branch, 9 um as the crow
+flies, runs 71.1, 71.1, 71.1 and 80.1 um along the band over the engine. So
+every tap sees the same cells and the same wire. After routing, the top's
+tap tuning step swaps a stage of the latest branches to a faster Vt, which
+needs no new wire.
+
+The top's own registers are grouped into zones: each mesh adapter's fence,
+each station channel, and the free registers nearest each tap. A zone hangs
+on a sub-tap of its own, fed by a zone driver beside its branch's last
+stage, so every last stage drives the same load. Each zone gets whole delay
+buffers until its mean arrival matches its partition's flops, and it is
+balanced again on the global route.
+
+The figures below come from the flat checks of run G (the top's H-tree and
+routes record, ``checks/flat_checks.py``). That run used the partitions'
+routed views from two rounds, so its figures are not a sign-off. The
+partitions' own insertion is from their routed runs (partition clock and
+route record).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 30 15
 
    * - Item at SS
      - Plan
+     - Measured
      - Limit
-   * - H-tree, root to tap
-     - 150 ps
-     - 
-   * - Inside a partition, pin to flop
+   * - Inside a partition, pin to flop (mean)
      - 300 ps
-     - 
+     - 311.2 ps engine, 318.9 ps bank
+     -
    * - Insertion to any flop
      - 450 ps
+     - 613.2 ps (run G)
      - 650 ps
    * - Tap spread
-     - 
+     -
+     - 9.0 ps (run G)
      - 20 ps
    * - Insertion of the two partition kinds, difference
-     - 
+     -
+     - within 5 ps at the clock tree stage
      - 10 ps
    * - Skew inside a partition
-     - 
+     -
+     - 47.4 ps (run G)
      - 60 ps
    * - Skew flat (20 + 60 + 10)
      - 90 ps
+     - 135.7 ps (run G)
      - 120 ps
 
-Both partition kinds are built to the same internal insertion. The SRAMs
-are clocked from the same tree level as the flops around them, so that a
-macro is not clocked far ahead of the registers that feed it.
+The engine's tree is the deeper one, so it is built first, and the bank
+adds buffers after its clock pin until its mean insertion at SS is within
+5 ps of the engine's. Each SRAM clock pin gets a buffer of its own at the
+leaf level, sized so that its arrival comes nearest the registers' mean,
+so a macro is not clocked far ahead of the registers that feed it.
+
+The insertion came out about 160 ps above the plan, because the top's part
+of the tree is about twice the 150 ps that the plan allowed. It still meets
+the limit, with 37 ps to spare. Flat skew missed in run G because the top's
+zones averaged 512 ps at SS against 577 to 587 ps in the partitions, since
+they had been balanced to the older views.
 
 Hold across the boundaries
 --------------------------
@@ -1213,6 +1329,13 @@ its adapter. The long hop between an outer bank and its station adds its
 wire (about 20 ps) and port driver (about 15 ps at FF) and needs no buffer,
 but its margin is only a few picoseconds, and flat timing decides.
 
+The table above rests on the plan's insertion of 450 ps. Run G measured
+613.2 ps at SS and 358.2 ps at FF (see `Clock tree`_), so the OCV term on
+two separate branches is nearer 5% x 716 = 36 ps at FF, and a short hop
+needs about 74 ps rather than 61. The measured tap spread (6.8 ps at FF
+in run G) gives back about 13 ps of that. These terms are still estimates,
+and flat timing with extracted parasitics is the check.
+
 SRAM inputs need 50 ps of hold at every corner, 55 ps with the 10% derate on
 a typical-only view, and about 63 ps with uncertainty. Behind a flop that
 leaves about 30 ps for buffers at FF, which is three to four ``BUFx2`` or
@@ -1239,11 +1362,20 @@ one ``HB4xp67`` per input.
      - 21,862
      - 4.7%
 
-Cell area is 285,000 x 0.12 = 34,200 um2. Hold buffers must stay under 7% of
-cell area, measured flat, so about 2% is left for hold inside the
-partitions. With the HB delay cells the total falls to about 2%. Flops are
-never clocked late to fix hold, because that would spend the 60 ps skew
-limit. At most 32% of cells may be SLVT.
+Hold buffers must stay under 7% of cell area, measured flat, and at most
+32% of cells may be SLVT. Hold repair may use the HB delay cells, but they
+are kept out of every other repair step, because design repair once took
+them as slew buffers on long port wires. Flops are never clocked late to
+fix hold, because that would spend the 60 ps skew limit.
+
+Measured flat by ``checks/cell_shares.py`` in run G, hold buffers take
+4.82% of cell area and SLVT cells 5.54% of cells. Within the partitions the
+flow's final reports give 3.1% of cell area in the bank (run "bank 2") and
+5.9% in the engine (run "engine 2"). The worst hold in run G was -51.7 ps at
+FF, on the mesh 0 response outputs, because the mesh 0 zone came out 50 ps
+before the reference pin of the port budgets. Every slack that includes an
+SRAM path rests on the macros' typical-only views with a 10% derate, so it
+is an estimate.
 
 Sign-off names
 --------------
@@ -1275,19 +1407,23 @@ Sign-off names
 The project's own scripts measure utilization, skew, insertion, tap spread,
 the hold-buffer share, the SLVT share, flat timing and scan shift.
 
-Estimates to replace
---------------------
+Figures that are still estimates
+--------------------------------
 
-These numbers rest on estimates and are replaced by the first synthesis or
-the first routed run:
+Synthesis, the partitions' routed runs, the bench and run G's flat checks
+have replaced the cell and flop counts, the sizes, the chain lengths, the
+insertion and the throughput and latency figures above. These still rest on
+estimates:
 
-* cells per partition and at the top, and with them the partition sizes,
-  die size and top utilization,
-* flops per partition and the chain lengths, above all the engine's,
-* H-tree and partition insertion, and the FF insertion behind the hold
-  arithmetic,
-* the hold-buffer counts and share,
-* the random-traffic limit of about 0.38 to 0.39 writes per cycle, which the
-  random-queue run measures,
-* the 30 cycles of pipeline in a slot's lifetime, which the workload run's
-  peak occupancy checks.
+* every timing figure that includes an SRAM path, because the macros have
+  only a typical view, derated by 10%,
+* the cell and wire delays of `Partition port budgets`_ and the boundary
+  hold terms of `Hold across the boundaries`_, which were worked out for a
+  125 um bank and the plan's insertion,
+* the hold-buffer counts by kind (the flat total is measured),
+* the random-traffic limit of about 0.38 writes per cycle, which the bench
+  measured over only 800 cycles,
+* the 30 cycles of pipeline in a slot's lifetime, since the bench counts
+  live stores only up to their final completion,
+* the IR split between the levels, because power and static IR drop have
+  not been run on any routed level.
