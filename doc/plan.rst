@@ -161,8 +161,8 @@ In the bank an accept ends the slot. The slot's status is queued toward its
 core, and the queue's next slot, if any, becomes ready in the same cycle as
 the slot update. A retry puts the slot into retry-wait and raises its retry
 count. Once the backoff has run out the slot is ready again and is sent
-with the same tag. A retry that arrives when the count already equals the
-retry limit ends the slot with result 1, and its successor becomes ready as
+with the same tag. A retry that arrives when the count is already at or
+above the retry limit ends the slot with result 1, and its successor becomes ready as
 for an accept. Codes 2 and 3 end the slot in the same way.
 
 Statuses
@@ -171,8 +171,9 @@ Statuses
 Every store gets one 16-bit status on its own port, with the queue index in
 bits ``[15:8]``, the number of times the store was sent again after a retry
 in bits ``[7:4]``, and the result in bits ``[3:0]``. With this field
-definition a store that ends with result 1 reports exactly the retry limit,
-which always fits in four bits.
+definition a store that ends with result 1 reports the retry limit, or its
+higher count if the limit was lowered while it waited, and both fit in four
+bits.
 
 A bank sends statuses in the order in which its stores ended. Stores from
 one core to one queue end in store order (they are in one bank and linked),
@@ -621,8 +622,9 @@ the completion when nothing else competes, and later when the port or the
 bank's other ready slots are busy. The retried write keeps its tag and
 its place in the queue, and its successor keeps waiting.
 
-When a retry arrives with the count equal to ``RETRY[3:0]``, the store ends
-with result 1 and reports that count. A limit of 0 allows one attempt.
+When a retry arrives with the count at or above ``RETRY[3:0]``, the store
+ends with result 1 and reports its count. A limit of 0 allows one attempt,
+and a limit lowered while a store waits applies at its next retry.
 
 Rejections and dropped transfers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
