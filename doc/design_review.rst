@@ -7,14 +7,16 @@ were fixed before design work started. Rows R1 to R10 are that review's
 findings. Rows D1 to D3 were found by reading the fixed plan again, and rows
 S1 to S9 while the specification was written and its budgets recomputed.
 Each row gives the failing case, its severity, the fix or the reason for
-none, and the run that covers it.
+none, and the run that covers it with its result.
 
-Most covering runs do not exist yet. Bench runs come with the top-level
-testbench, the model checks with the slot protocol models, and the scripts
-with the first routed levels and the first flat timing run. The register
-crossing already has a directed testbench of its own, which resets either
-clock in mid-access and makes an access in the first cycle after, and it
-stands beside the ``reg_clk`` reset run for R8 and D2.
+The covering runs below are the top-level testbench's runs
+(Lupine-IOB verification, Runs), all nine of which pass, the two Murphi
+models of the slot protocol (Slot protocol, Models), the bank and engine
+unit benches and the register crossing bench in ``tests/cases/``, and the
+project's scripts under ``checks/`` and ``tests/xcheck/``. Flat figures are
+from run G of the top's clock tree and routes record, which ran on
+partition views from two rounds and is not a sign-off. The sign-off
+command's own timing of the assembled top has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,7 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covering run and result
    * - R1
      - Store A (queue 3) in slot 5 is accepted and slot 5 is freed, but
        ``tail[3]`` still names slot 5. Slot 5 is reused by store B for
@@ -37,9 +39,9 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
        it is cleared when the slot ends. A completion and an allocation for
        one queue in one cycle are resolved by slot number (specification,
        Tail table and linking).
-     - Slot protocol cycle model (two queues, slot reuse). Order and retry
-       run with slot reuse across queues and a tail held in status-pending
-       by response back-pressure.
+     - Cycle model (two queues, slot reuse): no error, and a copy
+       without both tail guards fails. ``test=order`` and the bank unit bench's
+       tail entry of every queue: pass.
    * - R2
      - Counting batches in the context SRAM costs a read and a write per
        accept on top of the issue read, 1.2 accesses per cycle at 0.4
@@ -48,11 +50,13 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
        cycles.
      - high
      - Pending count, threshold and batch age live in engine flops. The
-       SRAM serves issue lookups, doorbell reads and register accesses in
-       that order (specification, Memories).
-     - Bench assertion that the context SRAM grants one request per cycle
-       and that no issue lookup waits in ``test=workload``. The throughput
-       figure.
+       SRAM grants issue lookups, doorbell reads and register accesses in that
+       fixed priority, and each lower grant is masked by the requests above it,
+       so two grants in one cycle can't occur (specification, Memories).
+     - By construction, not by an assertion, which the bench can't make
+       from the ports. ``test=workload`` (420 writes per kcycle) covers that no
+       issue lookup waits, and ``test=registers`` that register accesses finish
+       during traffic (8 ``reg_clk`` cycles at most): pass.
    * - R3
      - The slot budget counted only issued slots. With random queues a
        store finds its queue busy 40% of the time, a bank needs about 137
@@ -62,9 +66,9 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
      - The workload is stated exactly, and the random-traffic limit is
        stated as the specification's (specification, Throughput and the
        sizing parameter). ``SLOTS`` stays 128.
-     - ``test=workload`` (``fabric_writes_per_kcycle``,
-       ``device_round_trip_cycles``, peak occupancy per bank). The
-       random-queue run, whose measured figure replaces the estimate.
+     - ``test=workload``: 420 writes per kcycle, round trip 999, peak of
+       112 live stores per bank. Random queues: 378 writes per kcycle over an
+       800-cycle window, just under the estimate.
    * - R4
      - Doorbells were left out of the fabric budget. With one write per
        doorbell the port needs 1.2 beats per cycle at 0.4 writes, so it
@@ -73,7 +77,9 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
      - Doorbells take only beats that no write can use, and the beat
        budget covers writes, doorbells and retries (specification, Fabric
        port beat budget).
-     - ``test=workload`` counting doorbell beats and writes per doorbell.
+     - ``test=workload`` reaches 420 writes per kcycle with doorbells
+       on, and ``test=doorbell`` passes with the port held full. Doorbell beats
+       and writes per doorbell are not reported as figures.
    * - R5
      - Write W1 (tag 0) is outstanding when ``clk`` is reset alone. After
        the reset W2 reuses tag 0, and W1's late completion is applied to
@@ -82,9 +88,9 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
      - ``fab_link`` is low from reset entry until the engine is out of
        reset, and the fabric discards the bridge's writes and sends no
        completion while it is low.
-     - ``clk`` reset run in mid-traffic with writes outstanding, with a
-       fabric model that honours ``fab_link``, checking that every write
-       after the reset is sent once and no old completion arrives.
+     - ``test=clk_reset``: pass, ``fab_link`` low 3 cycles after the
+       reset. Message model: no completion from before a reset reaches a
+       reused tag.
    * - R6
      - After a ``clk`` reset the credit counter can't be set right. Reset
        to zero with an empty fabric buffer, no credit ever returns. Reset to
@@ -92,8 +98,9 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
      - high
      - The counter resets to zero, and the fabric returns its full depth
        when ``fab_link`` rises.
-     - ``clk`` reset run, with a bench assertion that beats in flight never
-       exceed the fabric model's buffer.
+     - ``test=clk_reset`` with the credit check of every run: pass.
+       Message model: credits plus beats in flight never exceed the fabric
+       buffer.
    * - R7
      - A ``clk`` reset between the two beats of a transfer. On the fabric the
        device sees half a descriptor. On the mesh the core still offers beat
@@ -103,8 +110,9 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
      - The fabric discards a write cut between its beats while ``fab_link``
        is low. The bank drops a second beat that arrives when a first beat
        is expected, counts it and sends no status.
-     - ``clk`` reset run with resets between beats on both ports, and a
-       store offered in the first cycle after the reset ends.
+     - ``test=clk_reset``: a mesh store cut between its beats, a timed
+       reset that cut one fabric write, and a store in the first cycle after:
+       pass. Bank unit bench: a one-cycle reset with a lone second beat.
    * - R8
      - A write to context 17 is in flight when ``reg_rst_n`` pulses. The
        next write (context 200) merges with the old one, or takes its
@@ -112,8 +120,8 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
      - medium
      - The ``clk`` side copies address, data and direction when it first
        sees a request and finishes the handshake by itself. Extended by D2.
-     - ``reg_clk`` reset run with a reset in mid-access and an access in
-       the first cycle after it, checking both writes' outcomes.
+     - ``test=reg_reset``: pass. The register crossing bench passes,
+       run by hand.
    * - R9
      - Clocking the flops that feed an SRAM 25 ps late to meet its hold at
        FF costs about 50 ps at SS, which leaves about 10 ps of the 60 ps
@@ -121,8 +129,9 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
      - medium
      - Flops are never clocked late for hold. SRAM inputs get hold buffers
        (their count is corrected by S5).
-     - Skew script (60 ps in a partition) and hold-buffer share script on
-       each routed partition.
+     - Run G: skew in a partition 47.4 ps at SS, hold buffers 4.82% of
+       cell area (``checks/flat_checks.py``, ``checks/cell_shares.py``). Bank
+       sign-off timing: clock skew 37.3 ps.
    * - R10
      - Boundary hold was sized at SS and missed most short hops. At FF the
        hop needs about 61 ps (OCV, uncertainty, tap spread, kinds) and a
@@ -132,8 +141,9 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
      - Hold is sized at FF, every short hop is listed, and rows are kept
        for hold buffers in the station channels and the north band
        (specification, Hold across the boundaries).
-     - Flat timing script at SS and FF with OCV on the separate branches,
-       reporting every boundary path. Hold-buffer share script.
+     - Flat timing (``checks/flat_timing.tcl``) at SS and FF with 5%
+       OCV, run G: worst hold -51.7 ps at FF on the mesh 0 response outputs, so
+       not yet met. Sign-off's flat timing: not run.
    * - D1
      - Round trips of 500 cycles with every slot full. The port takes 0.5
        writes per cycle and a write is ready for every beat, so queue 7's
@@ -144,9 +154,9 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
        doorbells). An urgent doorbell takes at most one beat in five, so
        writes keep 0.8 beats per cycle, and a pending count never passes
        644.
-     - Limits and errors run with short round trips and all slots full,
-       checking that every queue's doorbell leaves within five age periods
-       and that writes keep at least 0.4 per cycle.
+     - ``test=doorbell``: pass, latest doorbell 370 cycles after its
+       batch began. Engine unit bench: urgent doorbells at least five beats
+       apart with the port full. The count of 128 is not checked.
    * - D2
      - A read of context A has been taken by the ``clk`` side when
        ``reg_clk`` is reset for one cycle. The host then writes B, and the
@@ -157,8 +167,8 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
        ``clk`` side answers the flush only when its old access has ended and
        its acknowledge is low, and no new request passes before that
        exchange ends (specification, Resets).
-     - ``reg_clk`` reset run with the reset during a context read, then a
-       write in the first cycle after the reset.
+     - ``test=reg_reset`` (reset during a read of context A, then a
+       write to B first): pass.
    * - D3
      - Core 5 stores to queues 80 and 81. Queue 80 is retried to the limit,
        81 is accepted, and the statuses come back in completion order, so
@@ -167,8 +177,8 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
      - The status holds the queue index, the retry count and the result,
        and statuses of one core and queue return in store order, including
        those held in status-pending (interface specification, Mesh ports).
-     - Order and retry run with several stores per core to two queues,
-       retries to the limit and response back-pressure.
+     - ``test=order`` (core 5 to queues 80 and 81, retries to the
+       limit, back-pressure): pass.
    * - S1
      - The workload's batch age of 256 cycles fires first. A queue gets a
        write about every 640 cycles, so a doorbell goes after 512 to 768
@@ -178,7 +188,9 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
      - The workload keeps threshold 8 and sets ``BATCH`` to 4096, so the
        threshold always comes first and a doorbell covers 8 writes (0.05
        beats per cycle) (specification, Fabric port beat budget).
-     - ``test=workload`` reporting writes per doorbell.
+     - Not measured. ``test=workload`` runs at threshold 8 and
+       ``BATCH`` 4096, but its window ends before most queues' first doorbell,
+       about 4,900 cycles in.
    * - S2
      - ``RETRY`` backoff 0 or 1. The interface specification says the slot
        is sent again within ``8 * backoff + 8`` cycles of the completion,
@@ -186,10 +198,13 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
        with no traffic and longer under load.
      - medium
      - The specification states the window where the bank makes the slot
-       ready again, and a lower bound at the port (specification, Limits
-       and errors). The interface specification's sentence needs the same
-       change.
-     - Order and retry run checking both bounds, with backoff 0, 1 and 255.
+       ready again, and both bounds at the port (specification, Limits and
+       errors). The interface specification gives the same bounds (Retries and
+       doorbells).
+     - Lower bound checked in every run, upper bound with 24 cycles of
+       slack in ``test=latency`` and 40 in ``test=order``. Backoff 0
+       (``test=latency``), 1 (``test=clk_reset``) and 255 (bank unit bench):
+       pass.
    * - S3
      - Retry limit 15. The store gets 16 retry completions before it ends
        with result 1, which does not fit the 4-bit retry field of the
@@ -197,7 +212,7 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
      - low
      - The field counts the times the store was sent again, which equals
        the limit for result 1 (specification, Statuses).
-     - Limits and errors run with limits 0 and 15.
+     - ``test=latency`` with limits 15 and 0: pass.
    * - S4
      - The host writes ``CTX_HIGH`` and then ``CTX_LO[9]``. The ``clk`` side
        stores context 9 and is reset before ``reg_ack`` reaches the host.
@@ -208,8 +223,8 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
        request from a new one. The specification tells software to rewrite
        ``CTX_HIGH`` and the context after such a reset (specification,
        Resets).
-     - ``clk`` reset run with a context write in flight, checking that the
-       context is either old, new or the documented repeat.
+     - Not run. ``test=clk_reset`` raises a register read in reset
+       but makes no context write across one.
    * - S5
      - An SRAM input needs 50 ps of hold, about 63 ps with the typical-only
        derate and uncertainty, and a flop gives about 30 ps at FF. Two
@@ -220,29 +235,32 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
        may use the HB delay cells (one ``HB4xp67`` gives about 42 ps). The
        planned total is about 4.7% of the 7% limit (specification, Hold
        across the boundaries).
-     - Hold-buffer share script on each routed level and flat.
+     - Run G: 4.82% of cell area flat. The flow's final reports: 3.1% in
+       the bank, 5.9% in the engine.
    * - S6
      - A short boundary hop at FF needs about 26 ps more, and two ``BUFx2``
        give 27 ps, which leaves about 1 ps.
      - low
      - Rows in the station channels and the north band are sized for three
        buffers a bit.
-     - Flat timing script at FF.
+     - Run G at FF: worst hold -51.7 ps, not at a boundary hop. The
+       record gives no boundary figure of its own.
    * - S7
      - The engine's flops (ingress buffers, tag table, doorbell state) come
        to about 19,500 by estimate, which puts its six chains at about
        3,250 flops each, above about 3,000.
      - low
-     - None yet, since it rests on an estimate. The first synthesis counts
-       the flops, and if the engine has more than 18,000, the chain split in
-       the interface specification changes.
-     - Scan shift script, which reports each chain's length.
+     - Synthesis counted 20,879 engine flops, so the engine got a seventh
+       chain (interface specification, Test ports).
+     - Placed engine: seven chains of 2,982 to 2,983 flops, floorplan
+       and scan check passes. Scan shift script in run G: 34 of 34 chains
+       shifted.
    * - S8
      - Each engine side edge carries two banks' buses of 337 pins (with the
        credit return), 674 pins and not 672.
      - low
      - None needed. The density stays at 3.7 M4 tracks per pin.
-     - Floorplan check script (pin sides) on the placed engine.
+     - Floorplan and scan check on the placed engine: pass.
    * - S9
      - A bank 125 um wide is 2,604.17 M5 pitches. A north pin on an M5
        track of the bank lands 0.008 um off the top's tracks once the bank
@@ -250,5 +268,7 @@ stands beside the ``reg_clk`` reset run for R8 and D2.
      - medium
      - Partition widths are multiples of 0.432 um and heights of 2.16 um
        (specification, Partition sizes).
-     - Floorplan check script (pin sides, macro orientation) and the
-       router's DRC count at the top.
+     - Widths 113.4 and 162.648 um, both 0.216 um plus a multiple of
+       0.432 um. Floorplan and
+       scan check: pass. Run G's top route: 55 router markers, most at the
+       north mouth of the west station channel.
