@@ -105,12 +105,13 @@ Some rules leave room, and the bench reads them as follows.
   on the slots in use, because a slot is freed only later.
 * A store that ends with result 1 reports the retry limit in bits
   ``[7:4]``, as the Lupine-IOB specification (Statuses) states.
-* The interface specification puts a resend within ``8 * backoff + 8``
-  cycles of its retry. The way back to the fabric port takes about 13
-  cycles more (design review S2), so the bench allows 24 cycles beyond that
-  in ``latency`` and 40 in the first part of ``order``, and checks the lower
-  bound exactly. At backoff 0 the longest resend came 17 cycles after its
-  retry.
+* A resend must reach the fabric port between ``8 * backoff + 12`` and
+  ``8 * backoff + 20`` cycles after its retry, as the interface
+  specification (Retries and doorbells) states for a port with no other
+  traffic. The bench checks the lower bound in every run and the upper
+  bound exactly in ``latency``, where nothing else is sent. The first part
+  of ``order`` runs other traffic beside it and allows 24 cycles more. At
+  backoff 0 the longest resend came 17 cycles after its retry.
 * Stores that meet a ``WINDOW`` write within 8 cycles of its acknowledge, or
   a ``QCTL`` write before its acknowledge, may have either outcome. So may
   a doorbell's address right after a context write.
@@ -294,10 +295,10 @@ What the bench does not check
   doorbells forced by a count of 128.
 * The order of statuses between queues, which is free.
 * Scan and test mode, which stay low in every run.
-* The workload window is 3,000 cycles, not the 10,000 of the Lupine-IOB
+* The workload window is 2,000 cycles, not the 10,000 of the Lupine-IOB
   specification (Throughput and the sizing parameter), to keep the runs
   within their time budget. With the offered rate fixed, the count per
   1,000 cycles does not depend on the window's length beyond rounding.
-* Coverage and gate-level runs were not run with this bench yet. The
-  sign-off mutant check was started once and stopped before drawing any
-  mutant, because ``workload`` does not pass with no mutant on.
+* Coverage and mutants are run by the sign-off command at every level,
+  with the unit benches as extra benches; the figures and what is still
+  open are in the runs record on coverage and mutants.

@@ -644,10 +644,11 @@ module lupine_tb;
       S_WAIT: begin
         if (int'(fab_req_tag) != st_tag[id])
           fail($sformatf("store %0d sent again with tag 0x%0h, first sent with 0x%0h", id, fab_req_tag, st_tag[id]));
-        if (cycle - st_cpl_cycle[id] < model.backoff_cycles())
+        // Resend window at the fabric port: 8 * backoff + 12 to + 20 with no other traffic
+        if (cycle - st_cpl_cycle[id] < model.backoff_cycles() + 12)
           fail($sformatf("store %0d sent again %0d cycles after its retry, backoff is %0d", id,
                          cycle - st_cpl_cycle[id], model.backoff_cycles()));
-        if (cycle - st_cpl_cycle[id] > model.backoff_cycles() + 8 + resend_slack)
+        if (cycle - st_cpl_cycle[id] > model.backoff_cycles() + 20 + resend_slack)
           fail($sformatf("store %0d sent again %0d cycles after its retry, backoff is %0d", id,
                          cycle - st_cpl_cycle[id], model.backoff_cycles()));
         if (cycle - st_cpl_cycle[id] > resend_max)
@@ -1621,7 +1622,7 @@ module lupine_tb;
     reg_write(REG_RETRY, 32'h0000_000F);
     rt_min = 10;
     rt_max = 10;
-    resend_slack = 24;
+    resend_slack = 0;
     resend_max = 0;
     ids[0] = store(9, 2);
     st_plan_retries[ids[0]] = 16;
@@ -1662,7 +1663,7 @@ module lupine_tb;
     setup_clock(0);
     rt_min = 20;
     rt_max = 30;
-    resend_slack = 40;
+    resend_slack = 24;
     doorbell_bound = 5 * 32 + 5 * 32 + 64;
 
     // Retries up to the limit in one queue
