@@ -20,6 +20,7 @@ LINES = [
     ("unannotated", re.compile(r"^unannotated_nets (\d+)$")),
     ("unannotated_driver", re.compile(r"^unannotated_driver (\S+)$")),
     ("design", re.compile(r"^design (setup|hold) wns (-?[0-9.]+|inf|-inf) tns (-?[0-9.]+)$")),
+    ("registers", re.compile(r"^registers (setup|hold) worst (-?[0-9.]+|inf) failing (\d+)$")),
     ("boundary", re.compile(r"^boundary (\S+) (input|output) (setup|hold) endpoints (\d+) worst " + NUMBER
                             + r" failing (\d+) tns (-?[0-9.]+) between (\S*)$")),
     ("worst", re.compile(r"^worst (setup|hold) (-?[0-9.]+) (\S+) (\S+) (\S+)$")),
@@ -34,7 +35,7 @@ class ReportError(Exception):
 
 
 def parse(path):
-    report = {"design": {}, "boundary": [], "worst": [], "clock": {}, "tap": {}}
+    report = {"design": {}, "registers": {}, "boundary": [], "worst": [], "clock": {}, "tap": {}}
     try:
         text = open(path).read().splitlines()
     except OSError as error:
@@ -55,6 +56,8 @@ def parse(path):
             report["unannotated"] = int(groups[0])
         elif kind == "design":
             report["design"][groups[0]] = float(groups[1])
+        elif kind == "registers":
+            report["registers"][groups[0]] = (float(groups[1]), int(groups[2]))
         elif kind == "boundary":
             report["boundary"].append({
                 "inst": groups[0], "direction": groups[1], "check": groups[2], "endpoints": int(groups[3]),
@@ -74,6 +77,8 @@ def parse(path):
     for check in ("setup", "hold"):
         if check not in report["design"]:
             raise ReportError(f"{path}: no design {check} line")
+        if check not in report["registers"]:
+            raise ReportError(f"{path}: no registers {check} line")
     for inst in PARTITIONS:
         found = {(entry["direction"], entry["check"]) for entry in report["boundary"] if entry["inst"] == inst}
         if len(found) != 4:
@@ -120,8 +125,13 @@ def main():
                   f"{entry['check']:5} {entry['endpoints']:5} ends  worst {worst:>8}  failing {entry['failing']}"
                   f"  {entry['between']}")
 
-    for check, name in (("setup", "flat_setup_ps"), ("hold", "flat_hold_ps")):
+    # Port paths count from a reference that sign-off takes over the top's
+    # own registers, so they are shown here and judged by the top's own run.
+    for check in ("setup", "hold"):
         worst = min((report["design"][check], report["corner"], report["mode"]) for report in reports)
+        print(f"ports_and_registers_{check}_ps {worst[0]:.1f} at {worst[1]} {worst[2]} (shown only)")
+    for check, name in (("setup", "flat_setup_ps"), ("hold", "flat_hold_ps")):
+        worst = min((report["registers"][check][0], report["corner"], report["mode"]) for report in reports)
         boundary = [entry["worst"] for report in reports for entry in report["boundary"]
                     if entry["check"] == check and entry["worst"] is not None]
         judge(name, worst[0], ">= 0", worst[0] >= 0, f"at {worst[1]} {worst[2]}")

@@ -84,10 +84,29 @@ foreach line [split $annotation \n] {
 }
 puts $report "unannotated_nets $unannotated"
 
-# Whole design
+# Whole design, and the register paths alone
+# A port's budget counts from the mean clock arrival, which sign-off takes
+# over the top's own registers with the partitions as macros, and which a
+# flat session takes over every flop of every level. The port paths are
+# therefore reported apart, and the register paths are the flat figure.
 foreach {kind check} {max setup min hold} {
     puts $report [format "design %s wns %.1f tns %.1f" $check \
         [sta::worst_slack -$kind] [sta::total_negative_slack -$kind]]
+}
+set register_clocks [all_registers -clock_pins]
+set register_data [all_registers -data_pins]
+foreach {kind check} {max setup min hold} {
+    set worst inf
+    set failing 0
+    foreach path_end [find_timing_paths -from $register_clocks -to $register_data -path_delay $kind \
+        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+        set slack [sta::time_sta_ui [$path_end slack]]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+            incr failing
+        }
+    }
+    puts $report [format "registers %s worst %.1f failing %d" $check $worst $failing]
 }
 
 # Paths between the levels
