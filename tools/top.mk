@@ -35,12 +35,20 @@ $(TOP)/tune_swaps.txt: $(TOP)/tune.sha
 	$(call pnr_run,lupine_iob,flow/lupine_iob/tune.tcl,START_DB=$(TOP)/route.odb,tune)
 	grep -h '^tune: ' $(TOP)/logs/tune.log
 
+# Hold ECO on extracted wires, with the tuned taps
+$(TOP)/eco.sha: FORCE $(TOP)/route.odb $(TOP)/tune_swaps.txt
+	$(call stamp,$(TOP)/route.odb $(TOP)/tune_swaps.txt $(top_flow) flow/lupine_iob/eco.tcl $(top_partition_views),$(PNR_THREADS))
+
+$(TOP)/eco.odb: $(TOP)/eco.sha
+	$(call pnr_run,lupine_iob,flow/lupine_iob/eco.tcl,START_DB=$(TOP)/route.odb TUNE_SWAPS=$(TOP)/tune_swaps.txt,eco)
+	grep -h '^eco: ' $(TOP)/logs/eco.log
+
 # Fillers, final views and parasitics, timing on extracted wires
-$(TOP)/final.sha: FORCE $(TOP)/route.odb $(TOP)/tune_swaps.txt
-	$(call stamp,$(TOP)/route.odb $(TOP)/tune_swaps.txt $(top_flow) flow/lupine_iob/final.tcl $(top_partition_views),$(PNR_THREADS))
+$(TOP)/final.sha: FORCE $(TOP)/eco.odb $(TOP)/tune_swaps.txt
+	$(call stamp,$(TOP)/eco.odb $(TOP)/tune_swaps.txt $(top_flow) flow/lupine_iob/final.tcl $(top_partition_views),$(PNR_THREADS))
 
 $(TOP)/final.odb: $(TOP)/final.sha
-	$(call pnr_run,lupine_iob,flow/lupine_iob/final.tcl,START_DB=$(TOP)/route.odb TUNE_SWAPS=$(TOP)/tune_swaps.txt,final)
+	$(call pnr_run,lupine_iob,flow/lupine_iob/final.tcl,START_DB=$(TOP)/eco.odb TUNE_SWAPS=$(TOP)/tune_swaps.txt,final)
 	grep -h '^final: tap spread' $(TOP)/logs/final.log
 	tr '\n' ' ' < $(TOP)/reports/final_summary.rpt; echo
 
