@@ -42,6 +42,7 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_clock_tree`_ H                  lupine_iob    cts        -49.9     -315.8    -121.3                   3615
 `lupine_iob_clock_tree`_ H                  lupine_iob    global     -333.5    -6973.7   +0.6     6400
 `lupine_iob_clock_tree`_ H                  lupine_iob    route      -216.5    -6995.4   -12.3              0     4141
+`lupine_iob_clock_tree`_ H ECO              lupine_iob    route      -249.3    -8919.6   +5.0               0     4161
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst
