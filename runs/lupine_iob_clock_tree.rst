@@ -69,7 +69,8 @@ clock tree path in the bank and 324 ps in the engine at SS.
 Setup met by 0.3 ps after the tree, and hold repair at both corners put in
 4,802 buffers, which left 8.4 ps of hold on ``fab_credit`` and
 ``fab_cpl_valid``. These two fabric inputs go straight from the top's ports
-to the engine, whose own insertion is then unshared.
+to the engine, whose own insertion then has nothing in common with the
+reference of the port budgets.
 
 Run E routed run D. The global route overflowed by 7,747 tracks, against
 6,540 for the placement alone, mostly across bank 1 and the west station
