@@ -117,6 +117,13 @@ module lupine_iob (
     wire [63:0]  ctx_req_wdata;
     wire         ctx_rsp_valid;
     wire [63:0]  ctx_rsp_rdata;
+    wire         engine_ctx_req_valid;
+    wire         engine_ctx_req_write;
+    wire [1:0]   engine_ctx_req_sel;
+    wire [7:0]   engine_ctx_req_queue;
+    wire [63:0]  engine_ctx_req_wdata;
+    wire         engine_ctx_rsp_valid;
+    wire [63:0]  engine_ctx_rsp_rdata;
 
     // Register crossing nets
     wire         cross_req;
@@ -651,6 +658,34 @@ module lupine_iob (
         .out_data  ({bank3_cpl_slot, bank3_cpl_code})
     );
 
+    // Context access stages. The control registers sit at the west end and
+    // the engine in the middle of the strip, so each direction of the
+    // context port gets one register stage between them. The engine waits
+    // for its request valid to fall, so the extra cycle each way is safe.
+    station #(
+        .FLAGS (1),
+        .WIDTH (75)
+    ) u_context_request_stage (
+        .clk       (clk),
+        .rst_n     (top_rst_n),
+        .in_flags  (ctx_req_valid),
+        .in_data   ({ctx_req_write, ctx_req_sel, ctx_req_queue, ctx_req_wdata}),
+        .out_flags (engine_ctx_req_valid),
+        .out_data  ({engine_ctx_req_write, engine_ctx_req_sel, engine_ctx_req_queue, engine_ctx_req_wdata})
+    );
+
+    station #(
+        .FLAGS (1),
+        .WIDTH (64)
+    ) u_context_response_stage (
+        .clk       (clk),
+        .rst_n     (top_rst_n),
+        .in_flags  (engine_ctx_rsp_valid),
+        .in_data   (engine_ctx_rsp_rdata),
+        .out_flags (ctx_rsp_valid),
+        .out_data  (ctx_rsp_rdata)
+    );
+
     // Issue engine
     issue_engine u_engine (
         .clk              (clk),
@@ -713,13 +748,13 @@ module lupine_iob (
         .fab_cpl_tag      (fab_cpl_tag),
         .fab_cpl_retry    (fab_cpl_retry),
         .fab_link         (fab_link),
-        .ctx_req_valid    (ctx_req_valid),
-        .ctx_req_write    (ctx_req_write),
-        .ctx_req_sel      (ctx_req_sel),
-        .ctx_req_queue    (ctx_req_queue),
-        .ctx_req_wdata    (ctx_req_wdata),
-        .ctx_rsp_valid    (ctx_rsp_valid),
-        .ctx_rsp_rdata    (ctx_rsp_rdata),
+        .ctx_req_valid    (engine_ctx_req_valid),
+        .ctx_req_write    (engine_ctx_req_write),
+        .ctx_req_sel      (engine_ctx_req_sel),
+        .ctx_req_queue    (engine_ctx_req_queue),
+        .ctx_req_wdata    (engine_ctx_req_wdata),
+        .ctx_rsp_valid    (engine_ctx_rsp_valid),
+        .ctx_rsp_rdata    (engine_ctx_rsp_rdata),
         .cfg_age_period   (cfg_age_period),
         .evt_accept       (evt_accept),
         .evt_retry        (evt_retry),

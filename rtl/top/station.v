@@ -1,4 +1,4 @@
-// Pipeline station between a slot bank and the issue engine
+// Pipeline station: one register stage, with only the flag bits reset
 module station #(
     parameter FLAGS = 1,
     parameter WIDTH = 8
