@@ -60,3 +60,10 @@ reason = "store address bits above the page offset are used in the bank alone, a
 top = "issue_engine_tb"
 files = ["tests/cases/issue_engine_tb.sv"]
 plusargs = ["+seed=1"]
+
+# Power from the workload's measured window, where clk runs at its signed-off
+# period; register programming before it runs on a slower clk
+[power]
+workload = "test=workload"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"

@@ -29,6 +29,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Top-level sweeps over every queue, slot and response channel
+[[extra_bench]]
+top = "lupine_iob_sweep_tb"
+files = ["tests/cases/lupine_iob_sweep_tb.sv"]
+plusargs = ["+test=queues", "+test=slots"]
+
 # Hardened partitions
 [[macro]]
 name = "slot_bank"
@@ -114,6 +120,12 @@ reason = "scan_en is held at 0, so no flop loads its scan input; the chains are 
 [power]
 sources.VDD = [["M9", 7.200, 4.530], ["M9", 7.200, 44.530], ["M9", 7.200, 84.530], ["M9", 7.200, 124.530], ["M9", 27.200, 4.530], ["M9", 27.200, 44.530], ["M9", 27.200, 84.530], ["M9", 27.200, 124.530], ["M9", 47.200, 4.530], ["M9", 47.200, 44.530], ["M9", 47.200, 84.530], ["M9", 47.200, 124.530], ["M9", 67.200, 4.530], ["M9", 67.200, 44.530], ["M9", 67.200, 84.530], ["M9", 67.200, 124.530], ["M9", 87.200, 4.530], ["M9", 87.200, 44.530], ["M9", 87.200, 84.530], ["M9", 87.200, 124.530], ["M9", 107.200, 4.530], ["M9", 107.200, 44.530], ["M9", 107.200, 84.530], ["M9", 107.200, 124.530], ["M9", 127.200, 4.530], ["M9", 127.200, 44.530], ["M9", 127.200, 84.530], ["M9", 127.200, 124.530], ["M9", 147.200, 4.530], ["M9", 147.200, 44.530], ["M9", 147.200, 84.530], ["M9", 147.200, 124.530], ["M9", 167.200, 4.530], ["M9", 167.200, 44.530], ["M9", 167.200, 84.530], ["M9", 167.200, 124.530], ["M9", 187.200, 4.530], ["M9", 187.200, 44.530], ["M9", 187.200, 84.530], ["M9", 187.200, 124.530], ["M9", 207.200, 4.530], ["M9", 207.200, 44.530], ["M9", 207.200, 84.530], ["M9", 207.200, 124.530], ["M9", 227.200, 4.530], ["M9", 227.200, 44.530], ["M9", 227.200, 84.530], ["M9", 227.200, 124.530], ["M9", 247.200, 4.530], ["M9", 247.200, 44.530], ["M9", 247.200, 84.530], ["M9", 247.200, 124.530], ["M9", 267.200, 4.530], ["M9", 267.200, 44.530], ["M9", 267.200, 84.530], ["M9", 267.200, 124.530], ["M9", 287.200, 4.530], ["M9", 287.200, 44.530], ["M9", 287.200, 84.530], ["M9", 287.200, 124.530], ["M9", 307.200, 4.530], ["M9", 307.200, 44.530], ["M9", 307.200, 84.530], ["M9", 307.200, 124.530], ["M9", 327.200, 4.530], ["M9", 327.200, 44.530], ["M9", 327.200, 84.530], ["M9", 327.200, 124.530], ["M9", 347.200, 4.530], ["M9", 347.200, 44.530], ["M9", 347.200, 84.530], ["M9", 347.200, 124.530], ["M9", 367.200, 4.530], ["M9", 367.200, 44.530], ["M9", 367.200, 84.530], ["M9", 367.200, 124.530], ["M9", 387.200, 4.530], ["M9", 387.200, 44.530], ["M9", 387.200, 84.530], ["M9", 387.200, 124.530], ["M9", 407.200, 4.530], ["M9", 407.200, 44.530], ["M9", 407.200, 84.530], ["M9", 407.200, 124.530], ["M9", 427.200, 4.530], ["M9", 427.200, 44.530], ["M9", 427.200, 84.530], ["M9", 427.200, 124.530], ["M9", 447.200, 4.530], ["M9", 447.200, 44.530], ["M9", 447.200, 84.530], ["M9", 447.200, 124.530], ["M9", 467.200, 4.530], ["M9", 467.200, 44.530], ["M9", 467.200, 84.530], ["M9", 467.200, 124.530], ["M9", 487.200, 4.530], ["M9", 487.200, 44.530], ["M9", 487.200, 84.530], ["M9", 487.200, 124.530], ["M9", 507.200, 4.530], ["M9", 507.200, 44.530], ["M9", 507.200, 84.530], ["M9", 507.200, 124.530], ["M9", 527.200, 4.530], ["M9", 527.200, 44.530], ["M9", 527.200, 84.530], ["M9", 527.200, 124.530], ["M9", 547.200, 4.530], ["M9", 547.200, 44.530], ["M9", 547.200, 84.530], ["M9", 547.200, 124.530], ["M9", 567.200, 4.530], ["M9", 567.200, 44.530], ["M9", 567.200, 84.530], ["M9", 567.200, 124.530], ["M9", 587.200, 4.530], ["M9", 587.200, 44.530], ["M9", 587.200, 84.530], ["M9", 587.200, 124.530], ["M9", 607.200, 4.530], ["M9", 607.200, 44.530], ["M9", 607.200, 84.530], ["M9", 607.200, 124.530], ["M9", 627.200, 4.530], ["M9", 627.200, 44.530], ["M9", 627.200, 84.530], ["M9", 627.200, 124.530], ["M9", 647.200, 4.530], ["M9", 647.200, 44.530], ["M9", 647.200, 84.530], ["M9", 647.200, 124.530], ["M9", 667.200, 4.530], ["M9", 667.200, 44.530], ["M9", 667.200, 84.530], ["M9", 667.200, 124.530], ["M9", 687.200, 4.530], ["M9", 687.200, 44.530], ["M9", 687.200, 84.530], ["M9", 687.200, 124.530]]
 sources.VSS = [["M9", 4.000, 4.530], ["M9", 4.000, 44.530], ["M9", 4.000, 84.530], ["M9", 4.000, 124.530], ["M9", 24.000, 4.530], ["M9", 24.000, 44.530], ["M9", 24.000, 84.530], ["M9", 24.000, 124.530], ["M9", 44.000, 4.530], ["M9", 44.000, 44.530], ["M9", 44.000, 84.530], ["M9", 44.000, 124.530], ["M9", 64.000, 4.530], ["M9", 64.000, 44.530], ["M9", 64.000, 84.530], ["M9", 64.000, 124.530], ["M9", 84.000, 4.530], ["M9", 84.000, 44.530], ["M9", 84.000, 84.530], ["M9", 84.000, 124.530], ["M9", 104.000, 4.530], ["M9", 104.000, 44.530], ["M9", 104.000, 84.530], ["M9", 104.000, 124.530], ["M9", 124.000, 4.530], ["M9", 124.000, 44.530], ["M9", 124.000, 84.530], ["M9", 124.000, 124.530], ["M9", 144.000, 4.530], ["M9", 144.000, 44.530], ["M9", 144.000, 84.530], ["M9", 144.000, 124.530], ["M9", 164.000, 4.530], ["M9", 164.000, 44.530], ["M9", 164.000, 84.530], ["M9", 164.000, 124.530], ["M9", 184.000, 4.530], ["M9", 184.000, 44.530], ["M9", 184.000, 84.530], ["M9", 184.000, 124.530], ["M9", 204.000, 4.530], ["M9", 204.000, 44.530], ["M9", 204.000, 84.530], ["M9", 204.000, 124.530], ["M9", 224.000, 4.530], ["M9", 224.000, 44.530], ["M9", 224.000, 84.530], ["M9", 224.000, 124.530], ["M9", 244.000, 4.530], ["M9", 244.000, 44.530], ["M9", 244.000, 84.530], ["M9", 244.000, 124.530], ["M9", 264.000, 4.530], ["M9", 264.000, 44.530], ["M9", 264.000, 84.530], ["M9", 264.000, 124.530], ["M9", 284.000, 4.530], ["M9", 284.000, 44.530], ["M9", 284.000, 84.530], ["M9", 284.000, 124.530], ["M9", 304.000, 4.530], ["M9", 304.000, 44.530], ["M9", 304.000, 84.530], ["M9", 304.000, 124.530], ["M9", 324.000, 4.530], ["M9", 324.000, 44.530], ["M9", 324.000, 84.530], ["M9", 324.000, 124.530], ["M9", 344.000, 4.530], ["M9", 344.000, 44.530], ["M9", 344.000, 84.530], ["M9", 344.000, 124.530], ["M9", 364.000, 4.530], ["M9", 364.000, 44.530], ["M9", 364.000, 84.530], ["M9", 364.000, 124.530], ["M9", 384.000, 4.530], ["M9", 384.000, 44.530], ["M9", 384.000, 84.530], ["M9", 384.000, 124.530], ["M9", 404.000, 4.530], ["M9", 404.000, 44.530], ["M9", 404.000, 84.530], ["M9", 404.000, 124.530], ["M9", 424.000, 4.530], ["M9", 424.000, 44.530], ["M9", 424.000, 84.530], ["M9", 424.000, 124.530], ["M9", 444.000, 4.530], ["M9", 444.000, 44.530], ["M9", 444.000, 84.530], ["M9", 444.000, 124.530], ["M9", 464.000, 4.530], ["M9", 464.000, 44.530], ["M9", 464.000, 84.530], ["M9", 464.000, 124.530], ["M9", 484.000, 4.530], ["M9", 484.000, 44.530], ["M9", 484.000, 84.530], ["M9", 484.000, 124.530], ["M9", 504.000, 4.530], ["M9", 504.000, 44.530], ["M9", 504.000, 84.530], ["M9", 504.000, 124.530], ["M9", 524.000, 4.530], ["M9", 524.000, 44.530], ["M9", 524.000, 84.530], ["M9", 524.000, 124.530], ["M9", 544.000, 4.530], ["M9", 544.000, 44.530], ["M9", 544.000, 84.530], ["M9", 544.000, 124.530], ["M9", 564.000, 4.530], ["M9", 564.000, 44.530], ["M9", 564.000, 84.530], ["M9", 564.000, 124.530], ["M9", 584.000, 4.530], ["M9", 584.000, 44.530], ["M9", 584.000, 84.530], ["M9", 584.000, 124.530], ["M9", 604.000, 4.530], ["M9", 604.000, 44.530], ["M9", 604.000, 84.530], ["M9", 604.000, 124.530], ["M9", 624.000, 4.530], ["M9", 624.000, 44.530], ["M9", 624.000, 84.530], ["M9", 624.000, 124.530], ["M9", 644.000, 4.530], ["M9", 644.000, 44.530], ["M9", 644.000, 84.530], ["M9", 644.000, 124.530], ["M9", 664.000, 4.530], ["M9", 664.000, 44.530], ["M9", 664.000, 84.530], ["M9", 664.000, 124.530], ["M9", 684.000, 4.530], ["M9", 684.000, 44.530], ["M9", 684.000, 84.530], ["M9", 684.000, 124.530]]
+
+# Power from the workload's measured window, where clk runs at its signed-off
+# period; register programming before it runs on a slower clk
+workload = "test=workload"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
 
 # Spare codes of state registers that reset to a named state and move only
 # between named states

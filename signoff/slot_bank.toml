@@ -68,3 +68,10 @@ plusargs = ["+seed=1"]
 module = "bank_slot"
 text = ["default: begin"]
 reason = "the slot state is reset to FREE and every transition names one of its six states, so the two spare codes are never reached"
+
+# Power from the workload's measured window, where clk runs at its signed-off
+# period; register programming before it runs on a slower clk
+[power]
+workload = "test=workload"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"

@@ -1527,7 +1527,9 @@ module lupine_tb;
     while (window_start == 32'h7FFF_FFFF)
       wait_cycles(1);
     mark("window");
+    $display("FIGURE power_window_start_ns %0d", $rtoi($realtime));
     wait_cycles(window_length);
+    $display("FIGURE power_window_end_ns %0d", $rtoi($realtime));
     $display("FIGURE fabric_writes_per_kcycle %0d", window_writes * 1000 / window_length);
     $display("FIGURE device_round_trip_cycles %0d", window_round_trip_min);
     print_peaks();
