@@ -8,7 +8,11 @@ are ideal, so placed hold figures only show that no path is short by
 construction. Overflow is the global router's total overflow in tracks on a
 route made for the congestion report after placement. Area is the
 standard-cell area, without macros. DRC is left empty until a level is
-routed.
+routed. A routed row takes its timing from the extracted routes, with hold
+over the fast and slow corners together, its overflow from the stage's own
+global route, counted against the capacity that the router keeps back for
+detailed routing, and its DRC from the router's markers. A blank overflow
+was not recorded for that run.
 
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 Run                                         Level         Stage      WNS (ps)  TNS (ps)  Hold     Overflow  DRC   Area (um2)
@@ -34,6 +38,11 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_first_placement`_ f             lupine_iob    placement  +72.1     0         +22.2    8279            3833
 `lupine_iob_first_placement`_ g             lupine_iob    placement  +55.0     0         +21.6    21168           3859
 `lupine_iob_first_placement`_ h             lupine_iob    placement  +94.9     0         +23.2    6540            3847
+`partition_clock_and_route`_ bank 1         slot_bank     route      +12.5     0         +10.7              15    6157
+`partition_clock_and_route`_ engine 1       issue_engine  route      -67.2     -4022.0   -19.7              0     12879
+`partition_clock_and_route`_ split          issue_engine  route      -23.4     -673.0    +5.3               0     12864
+`partition_clock_and_route`_ bank 2         slot_bank     route      +5.7      0         +8.8     139       36    6189
+`partition_clock_and_route`_ engine 2       issue_engine  route      -35.9     -93.5     +9.0     185       0     13084
 `lupine_iob_clock_tree`_ D                  lupine_iob    cts        +0.3      0         -8.4                     4326
 `lupine_iob_clock_tree`_ E                  lupine_iob    global     -330.8    -71557.5  +0.9     7747
 `lupine_iob_clock_tree`_ E                  lupine_iob    route      -309.4    -56531.4  -17.2              0     4755
@@ -48,4 +57,5 @@ Run                                         Level         Stage      WNS (ps)  T
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst
 .. _issue_engine_first_placement: issue_engine_first_placement.rst
 .. _lupine_iob_first_placement: lupine_iob_first_placement.rst
+.. _partition_clock_and_route: partition_clock_and_route.rst
 .. _lupine_iob_clock_tree: lupine_iob_clock_tree.rst
