@@ -105,6 +105,16 @@ module lupine_iob (
     wire [7:0]   cfg_backoff;
     wire [15:0]  cfg_age_period;
     wire [3:0]   evt_tail_drop;
+    wire [3:0]   bank_evt_tail_drop;
+    wire [31:0]  bank_cfg_window [0:3];
+    wire [3:0]   bank_cfg_retry_limit [0:3];
+    wire [7:0]   bank_cfg_backoff [0:3];
+    wire [15:0]  engine_cfg_age_period;
+    wire         engine_evt_accept;
+    wire         engine_evt_retry;
+    wire         engine_evt_doorbell;
+    wire         engine_evt_cpl_drop;
+    wire         engine_evt_reject;
     wire         evt_accept;
     wire         evt_retry;
     wire         evt_doorbell;
@@ -376,10 +386,10 @@ module lupine_iob (
         .cpl_valid       (bank0_cpl_valid),
         .cpl_slot        (bank0_cpl_slot),
         .cpl_code        (bank0_cpl_code),
-        .cfg_window      (cfg_window),
-        .cfg_retry_limit (cfg_retry_limit),
-        .cfg_backoff     (cfg_backoff),
-        .evt_tail_drop   (evt_tail_drop[0])
+        .cfg_window      (bank_cfg_window[0]),
+        .cfg_retry_limit (bank_cfg_retry_limit[0]),
+        .cfg_backoff     (bank_cfg_backoff[0]),
+        .evt_tail_drop   (bank_evt_tail_drop[0])
     );
 
     station #(
@@ -460,10 +470,10 @@ module lupine_iob (
         .cpl_valid       (bank1_cpl_valid),
         .cpl_slot        (bank1_cpl_slot),
         .cpl_code        (bank1_cpl_code),
-        .cfg_window      (cfg_window),
-        .cfg_retry_limit (cfg_retry_limit),
-        .cfg_backoff     (cfg_backoff),
-        .evt_tail_drop   (evt_tail_drop[1])
+        .cfg_window      (bank_cfg_window[1]),
+        .cfg_retry_limit (bank_cfg_retry_limit[1]),
+        .cfg_backoff     (bank_cfg_backoff[1]),
+        .evt_tail_drop   (bank_evt_tail_drop[1])
     );
 
     station #(
@@ -544,10 +554,10 @@ module lupine_iob (
         .cpl_valid       (bank2_cpl_valid),
         .cpl_slot        (bank2_cpl_slot),
         .cpl_code        (bank2_cpl_code),
-        .cfg_window      (cfg_window),
-        .cfg_retry_limit (cfg_retry_limit),
-        .cfg_backoff     (cfg_backoff),
-        .evt_tail_drop   (evt_tail_drop[2])
+        .cfg_window      (bank_cfg_window[2]),
+        .cfg_retry_limit (bank_cfg_retry_limit[2]),
+        .cfg_backoff     (bank_cfg_backoff[2]),
+        .evt_tail_drop   (bank_evt_tail_drop[2])
     );
 
     station #(
@@ -628,10 +638,10 @@ module lupine_iob (
         .cpl_valid       (bank3_cpl_valid),
         .cpl_slot        (bank3_cpl_slot),
         .cpl_code        (bank3_cpl_code),
-        .cfg_window      (cfg_window),
-        .cfg_retry_limit (cfg_retry_limit),
-        .cfg_backoff     (cfg_backoff),
-        .evt_tail_drop   (evt_tail_drop[3])
+        .cfg_window      (bank_cfg_window[3]),
+        .cfg_retry_limit (bank_cfg_retry_limit[3]),
+        .cfg_backoff     (bank_cfg_backoff[3]),
+        .evt_tail_drop   (bank_evt_tail_drop[3])
     );
 
     station #(
@@ -656,6 +666,40 @@ module lupine_iob (
         .in_data   ({engine3_cpl_slot, engine3_cpl_code}),
         .out_flags ({bank3_iss_credit, bank3_cpl_valid}),
         .out_data  ({bank3_cpl_slot, bank3_cpl_code})
+    );
+
+    // Configuration and event stages. The control registers are hundreds of
+    // microns from the far partitions, so each partition's configuration and
+    // event pulses pass one register stage on the way. The counters then
+    // count a cycle later, and a register write reaches the partitions a
+    // cycle later, within the interface's eight cycles.
+    genvar bank;
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank_stage
+            station #(
+                .FLAGS (1),
+                .WIDTH (44)
+            ) u_bank_side_stage (
+                .clk       (clk),
+                .rst_n     (top_rst_n),
+                .in_flags  (bank_evt_tail_drop[bank]),
+                .in_data   ({cfg_window, cfg_retry_limit, cfg_backoff}),
+                .out_flags (evt_tail_drop[bank]),
+                .out_data  ({bank_cfg_window[bank], bank_cfg_retry_limit[bank], bank_cfg_backoff[bank]})
+            );
+        end
+    endgenerate
+
+    station #(
+        .FLAGS (5),
+        .WIDTH (16)
+    ) u_engine_side_stage (
+        .clk       (clk),
+        .rst_n     (top_rst_n),
+        .in_flags  ({engine_evt_accept, engine_evt_retry, engine_evt_doorbell, engine_evt_cpl_drop, engine_evt_reject}),
+        .in_data   (cfg_age_period),
+        .out_flags ({evt_accept, evt_retry, evt_doorbell, evt_cpl_drop, evt_reject}),
+        .out_data  (engine_cfg_age_period)
     );
 
     // Context access stages. The control registers sit at the west end and
@@ -755,12 +799,12 @@ module lupine_iob (
         .ctx_req_wdata    (engine_ctx_req_wdata),
         .ctx_rsp_valid    (engine_ctx_rsp_valid),
         .ctx_rsp_rdata    (engine_ctx_rsp_rdata),
-        .cfg_age_period   (cfg_age_period),
-        .evt_accept       (evt_accept),
-        .evt_retry        (evt_retry),
-        .evt_doorbell     (evt_doorbell),
-        .evt_cpl_drop     (evt_cpl_drop),
-        .evt_reject       (evt_reject)
+        .cfg_age_period   (engine_cfg_age_period),
+        .evt_accept       (engine_evt_accept),
+        .evt_retry        (engine_evt_retry),
+        .evt_doorbell     (engine_evt_doorbell),
+        .evt_cpl_drop     (engine_evt_cpl_drop),
+        .evt_reject       (engine_evt_reject)
     );
 
     // Register port
