@@ -178,5 +178,26 @@ The GDS ``build/NAME/final.gds`` is the DEF streamed by KLayout with the
 platform's layer map, the cells as instances of the kit's GDS, and the
 fakeram and fakeregfile cells empty.
 
+Sign-off on the final engine
+----------------------------
+
+``signoff run signoff/issue_engine.toml --only timing,layout --out
+build/signoff/issue_engine.tl`` on the final engine:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 25 pins over; worst load_slew16564/A 0.5539 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.012813 ns (at least 0), bank0_iss_data[201] to
+                g_ingress[0].u_ingress.in_data[201]$_DFF_P_/D; 1 of 42379 endpoints miss
+   PASS  routing      6 of 6 items passed
+
+Placement, grid, macros, parasitics and corners passed too, and hold met at
+every corner. Sign-off read setup 23 ps better than the flow's last
+extraction (-35.9 ps). Power and IR took no power, because the workload ran
+clk at 3.332 ns in the configuration of that moment. The final bank was not
+signed off again, since one such run at a time fits the machine.
+
 Not run in these runs: the DRC and LVS decks, flat timing with the top, and
 an equivalence proof of the routed netlists.
