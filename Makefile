@@ -107,6 +107,7 @@ model:
 CI_JOBS = 3
 ci:
 	$(MAKE) -j$(CI_JOBS) bench
+	$(MAKE) -j$(CI_JOBS) mutants
 	$(MAKE) -j$(CI_JOBS) SYNTH_THREADS=4 synth
 	$(MAKE) -j$(CI_JOBS) $(ci_layout)
 	$(MAKE) -j$(CI_JOBS) early
