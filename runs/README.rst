@@ -52,6 +52,7 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_clock_tree`_ H                  lupine_iob    global     -333.5    -6973.7   +0.6     6400
 `lupine_iob_clock_tree`_ H                  lupine_iob    route      -216.5    -6995.4   -12.3              0     4141
 `lupine_iob_clock_tree`_ H ECO              lupine_iob    route      -249.3    -8919.6   +5.0               0     4161
+`slot_bank_signoff`_                        slot_bank     sign-off   +15.2     0         +8.5               28    6189
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst
@@ -59,3 +60,4 @@ Run                                         Level         Stage      WNS (ps)  T
 .. _lupine_iob_first_placement: lupine_iob_first_placement.rst
 .. _partition_clock_and_route: partition_clock_and_route.rst
 .. _lupine_iob_clock_tree: lupine_iob_clock_tree.rst
+.. _slot_bank_signoff: slot_bank_signoff.rst
