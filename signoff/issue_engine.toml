@@ -62,8 +62,8 @@ files = ["tests/cases/issue_engine_tb.sv"]
 plusargs = ["+seed=1"]
 
 # Power from the workload's measured window, where clk runs at its signed-off
-# period; register programming before it runs on a slower clk
+# period, with register programming at that period too
 [power]
-workload = "test=workload"
+workload = "+test=workload +setup_stretch=1"
 from_ns = "power_window_start_ns"
 to_ns = "power_window_end_ns"

@@ -122,8 +122,8 @@ sources.VDD = [["M9", 7.200, 4.530], ["M9", 7.200, 44.530], ["M9", 7.200, 84.530
 sources.VSS = [["M9", 4.000, 4.530], ["M9", 4.000, 44.530], ["M9", 4.000, 84.530], ["M9", 4.000, 124.530], ["M9", 24.000, 4.530], ["M9", 24.000, 44.530], ["M9", 24.000, 84.530], ["M9", 24.000, 124.530], ["M9", 44.000, 4.530], ["M9", 44.000, 44.530], ["M9", 44.000, 84.530], ["M9", 44.000, 124.530], ["M9", 64.000, 4.530], ["M9", 64.000, 44.530], ["M9", 64.000, 84.530], ["M9", 64.000, 124.530], ["M9", 84.000, 4.530], ["M9", 84.000, 44.530], ["M9", 84.000, 84.530], ["M9", 84.000, 124.530], ["M9", 104.000, 4.530], ["M9", 104.000, 44.530], ["M9", 104.000, 84.530], ["M9", 104.000, 124.530], ["M9", 124.000, 4.530], ["M9", 124.000, 44.530], ["M9", 124.000, 84.530], ["M9", 124.000, 124.530], ["M9", 144.000, 4.530], ["M9", 144.000, 44.530], ["M9", 144.000, 84.530], ["M9", 144.000, 124.530], ["M9", 164.000, 4.530], ["M9", 164.000, 44.530], ["M9", 164.000, 84.530], ["M9", 164.000, 124.530], ["M9", 184.000, 4.530], ["M9", 184.000, 44.530], ["M9", 184.000, 84.530], ["M9", 184.000, 124.530], ["M9", 204.000, 4.530], ["M9", 204.000, 44.530], ["M9", 204.000, 84.530], ["M9", 204.000, 124.530], ["M9", 224.000, 4.530], ["M9", 224.000, 44.530], ["M9", 224.000, 84.530], ["M9", 224.000, 124.530], ["M9", 244.000, 4.530], ["M9", 244.000, 44.530], ["M9", 244.000, 84.530], ["M9", 244.000, 124.530], ["M9", 264.000, 4.530], ["M9", 264.000, 44.530], ["M9", 264.000, 84.530], ["M9", 264.000, 124.530], ["M9", 284.000, 4.530], ["M9", 284.000, 44.530], ["M9", 284.000, 84.530], ["M9", 284.000, 124.530], ["M9", 304.000, 4.530], ["M9", 304.000, 44.530], ["M9", 304.000, 84.530], ["M9", 304.000, 124.530], ["M9", 324.000, 4.530], ["M9", 324.000, 44.530], ["M9", 324.000, 84.530], ["M9", 324.000, 124.530], ["M9", 344.000, 4.530], ["M9", 344.000, 44.530], ["M9", 344.000, 84.530], ["M9", 344.000, 124.530], ["M9", 364.000, 4.530], ["M9", 364.000, 44.530], ["M9", 364.000, 84.530], ["M9", 364.000, 124.530], ["M9", 384.000, 4.530], ["M9", 384.000, 44.530], ["M9", 384.000, 84.530], ["M9", 384.000, 124.530], ["M9", 404.000, 4.530], ["M9", 404.000, 44.530], ["M9", 404.000, 84.530], ["M9", 404.000, 124.530], ["M9", 424.000, 4.530], ["M9", 424.000, 44.530], ["M9", 424.000, 84.530], ["M9", 424.000, 124.530], ["M9", 444.000, 4.530], ["M9", 444.000, 44.530], ["M9", 444.000, 84.530], ["M9", 444.000, 124.530], ["M9", 464.000, 4.530], ["M9", 464.000, 44.530], ["M9", 464.000, 84.530], ["M9", 464.000, 124.530], ["M9", 484.000, 4.530], ["M9", 484.000, 44.530], ["M9", 484.000, 84.530], ["M9", 484.000, 124.530], ["M9", 504.000, 4.530], ["M9", 504.000, 44.530], ["M9", 504.000, 84.530], ["M9", 504.000, 124.530], ["M9", 524.000, 4.530], ["M9", 524.000, 44.530], ["M9", 524.000, 84.530], ["M9", 524.000, 124.530], ["M9", 544.000, 4.530], ["M9", 544.000, 44.530], ["M9", 544.000, 84.530], ["M9", 544.000, 124.530], ["M9", 564.000, 4.530], ["M9", 564.000, 44.530], ["M9", 564.000, 84.530], ["M9", 564.000, 124.530], ["M9", 584.000, 4.530], ["M9", 584.000, 44.530], ["M9", 584.000, 84.530], ["M9", 584.000, 124.530], ["M9", 604.000, 4.530], ["M9", 604.000, 44.530], ["M9", 604.000, 84.530], ["M9", 604.000, 124.530], ["M9", 624.000, 4.530], ["M9", 624.000, 44.530], ["M9", 624.000, 84.530], ["M9", 624.000, 124.530], ["M9", 644.000, 4.530], ["M9", 644.000, 44.530], ["M9", 644.000, 84.530], ["M9", 644.000, 124.530], ["M9", 664.000, 4.530], ["M9", 664.000, 44.530], ["M9", 664.000, 84.530], ["M9", 664.000, 124.530], ["M9", 684.000, 4.530], ["M9", 684.000, 44.530], ["M9", 684.000, 84.530], ["M9", 684.000, 124.530]]
 
 # Power from the workload's measured window, where clk runs at its signed-off
-# period; register programming before it runs on a slower clk
-workload = "test=workload"
+# period, with register programming at that period too
+workload = "+test=workload +setup_stretch=1"
 from_ns = "power_window_start_ns"
 to_ns = "power_window_end_ns"
 

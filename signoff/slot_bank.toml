@@ -70,8 +70,8 @@ text = ["default: begin"]
 reason = "the slot state is reset to FREE and every transition names one of its six states, so the two spare codes are never reached"
 
 # Power from the workload's measured window, where clk runs at its signed-off
-# period; register programming before it runs on a slower clk
+# period, with register programming at that period too
 [power]
-workload = "test=workload"
+workload = "+test=workload +setup_stretch=1"
 from_ns = "power_window_start_ns"
 to_ns = "power_window_end_ns"
