@@ -93,7 +93,7 @@ signoff-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
-BENCH_CHECKS = lock,design,bench
+BENCH_CHECKS = lock,design,bench,coverage
 bench: $(addprefix bench-,$(LEVELS))
 mutants: $(addprefix mutants-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
@@ -104,10 +104,11 @@ model:
 
 # Continuous integration
 # Levels run side by side with pinned threads. Each step is its own make call, so that it sees the files that the step before it made.
+# The mutant checks run one level at a time, because each holds two large proofs in memory.
 CI_JOBS = 3
 ci:
 	$(MAKE) -j$(CI_JOBS) bench
-	$(MAKE) -j$(CI_JOBS) mutants
+	$(MAKE) -j1 mutants
 	$(MAKE) -j$(CI_JOBS) SYNTH_THREADS=4 synth
 	$(MAKE) -j$(CI_JOBS) $(ci_layout)
 	$(MAKE) -j$(CI_JOBS) early
