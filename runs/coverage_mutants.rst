@@ -170,3 +170,101 @@ In the run on ``87b7dae`` the command's own search for equivalent mutants
 did not run, because Yosys was killed (exit -9) in its proof step, so none of
 these three was tried there for equivalence. The reasons above come from
 reading the RTL.
+
+Top-level sweep bench
+---------------------
+
+The top-level testbench runs mixed traffic, so it reaches only the slots,
+queues and tail entries that its traffic happens to use. We added an extra
+bench of the top, ``tests/cases/lupine_iob_sweep_tb.sv``, with ``lupine_iob``
+as its ``dut``, which sweeps them in order. Its two runs are:
+
+* ``test=queues``. Walking ones over ``QCTL`` (32 bits) and over a context's
+  64 bits are written and read back, after a ``QCTL`` write as the first
+  access to the engine after reset. Then every bank sends two stores from one
+  core to every one of the 256 queues, the banks a quarter of the queues
+  apart, with a 40-cycle round trip and threshold 3. The second store of a
+  queue must not reach the fabric before the first has completed, every
+  status must carry its queue index, core and result, every write its full
+  payload, and the doorbells of each queue must cover exactly its accepted
+  writes (8 per queue, so every queue needs an age doorbell at the end).
+  Two response channels stall three cycles in seven.
+* ``test=slots``. With completions held, every bank fills all 128 slots and
+  its mesh adapter holds one more store, with request ready low. Every write
+  is then retried twice with a retry limit of 1, so every slot of every bank
+  ends a store with result 1 and one resend, while eight more stores per bank
+  take the slots that free first. The response channels stall, mesh 0 taking
+  a status only three cycles in 37, and the status count must be exact. A
+  second fill then needs all 128 slots of every bank again, and its writes
+  are accepted queue by queue from 255 down to 0 at threshold 2, so each
+  doorbell is the only one due and lies below the last one sent. Each must be
+  sent within 200 cycles of its accepts.
+
+In the mutant run the two runs took 8.0 s and 5.5 s of wall time.
+
+Before the sign-off run we built the bench against the command's own mutated
+netlist of the top and ran each survivor of the earlier draw by hand. The new
+bench fails on the tail entries of queue 179 in bank 0 and queue 47 in bank 1
+(a second store sent ahead of the first), on slot 108 of bank 0 and slot 33
+of bank 3 at the retry limit (a status before the write ended, and a write
+sent after it ended), on slot 108 of bank 3 never leaving retry-wait (a
+missing status), on bank 0's status queue freeing the wrong slot (85 of 128
+slots usable at the second fill), and on the doorbell search's group test
+and its upper test (no doorbell for queues 159 and 239). It passes on the
+other survivors.
+
+The sign-off run (``--only mutants`` on ``60cd59c``, four cores, 1504 s)
+drew the same 50 mutants as the run on ``04de40d``:
+
+==============  ======================  ============  ============
+Level           Run                     Mutants, all  Mutants, ctl
+==============  ======================  ============  ============
+lupine_iob      project, ``04de40d``    19 of 30      11 of 20
+lupine_iob      sweep bench, ``60cd59c``  23 of 30      15 of 20
+==============  ======================  ============  ============
+
+The control bar (14) is now met and its pending row was removed. The bar
+over all modules (26) is still missed, and its row carries the new figure.
+The command reports 63.3% and 55.0% for the top-level testbench alone, which
+is what binds at a release. It did not try the survivors for equivalence,
+since the design is too large for that step.
+
+Survivors left
+--------------
+
+Over all modules, seven are left. For five of them we read the RTL and
+found no input that makes the ports differ, but none of this was proved:
+
+* Bank 1's backoff tick reset to 1. It is high in the first cycle after
+  reset, when no slot can be in retry-wait.
+* Bit 5 of the register read data set while it is held. The bridge copies
+  the read data in the cycle after the access ends, before any hold cycle.
+* The inverted clock at slot 19's field gate in bank 0. The fields load half
+  a cycle early with the same values, which zero-delay simulation shows only
+  if something reads them within that half cycle.
+* One comparison of bank 1's "above the last pick" mask. It changes only the
+  order among ready slots of different queues, which the specification
+  leaves free.
+* The clk reset synchronizer's first flop never reset. The clk domain then
+  leaves reset one edge earlier, and the specification gives no release
+  cycle.
+
+Two are open. Bit 54 of one payload SRAM's read register in bank 1 survives
+although the sweep bench compares every write's 64 bytes, bank 1's
+included; we have not found why. Queue 169's urgent age (urgent from age 4
+instead of 5) needs a port kept full of writes for four age periods and a
+check of when a doorbell became urgent, which no bench has.
+
+In control logic, five are left. We read the RTL for three of them:
+the context store's done flag reset high clears in the first cycle after
+reset, before any register request can cross; mesh 0's response slice
+firing while full loads nothing, since its ready is low only while its skid
+entry is full and the bank then holds its status; and slot 127 of bank 1
+freeing on any slot's status only matters if the slot is handed out again
+before its own status is read, which the lowest-first pick makes rare. Two
+are open: the doorbell's match against the queue in its spare entry, reached
+only when an urgent find replaces an ordinary one of the same queue, and
+queue 55's age cleared on every cycle without a doorbell. The second should
+leave two accepts of queue 55 without a doorbell in ``test=queues``, whose
+threshold is 3 with eight writes per queue, yet the run passes; we have not
+found why.
