@@ -216,12 +216,12 @@ other survivors.
 The sign-off run (``--only mutants`` on ``60cd59c``, four cores, 1504 s)
 drew the same 50 mutants as the run on ``04de40d``:
 
-==============  ======================  ============  ============
-Level           Run                     Mutants, all  Mutants, ctl
-==============  ======================  ============  ============
-lupine_iob      project, ``04de40d``    19 of 30      11 of 20
-lupine_iob      sweep bench, ``60cd59c``  23 of 30      15 of 20
-==============  ======================  ============  ============
+==============  ==========================  ============  ============
+Level           Run                         Mutants, all  Mutants, ctl
+==============  ==========================  ============  ============
+lupine_iob      project, ``04de40d``        19 of 30      11 of 20
+lupine_iob      sweep bench, ``60cd59c``    23 of 30      15 of 20
+==============  ==========================  ============  ============
 
 The control bar (14) is now met and its pending row was removed. The bar
 over all modules (26) is still missed, and its row carries the new figure.
@@ -264,7 +264,7 @@ freeing on any slot's status only matters if the slot is handed out again
 before its own status is read, which the lowest-first pick makes rare. Two
 are open: the doorbell's match against the queue in its spare entry, reached
 only when an urgent find replaces an ordinary one of the same queue, and
-queue 55's age cleared on every cycle without a doorbell. The second should
+queue 55's age held at zero except in the cycle of its doorbell. The second should
 leave two accepts of queue 55 without a doorbell in ``test=queues``, whose
 threshold is 3 with eight writes per queue, yet the run passes; we have not
 found why.
