@@ -20,7 +20,7 @@ all:
 	$(MAKE) layout
 	$(MAKE) early equivalence $(top_checks)
 
-.PHONY: all lib layout bench mutants early model ci signoff FORCE
+.PHONY: all lib layout bench mutants early model ci signoff picture FORCE
 FORCE:
 
 # Content stamps
@@ -97,6 +97,10 @@ BENCH_CHECKS = lock,design,bench,coverage
 bench: $(addprefix bench-,$(LEVELS))
 mutants: $(addprefix mutants-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
+
+# The README's layout picture, drawn from the assembled top's GDS (committed as doc/layout.png)
+picture: build/lupine_iob/assembled.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py --gds $< --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out doc/layout.png
 
 # Protocol models, outside CI
 model:
