@@ -1,10 +1,10 @@
 include = "signoff/lupine_iob.limits.toml"
 design = "designs/lupine_iob.json"
 
-# Until the top is routed, the placed DEF stands for the layout
 [files]
 synth = "build/lupine_iob/synth/synth.v"
-def = "build/lupine_iob/place.def"
+def = "build/lupine_iob/final.def"
+gds = "build/lupine_iob/final.gds"
 
 [[mode]]
 name = "func"
