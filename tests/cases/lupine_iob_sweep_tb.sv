@@ -236,6 +236,8 @@ module lupine_iob_sweep_tb;
   int  retry_cpls;
   int  uncovered [QUEUES];
   int  queue_doorbells [QUEUES];
+  int  batch_start [QUEUES];
+  int  batch_period;
   bit  ctx_known [QUEUES];
   bit [63:0] ctx_value [QUEUES];
   bit  slot_seen [BANKS][SLOTS];
@@ -331,6 +333,7 @@ module lupine_iob_sweep_tb;
                        queue_index, count, uncovered[queue_index]));
       else
         uncovered[queue_index] -= count;
+      batch_start[queue_index] = cycle;
       doorbell_writes += count;
       if (ctx_known[queue_index] && fab_req_addr !== {ctx_value[queue_index][39:0], ctx_value[queue_index][51:40]})
         fail($sformatf("doorbell of queue %0d at 0x%013h, context 0x%016h", queue_index, fab_req_addr,
@@ -418,6 +421,8 @@ module lupine_iob_sweep_tb;
         port_ended[st_core[id] / 16]++;
         if (!record.retry) begin
           accepts++;
+          if (uncovered[st_queue[id]] == 0)
+            batch_start[st_queue[id]] = cycle;
           uncovered[st_queue[id]]++;
         end
       end
@@ -509,12 +514,25 @@ module lupine_iob_sweep_tb;
     endcase
   endfunction
 
+  // A waiting doorbell turns urgent within five age periods and then goes ahead of writes once in five beats, so
+  // with every queue urgent it is sent within 5 * period + 5 * 256 cycles, plus 64 for the pipelines
+  function automatic void doorbell_watch();
+    for (int q = 0; q < QUEUES; q++)
+      if (uncovered[q] > 0 && cycle - batch_start[q] > 5 * batch_period + 5 * QUEUES + 64) begin
+        fail($sformatf("queue %0d has %0d accepted writes without a doorbell for %0d cycles", q, uncovered[q],
+                       cycle - batch_start[q]));
+        batch_start[q] = cycle;
+      end
+  endfunction
+
   always @(posedge clk) begin
     cycle = cycle + 1;
     if (monitors_on) begin
       fabric_monitor();
       for (int p = 0; p < BANKS; p++)
         response_monitor(p);
+      if (cycle % 16 == 0)
+        doorbell_watch();
       fabric_drive();
       for (int p = 0; p < BANKS; p++) begin
         mesh_drive(p);
@@ -631,10 +649,12 @@ module lupine_iob_sweep_tb;
     for (int q = 0; q < QUEUES; q++) begin
       uncovered[q] = 0;
       queue_doorbells[q] = 0;
+      batch_start[q] = 0;
       ctx_known[q] = 0;
     end
     store_count = 0;
     retry_limit = 4;
+    batch_period = 256;
     hold_completions = 0;
     round_trip = 40;
     link_seen = 0;
@@ -734,6 +754,7 @@ module lupine_iob_sweep_tb;
     reg_write(REG_WINDOW, WINDOW_VALUE);
     reg_write(REG_RETRY, {16'h0, 8'(backoff), 4'h0, 4'(limit)});
     reg_write(REG_BATCH, period);
+    batch_period = period;
     for (int q = 5; q < QUEUES; q += 50)
       write_context(q, {12'(q * 3), 12'(q * 16 + 8), 8'h3C, 24'(q * 4099 + 1), 8'(q)});
     reg_write(REG_QCTL_ALL, qctl);
