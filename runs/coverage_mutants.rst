@@ -261,10 +261,23 @@ reset, before any register request can cross; mesh 0's response slice
 firing while full loads nothing, since its ready is low only while its skid
 entry is full and the bank then holds its status; and slot 127 of bank 1
 freeing on any slot's status only matters if the slot is handed out again
-before its own status is read, which the lowest-first pick makes rare. Two
-are open: the doorbell's match against the queue in its spare entry, reached
-only when an urgent find replaces an ordinary one of the same queue, and
-queue 55's age held at zero except in the cycle of its doorbell. The second should
-leave two accepts of queue 55 without a doorbell in ``test=queues``, whose
-threshold is 3 with eight writes per queue, yet the run passes; we have not
-found why.
+before its own status is read, which the lowest-first pick makes rare. The doorbell's match against the queue in its spare entry is open. It is
+reached only when an urgent find replaces an ordinary one of the same queue,
+which no bench sets up.
+
+Queue 55's age held at zero except in the cycle of its doorbell survived the
+run above, and we looked at it afterwards. In ``test=queues`` the fabric port
+is nearly always busy with writes, so ordinary doorbells wait for idle beats
+and most of them go out as urgent ones. With the mutant, queue 55 never
+becomes urgent, and its eight writes got a single doorbell once the traffic
+ended, more than 4,000 cycles after the first of them. The bench had no bound
+on that wait. It now has one: every accepted write must be covered within
+five age periods plus five beats for each of the 256 queues, plus 64 cycles
+for the pipelines (1,424 cycles at the run's period of 16). Run by hand on
+the command's mutated netlist, the bench now fails on that mutant (queue 55
+waited 1,435 cycles), and it still passes with no mutant. The longest wait
+without a mutant is 1,347 cycles in ``test=queues``, close to the bound,
+because the port is full for most of that run. The sign-off figures above
+are from ``60cd59c``, before this check, and no sign-off mutant run has been
+made with it yet. It would bring the control figure to 16 of 20 if the
+command agrees.
