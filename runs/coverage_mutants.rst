@@ -261,9 +261,10 @@ reset, before any register request can cross; mesh 0's response slice
 firing while full loads nothing, since its ready is low only while its skid
 entry is full and the bank then holds its status; and slot 127 of bank 1
 freeing on any slot's status only matters if the slot is handed out again
-before its own status is read, which the lowest-first pick makes rare. The doorbell's match against the queue in its spare entry is open. It is
-reached only when an urgent find replaces an ordinary one of the same queue,
-which no bench sets up.
+before its own status is read, which neither sweep sets up. The doorbell's
+match against the queue in its spare entry is open. It is reached only when
+an urgent find replaces an ordinary one of the same queue, which no bench
+sets up.
 
 Queue 55's age held at zero except in the cycle of its doorbell survived the
 run above, and we looked at it afterwards. In ``test=queues`` the fabric port
