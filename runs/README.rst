@@ -53,6 +53,8 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_clock_tree`_ H                  lupine_iob    route      -216.5    -6995.4   -12.3              0     4141
 `lupine_iob_clock_tree`_ H ECO              lupine_iob    route      -249.3    -8919.6   +5.0               0     4161
 `slot_bank_signoff`_                        slot_bank     sign-off   +15.2     0         +8.5               28    6189
+`lupine_iob_register_stages`_ context       lupine_iob    route      -87.5     -7214.2   +5.1               0
+`lupine_iob_register_stages`_ config        lupine_iob    route      -60.3     -2961.1   +7.4               0     4162
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst
@@ -61,3 +63,4 @@ Run                                         Level         Stage      WNS (ps)  T
 .. _partition_clock_and_route: partition_clock_and_route.rst
 .. _lupine_iob_clock_tree: lupine_iob_clock_tree.rst
 .. _slot_bank_signoff: slot_bank_signoff.rst
+.. _lupine_iob_register_stages: lupine_iob_register_stages.rst
