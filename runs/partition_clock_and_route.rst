@@ -40,7 +40,7 @@ Traps on the way
 * With the HB delay cells freed for every step, design repair took them as
   slew buffers on long port wires (one HB1xp67 stage of 246 ps at the slow
   corner). They are freed for hold repair alone now.
-* The router stopped at DRT-0073 on 975 SRAM pins in the bank and 139 in the
+* The router stopped, finding no access point, on 975 SRAM pins in the bank and 139 in the
   engine. Their M4 pins lay 12 nm off the M4 tracks, since the floorplan puts
   the south payload row and the context SRAM at positions that are not on
   that grid. The clock tree stage moves each such SRAM 12 nm onto the tracks.
