@@ -100,3 +100,18 @@ The top puts exactly one register stage on every signal between a bank and
 the engine, in each direction, in the station channel next to the engine.
 A station has no enable and no reset other than the valid and credit bits,
 which reset to zero.
+
+The top also puts one register stage on each direction of the engine's
+``ctx_*`` port, and on each partition's ``cfg_*`` inputs and ``evt_*``
+outputs, because the control registers sit far from the far partitions.
+These stages are not fenced.
+
+Partition views
+---------------
+
+The top is built on each partition's routed views: the LEF abstract and one
+Liberty file per corner (slow, typical, fast), each written in a session of
+its own from the partition's constraints without their driving-cell lines.
+Both partitions are built to the same clock insertion inside, about 355 ps
+for the bank and 362 ps for the engine at the slow corner, and the top's
+H-tree balances its taps to them.

@@ -1010,6 +1010,17 @@ away (runs c and d of the top's first placement record). Without one the
 control registers settle in the north band over the engine (run f of the
 same record).
 
+The control registers are still hundreds of microns from the far banks and,
+in the routed top, from the engine's context port. Flat timing of the first
+routed top missed by 248.5 ps from the engine's context response into the
+control registers' read data, and the next build by 87.5 ps on event pulses
+from bank 3 and configuration to it. So the top puts one register stage on
+each direction of the context port and one on each partition's
+configuration and event signals, unfenced, where the placer finds room
+between the two ends. A register access then takes two cycles more, the
+counters count a cycle later, and a configuration write reaches the
+partitions a cycle later (the runs record on the top's register stages).
+
 Partition sizes
 ~~~~~~~~~~~~~~~
 
