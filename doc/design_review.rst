@@ -14,9 +14,9 @@ The covering runs below are the top-level testbench's runs
 models of the slot protocol (Slot protocol, Models), the bank and engine
 unit benches and the register crossing bench in ``tests/cases/``, and the
 project's scripts under ``checks/`` and ``tests/xcheck/``. Flat figures are
-from run G of the top's clock tree and routes record, which ran on
-partition views from two rounds and is not a sign-off. The sign-off
-command's own timing of the assembled top has not run yet.
+from ``make top-checks`` on commit a90ace4 (the runs record on the top's
+register stages), which is the project's own flat timing, not a sign-off.
+The sign-off command's whole run of the assembled top has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +142,10 @@ command's own timing of the assembled top has not run yet.
        for hold buffers in the station channels and the north band
        (specification, Hold across the boundaries).
      - Flat timing (``checks/flat_timing.tcl``) at SS and FF with 5%
-       OCV, run G: worst hold -51.7 ps at FF on the mesh 0 response outputs, so
-       not yet met. Sign-off's flat timing: not run.
+       OCV on a90ace4: register hold +7.4 ps at FF, every path between
+       levels +21.2 ps or more, so met. (Run G, before the top's hold
+       repair on extracted wires, read -51.7 ps.) Sign-off's own run of
+       the top: not run.
    * - D1
      - Round trips of 500 cycles with every slot full. The port takes 0.5
        writes per cycle and a write is ready for every beat, so queue 7's
@@ -243,8 +245,8 @@ command's own timing of the assembled top has not run yet.
      - low
      - Rows in the station channels and the north band are sized for three
        buffers a bit.
-     - Run G at FF: worst hold -51.7 ps, not at a boundary hop. The
-       record gives no boundary figure of its own.
+     - Flat timing on a90ace4: boundary hold +21.2 ps at the worst hop,
+       so met.
    * - S7
      - The engine's flops (ingress buffers, tag table, doorbell state) come
        to about 19,500 by estimate, which puts its six chains at about
@@ -253,7 +255,7 @@ command's own timing of the assembled top has not run yet.
      - Synthesis counted 20,879 engine flops, so the engine got a seventh
        chain (interface specification, Test ports).
      - Placed engine: seven chains of 2,982 to 2,983 flops, floorplan
-       and scan check passes. Scan shift script in run G: 34 of 34 chains
+       and scan check passes. Scan shift script on a90ace4: 34 of 34 chains
        shifted.
    * - S8
      - Each engine side edge carries two banks' buses of 337 pins (with the
