@@ -20,7 +20,9 @@ proc add_buffer {name x y input_net} {
     $inst setLocation [um $x] [um $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
-    set output_net [odb::dbNet_create $::block $name]
+    # The net takes a name of its own: a netlist reader refuses a cell and a
+    # net of one name
+    set output_net [odb::dbNet_create $::block ${name}_clock]
     $output_net setSigType CLOCK
     [$inst findITerm Y] connect $output_net
     lappend ::htree_buffers $inst

@@ -123,7 +123,9 @@ proc add_delay {zone cell} {
     set box [$subtap getBBox]
     $inst setLocation [expr {[$box xMax] + 1000}] [$box yMin]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    # The net takes a name of its own: a netlist reader refuses a cell and a
+    # net of one name
+    set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
     foreach load [$net getITerms] {
         if {![$load isOutputSignal]} {
