@@ -1,7 +1,7 @@
 # laypnr hook of the top's H-tree: the branch and zone-driver nets on M6 and M7, each routed first and without a detour
 
 foreach net [[ord::get_db_block] getNets] {
-    if {![regexp {^htree_.*_([0-9]+|zones)$} [$net getName]]} continue
+    if {![regexp {^htree_.*_([0-9]+|zones)_clock$} [$net getName]]} continue
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
