@@ -4,7 +4,7 @@ design = "designs/lupine_iob.json"
 [files]
 synth = "build/lupine_iob/synth/synth.v"
 def = "build/lupine_iob/final.def"
-gds = "build/lupine_iob/final.gds"
+gds = "build/lupine_iob/assembled.gds"
 
 [[mode]]
 name = "func"
