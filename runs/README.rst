@@ -55,6 +55,8 @@ Run                                         Level         Stage      WNS (ps)  T
 `slot_bank_signoff`_                        slot_bank     sign-off   +15.2     0         +8.5               28    6189
 `lupine_iob_register_stages`_ context       lupine_iob    route      -87.5     -7214.2   +5.1               0
 `lupine_iob_register_stages`_ config        lupine_iob    route      -60.3     -2961.1   +7.4               0     4162
+`issue_engine_signoff`_                     issue_engine  sign-off   -12.8     -12.8     met                0     13084
+`lupine_iob_register_stages`_ sign-off      lupine_iob    sign-off   -3.2      -3.2      met                0     4162
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst
@@ -64,3 +66,4 @@ Run                                         Level         Stage      WNS (ps)  T
 .. _lupine_iob_clock_tree: lupine_iob_clock_tree.rst
 .. _slot_bank_signoff: slot_bank_signoff.rst
 .. _lupine_iob_register_stages: lupine_iob_register_stages.rst
+.. _issue_engine_signoff: issue_engine_signoff.rst

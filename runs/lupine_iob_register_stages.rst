@@ -56,3 +56,28 @@ the fabric inputs into the engine and a few mesh inputs read up to
 flop of both levels, about 40 ps from the top's own reference, so the port
 paths are left to the top's sign-off run. Register paths miss by 2.7 ps on
 two endpoints.
+
+Sign-off timing of the routed top
+---------------------------------
+
+The sign-off command's timing, layout and decks groups were then run on the
+routed top (flow on commit 7886fae, after the clock tree's buffer nets got
+names of their own). With the extracted wires the fabric outputs meet their
+budget, and setup misses on one mesh input by 3.2 ps:
+
+.. code-block:: text
+
+   OPEN  slack        40 of 45 items passed
+           fail setup/func/SS: -0.003217 ns (at least 0), mesh1_req_data[97] to u_mesh1.u_request.main_data[156]$_DFFE_PP_/D; 1 of 13096 endpoints miss
+           fail min_period/func/SS: -0.001784 ns (at least 0), u_engine/clk
+           fail removal/shift/SS: -0.060365 ns (at least 0), rst_n to u_clk_reset_sync.meta$_DFF_PN0_/RESETN; 2 of 4 endpoints miss
+   FAIL  electrical   6 of 13 items passed
+           fail slew/func/SS: 502 pins over; worst u_bank3/test_mode 2.609 ns (at most 0.32)
+           fail port_buffers: 984 ports meet logic with no buffer or pad between
+   PASS  parasitics, grid, placement, corners, macros, routing
+
+The top's flow inserts no port buffers, and ``test_mode`` runs unbuffered
+across the strip to every bank, where nothing reads it; both want buffers
+in the top's placement stage. The removal miss is the asynchronous reset
+into the reset synchronizer in shift mode, whose port budget the shift
+constraints do not yet relax. These were not fixed in this round.
