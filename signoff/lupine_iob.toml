@@ -29,11 +29,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Top-level sweeps over every queue, slot and response channel
+# Top-level sweeps over every queue, slot and response channel, the urgent
+# doorbell rule under a full port, and the round-robin pick after a retry
 [[extra_bench]]
 top = "lupine_iob_sweep_tb"
 files = ["tests/cases/lupine_iob_sweep_tb.sv"]
-plusargs = ["+test=queues", "+test=slots"]
+plusargs = ["+test=queues", "+test=slots", "+test=urgent", "+test=pick"]
 
 # Hardened partitions
 [[macro]]

@@ -242,6 +242,14 @@ module lupine_iob_sweep_tb;
   bit [63:0] ctx_value [QUEUES];
   bit  slot_seen [BANKS][SLOTS];
   int  slot_count [BANKS];
+  int  release_cycle;
+  int  link_cycle;
+  int  last_idle;
+  bit  urgent_check;
+  int  urgent_queue;
+  int  urgent_rounds;
+  int  resend_log [$];
+  int  held_queues [$];
 
   // Payload: word 0 of the first beat is the store number
   function automatic logic [255:0] payload(int id, int beat);
@@ -281,6 +289,22 @@ module lupine_iob_sweep_tb;
     return id;
   endfunction
 
+  // While writes take every beat, a doorbell can go only as an urgent one, four to five age periods after its count
+  // left zero. The accept's completion at the port is taken as that point, which can only be early.
+  function automatic void urgent_doorbell(int waited);
+    int since_idle;
+    urgent_rounds++;
+    since_idle = last_idle - batch_start[urgent_queue];
+    if (since_idle >= 2 * batch_period)
+      fail($sformatf("urgent round %0d: idle beat %0d cycles after the accept of queue %0d, so its wait was not tested",
+                     urgent_rounds, since_idle, urgent_queue));
+    else if (waited < 4 * batch_period)
+      fail($sformatf("doorbell of queue %0d went ahead of writes %0d cycles after its accept, before four age periods",
+                     urgent_queue, waited));
+    $display("urgent round %0d: doorbell of queue %0d %0d cycles after its accept, last idle beat at %0d",
+             urgent_rounds, urgent_queue, waited, since_idle);
+  endfunction
+
   // Fabric port: what the bridge drove in the cycle that ends at this edge
   function automatic void fabric_monitor();
     int id;
@@ -291,6 +315,7 @@ module lupine_iob_sweep_tb;
     int slot;
     if (fab_link === 1'b1 && !link_seen) begin
       link_seen = 1;
+      link_cycle = cycle;
       bridge_credits = 0;
       for (int i = 0; i < FABRIC_DEPTH; i++)
         credit_due.push_back(cycle + 2 + i);
@@ -311,8 +336,10 @@ module lupine_iob_sweep_tb;
         fail("the bridge sent a beat without a credit");
       return;
     end
-    if (fab_req_valid !== 1'b1)
+    if (fab_req_valid !== 1'b1) begin
+      last_idle = cycle;
       return;
+    end
     bridge_credits--;
     credit_due.push_back(cycle + 3);
     if (bridge_credits < 0)
@@ -333,6 +360,8 @@ module lupine_iob_sweep_tb;
                        queue_index, count, uncovered[queue_index]));
       else
         uncovered[queue_index] -= count;
+      if (urgent_check && queue_index == urgent_queue)
+        urgent_doorbell(cycle - batch_start[queue_index]);
       batch_start[queue_index] = cycle;
       doorbell_writes += count;
       if (ctx_known[queue_index] && fab_req_addr !== {ctx_value[queue_index][39:0], ctx_value[queue_index][51:40]})
@@ -371,10 +400,12 @@ module lupine_iob_sweep_tb;
                      queue_index, bank_order[bq].size() > 0 ? bank_order[bq][0] : -1));
     if (st_attempts[id] > retry_limit)
       fail($sformatf("store %0d sent %0d times with a retry limit of %0d", id, st_attempts[id] + 1, retry_limit));
-    if (st_attempts[id] == 0)
+    if (st_attempts[id] == 0) begin
       fabric_writes++;
-    else
+    end else begin
       fabric_resends++;
+      resend_log.push_back(id);
+    end
     st_attempts[id]++;
     st_tag[id] = int'(fab_req_tag[8:0]);
     tag_store[fab_req_tag[8:0]] = id;
@@ -386,7 +417,7 @@ module lupine_iob_sweep_tb;
     beat1_store = id;
     beat1_tag = fab_req_tag;
     beat1_addr = fab_req_addr;
-    if (hold_completions)
+    if (hold_completions || queue_index inside {held_queues})
       held_writes.push_back(id);
     else
       schedule_completion(id, cycle + round_trip);
@@ -668,6 +699,7 @@ module lupine_iob_sweep_tb;
     repeat (8) @(negedge clk);
     #((period_ps / 3) * 1ps);
     rst_n = 1'b1;
+    release_cycle = cycle;
     #1.1;
     reg_rst_n = 1'b1;
     repeat (200) begin
@@ -679,6 +711,13 @@ module lupine_iob_sweep_tb;
       fail("fab_link did not rise after reset");
       finish_run();
     end
+
+    // The clk synchronizer releases two edges after the pin, a partition's reset follows two edges later through the
+    // top's flop and its own pin register, and the engine's fab_link flop rises at the next edge, so the bench can see
+    // fab_link high at the sixth edge after rst_n rises and not before
+    if (link_cycle - release_cycle < 6)
+      fail($sformatf("fab_link seen high at the clk edge %0d after rst_n rose, before the engine can have left reset",
+                     link_cycle - release_cycle));
   endtask
 
   // Every store has its status, every accept its doorbell, and nothing more comes
@@ -874,6 +913,126 @@ module lupine_iob_sweep_tb;
     check_counters();
   endtask
 
+  // Background writes from every bank take every beat of the port. Each is retried until its limit ends it, so no
+  // queue but the one under test has a count. That queue gets one accept at a time, in three rounds at different
+  // phases of the age period, and each doorbell must wait for the urgent rule.
+  task automatic test_urgent();
+    int queue_index;
+    int waited;
+    setup(7, 0, 128, 32'h0000_00F1);
+    urgent_queue = 169;
+    urgent_rounds = 0;
+    for (int i = 0; i < 60; i++)
+      for (int b = 0; b < BANKS; b++) begin
+        queue_index = b * 64 + i;
+        if (queue_index != urgent_queue)
+          void'(new_store(b * 16 + i % 16, queue_index, 8));
+      end
+    wait_cycles(300);
+    urgent_check = 1;
+    for (int round = 0; round < 3; round++) begin
+      void'(new_store(5, urgent_queue, 0));
+      waited = 0;
+      while (queue_doorbells[urgent_queue] == round && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (queue_doorbells[urgent_queue] == round)
+        fail($sformatf("urgent round %0d: no doorbell of queue %0d", round + 1, urgent_queue));
+      wait_cycles(37 * round + 11);
+    end
+    urgent_check = 0;
+    wait_drain(12000);
+    $display("urgent: %0d stores, %0d writes, %0d resends, %0d doorbells, %0d cycles", store_count, fabric_writes,
+             fabric_resends, doorbells, cycle);
+    check_counters();
+  endtask
+
+  // Round-robin pick in bank 1. Stores fill slots 0 to 60 and are held at the fabric, so slot 60 is the last pick.
+  // Slots 10 and 60 are then retried one cycle apart with one backoff. A common tick counts the backoff, so slot 10
+  // is ready no later than slot 60, and when both are ready the pick after slot 60 goes round to slot 10 first. The
+  // second round shifts the retries by half a tick, so that one round has them ready in the same cycle.
+  task automatic test_pick();
+    int start;
+    setup(4, 1, 256, 32'h0000_0011);
+    hold_completions = 1;
+    for (int i = 0; i <= 60; i++)
+      void'(new_store(16 + i % 16, 3 * i + 1, (i == 10 || i == 60) ? 2 : 0));
+    wait_cycles(400);
+    if (held_writes.size() != 61 || st_tag[10] != 9'h080 + 10 || st_tag[60] != 9'h080 + 60
+        || held_writes[60] != 60)
+      fail($sformatf("pick: %0d writes held, store 10 tag 0x%03h, store 60 tag 0x%03h, last write %0d",
+                     held_writes.size(), st_tag[10], st_tag[60],
+                     held_writes.size() > 0 ? held_writes[held_writes.size() - 1] : -1));
+    start = cycle;
+    for (int round = 0; round < 2; round++) begin
+      while ((cycle - start) % 8 != 4 * round)
+        wait_cycles(1);
+      resend_log.delete();
+      schedule_completion(10, cycle + 1);
+      schedule_completion(60, cycle + 2);
+      wait_cycles(200);
+      if (resend_log.size() != 2)
+        fail($sformatf("pick round %0d: %0d resends", round + 1, resend_log.size()));
+      else if (resend_log[0] != 10)
+        fail($sformatf("pick round %0d: slot 60 resent before slot 10, after a pick of slot 60", round + 1));
+    end
+    hold_completions = 0;
+    for (int i = 0; i < held_writes.size(); i++)
+      if (held_writes[i] != 10 && held_writes[i] != 60)
+        schedule_completion(held_writes[i], cycle + 2 + i);
+    schedule_completion(10, cycle + 80);
+    schedule_completion(60, cycle + 81);
+    held_writes.delete();
+    wait_drain(3000);
+    $display("pick: %0d stores, %0d writes, %0d resends, %0d cycles", store_count, fabric_writes, fabric_resends,
+             cycle);
+    check_counters();
+  endtask
+
+  // An urgent doorbell behind an ordinary one. Queue 169 is accepted first and due by age, and queue 77, with
+  // threshold 1, is accepted two age periods minus 40 cycles later, so its doorbell is found first and waits for a
+  // free beat that the full port never gives. Queue 169 turns urgent four to five periods after its accept, and must
+  // then go ahead of writes within five beats for each of the two queues, plus 64 cycles for the pipelines.
+  task automatic test_spare();
+    int queue_index;
+    int first;
+    int second;
+    int bound;
+    setup(7, 0, 128, 32'h0000_00F1);
+    slow_clock(1);
+    reg_write(qctl_address(77), 32'h0000_0011);
+    slow_clock(0);
+    held_queues = '{169, 77};
+    first = new_store(40, 169, 0);
+    second = new_store(20, 77, 0);
+    for (int i = 0; i < 60; i++)
+      for (int b = 0; b < BANKS; b++) begin
+        queue_index = b * 64 + i;
+        if (!(queue_index inside {held_queues}))
+          void'(new_store(b * 16 + i % 16, queue_index, 8));
+      end
+    wait_cycles(400);
+    if (held_writes.size() != 2)
+      fail($sformatf("spare: %0d writes held, expected 2", held_writes.size()));
+    held_writes.delete();
+    schedule_completion(first, cycle + 1);
+    wait_cycles(2 * 128 - 40);
+    schedule_completion(second, cycle + 1);
+    bound = 5 * 128 + 5 * 2 + 64;
+    while (queue_doorbells[169] == 0 && cycle - batch_start[169] <= bound)
+      wait_cycles(1);
+    if (last_idle > batch_start[169])
+      fail($sformatf("spare: idle beat %0d cycles after the accept of queue 169, so the port was not full",
+                     last_idle - batch_start[169]));
+    if (queue_doorbells[169] == 0)
+      fail($sformatf("spare: no doorbell of queue 169 within %0d cycles of its accept, with the port full", bound));
+    wait_drain(12000);
+    $display("spare: %0d stores, %0d writes, %0d resends, %0d doorbells, %0d cycles", store_count, fabric_writes,
+             fabric_resends, doorbells, cycle);
+    check_counters();
+  endtask
+
   // Watchdog
   initial begin
     #60us;
@@ -890,6 +1049,8 @@ module lupine_iob_sweep_tb;
     doorbell_writes = 0;
     accepts = 0;
     retry_cpls = 0;
+    urgent_check = 0;
+    last_idle = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "queues";
     power_on();
@@ -897,6 +1058,9 @@ module lupine_iob_sweep_tb;
     case (test_name)
       "queues": test_queues();
       "slots":  test_slots();
+      "urgent": test_urgent();
+      "pick":   test_pick();
+      "spare":  test_spare();
       default:  fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
