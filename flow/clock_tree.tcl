@@ -275,6 +275,27 @@ proc reference_insertion {file} {
 proc add_root_delay {target tolerance sizes} {
     set insertion [slow_insertion]
     puts [format "clock: insertion at ss %.1f ps before root delay, target %.1f ps" $insertion $target]
+
+    # A gap under one delay cell is closed by a smaller first buffer of the
+    # tree, where the level lists sizes for it (clock_root_trims)
+    if {[info exists ::clock_root_trims] && $target - $insertion > $tolerance} {
+        set loads [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]
+        if {[llength $loads] == 1} {
+            set first [lindex [get_cells [[[lindex $loads 0] getInst] getName]] 0]
+            set best [list [get_property $first ref_name] $insertion]
+            foreach size $::clock_root_trims {
+                replace_cell $first $size
+                set trial [slow_insertion]
+                if {abs($trial - $target) < abs([lindex $best 1] - $target)} {
+                    set best [list $size $trial]
+                }
+            }
+            lassign $best size insertion
+            replace_cell $first $size
+            puts [format "clock: first buffer %s, insertion at ss %.1f ps" $size $insertion]
+        }
+    }
+
     set added {}
     while {$target - $insertion > $tolerance} {
         set root_net [[[ord::get_db_block] findBTerm clk] getNet]

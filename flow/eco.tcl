@@ -24,20 +24,37 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 # each round repairs slew too.
 file mkdir $results/reports
 set eco_rounds 3
+
+# A level may name ports that case analysis holds in functional mode but
+# whose nets sign-off still judges for slew (the bank's scan_en tree). They
+# are freed while slew is counted and repaired.
+set free_ports [expr {[info exists slew_repair_ports] ? $slew_repair_ports : {}}]
+
 set rounds 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     extract_parasitics -for_timing -allow_connection_faults
     set setup_slack [sta::worst_slack -max]
     set hold_slack [sta::worst_slack -min]
+    if {[llength $free_ports]} {
+        unset_case_analysis [get_ports $free_ports]
+    }
     set slew_misses [sta::max_slew_violation_count]
     puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d slew misses on extracted wires" \
         $round $setup_slack $hold_slack $slew_misses]
     if {$setup_slack >= 0 && $hold_slack >= 0 && !$slew_misses} {
+        if {[llength $free_ports]} {
+            read_constraints
+            set_propagated_clock [all_clocks]
+        }
         break
     }
 
     global_route -start_incremental
     repair_design
+    if {[llength $free_ports]} {
+        read_constraints
+        set_propagated_clock [all_clocks]
+    }
     repair_timing -setup -skip_pin_swap -skip_last_gasp -few_cells
     unset_dont_use $hold_delay_cells
     repair_timing -hold -skip_pin_swap -hold_margin $hold_margin

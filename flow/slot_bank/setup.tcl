@@ -16,3 +16,11 @@ set sync_pattern {sync.*meta}
 
 # Placement density over the free rows, above their fill at the start
 set density_margin 0.10
+
+# The scan_en tree is repaired for slew on extracted wires, although case
+# analysis holds it in functional mode, because sign-off judges its slew
+set slew_repair_ports {scan_en}
+
+# Sizes for the tree's first buffer, which close a gap to the engine's
+# insertion that is under the delay of one root delay cell
+set clock_root_trims {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
