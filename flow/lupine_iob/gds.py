@@ -71,6 +71,21 @@ def main():
         box = target.dbbox()
         print(f"gds: {name} from {path}, {box.width():.3f} x {box.height():.3f} um")
 
+    # Mirrored partitions back onto their DEF places. The top's GDS was
+    # streamed with the partition cells empty, so a flipped instance kept the
+    # DEF location as its origin, where DEF means the lower-left corner of the
+    # flipped outline.
+    names = [entry.split("=", 1)[0] for entry in args.partition]
+    for instance in list(top.each_inst()):
+        if layout.cell(instance.cell_index).name not in names:
+            continue
+        trans = instance.dcplx_trans
+        box = instance.dbbox()
+        shift = db.DVector(trans.disp.x - box.left, trans.disp.y - box.bottom)
+        if shift.length() > 0:
+            instance.transform(db.DCplxTrans(shift))
+            print(f"gds: {layout.cell(instance.cell_index).name} {trans} moved by {shift} to its DEF place")
+
     layout.write(args.out)
     print(f"gds: wrote {args.out} with top cell {top.name}")
     return 0
