@@ -7,9 +7,24 @@
 # load stands far from its pin gets one at the pin too, because the port's
 # own driver then reached its first buffer with 623 ps of slew in the
 # engine. The clock port is left to the tree.
+# A partition's pin stands in for a buffer inside a partition, where the
+# partition's own ports are judged, but not at the top, whose sign-off
+# reads the partitions as Liberty views.
 proc is_port_buffer {inst} {
     set master [$inst getMaster]
-    expr {[$master isBlock] || [regexp {^(BUF|HB|SDF|DFF)} [$master getName]]}
+    if {[$master isBlock]} {
+        return [expr {![info exists ::port_buffer_at_partitions] || !$::port_buffer_at_partitions}]
+    }
+    regexp {^(BUF|HB|SDF|DFF)} [$master getName]
+}
+
+proc port_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
 }
 
 proc nearest_load {bterm net} {
@@ -24,12 +39,12 @@ proc nearest_load {bterm net} {
     return $nearest
 }
 
-proc buffer_bare_ports {buffer_cell reach} {
+proc buffer_bare_ports {buffer_cell reach {clocks clk}} {
     set block [ord::get_db_block]
     set buffered {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] eq "clk"} continue
+        if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $clocks} continue
         set bare 0
         set loads 0
         foreach iterm [$net getITerms] {
@@ -41,7 +56,8 @@ proc buffer_bare_ports {buffer_cell reach} {
             }
         }
         if {[$bterm getIoType] eq "OUTPUT"} {
-            set bare [expr {$loads > 0}]
+            set driver [port_driver $net]
+            set bare [expr {$loads > 0 || ($driver ne "NULL" && [[$driver getMaster] isBlock] && ![is_port_buffer $driver])}]
         } elseif {[nearest_load $bterm $net] > $reach * 1000} {
             set bare 1
         }
@@ -58,5 +74,14 @@ proc buffer_bare_ports {buffer_cell reach} {
     puts "ports: [expr {[llength $buffered] / 2}] ports buffered: [lrange [lmap {port net} $buffered {set port}] 0 19]"
 }
 
-buffer_bare_ports $port_buffer_cell $port_buffer_reach
+if {[info exists port_buffer_clocks]} {
+    buffer_bare_ports $port_buffer_cell $port_buffer_reach $port_buffer_clocks
+} else {
+    buffer_bare_ports $port_buffer_cell $port_buffer_reach
+}
+
+# The top's fences take their new buffers before legalization
+if {[llength [info commands join_fences]]} {
+    join_fences
+}
 detailed_placement

@@ -61,6 +61,54 @@ proc join_fences {} {
         }
     }
     puts "fences: $joined new cells joined the fence they stand in"
+    join_clock_buffers $regions
+}
+
+# The tree builder legalizes its buffers as it places them, which pushes a
+# leaf buffer out of its fence to the channel at either end, up to 60 um
+# from its flops. A clock buffer outside every fence whose sinks lie mostly
+# in one fence is moved to their centre and joins that fence.
+proc join_clock_buffers {regions} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getRegion] ne "NULL" || [$inst isFixed]} continue
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+
+        # Sinks by fence
+        set sinks 0
+        array unset members
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr sinks
+            set region [[$iterm getInst] getRegion]
+            if {$region ne "NULL"} {
+                lappend members([$region getName]) [[$iterm getInst] getLocation]
+            }
+        }
+
+        foreach region $regions {
+            set name [$region getName]
+            if {![info exists members($name)] || 2 * [llength $members($name)] <= $sinks} continue
+            set sum_x 0
+            set sum_y 0
+            foreach location $members($name) {
+                lassign $location x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set count [llength $members($name)]
+            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            $region addInst $inst
+            incr moved
+        }
+    }
+    puts "fences: $moved clock buffers moved into the fence of their sinks"
 }
 
 # Clock arrival at each partition's clock pin, late at the slow corner and

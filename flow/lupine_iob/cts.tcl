@@ -12,6 +12,24 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 set_routing_layers -signal $route_layers -clock $clock_layers
 
+source $flow_dir/port_buffers.tcl
+
+# Reset release into the clk synchronizer
+# In shift mode the tester's rst_n is timed against clk, and its release
+# reached the synchronizer's clear pins 60 ps inside the removal window at
+# SS (37 ps at FF). Three delay cells ahead of those pins cover that at
+# every corner. Functional mode bounds rst_n only by its maximum delay.
+set clear_pins [get_pins {u_clk_reset_sync.*/RESETN}]
+if {[llength $clear_pins] != 2} {
+    error "cts: [llength $clear_pins] clear pins in the clk reset synchronizer, not 2"
+}
+for {set stage 0} {$stage < 3} {incr stage} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $clear_pins \
+        -buffer_name reset_release_delay -net_name reset_release_delay
+}
+join_fences
+detailed_placement
+
 source $flow_dir/$design/htree.tcl
 
 # Local trees

@@ -20,3 +20,11 @@ set density_margin 0.25
 # Wire estimates on M6 and M7, the only layers over the partitions, which
 # the top's long nets must use, in place of the average of all layers
 set_wire_rc -signal -layers {M6 M7}
+
+# Port buffers
+# Sign-off reads the partitions as Liberty views, so a partition pin that
+# meets a top port needs a buffer between them, as any other logic does.
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set port_buffer_reach 15
+set port_buffer_at_partitions 1
+set port_buffer_clocks {clk reg_clk}
