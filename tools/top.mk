@@ -11,7 +11,7 @@ top_gds_lefs = $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(top_cell_lefs) \
 
 # Clock tree: H-tree, local trees under its sub-taps, repair at SS and FF
 $(TOP)/cts.sha: FORCE $(TOP)/place.odb
-	$(call stamp,$(TOP)/place.odb $(top_flow) flow/lupine_iob/htree.tcl flow/lupine_iob/cts.tcl tools/htree_routing.tcl $(top_partition_views),$(PNR_THREADS))
+	$(call stamp,$(TOP)/place.odb $(top_flow) flow/port_buffers.tcl flow/lupine_iob/htree.tcl flow/lupine_iob/cts.tcl tools/htree_routing.tcl $(top_partition_views),$(PNR_THREADS))
 
 $(TOP)/cts.odb: $(TOP)/cts.sha
 	$(call pnr_run,lupine_iob,flow/lupine_iob/cts.tcl,START_DB=$(TOP)/place.odb HTREE_ROUTING_HOOK=tools/htree_routing.tcl,cts)
