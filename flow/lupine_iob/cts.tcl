@@ -71,6 +71,18 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Design repair on the placement estimate
+# On the global route the router's repair takes back every buffer, since
+# some of them would stand over the partitions, where there are no rows
+# (RSZ-9988), so slew is repaired here with a margin for the routes. The
+# test controls are held by case analysis and are buffered all the same,
+# because test_mode crosses the whole strip.
+repair_design -case_ports -slew_margin 20
+join_fences
+detailed_placement
+estimate_parasitics -placement
+
 # Hold waits for the global route, because the placement estimate of the
 # zones' trees was 50 to 100 ps off the routed one and hold buffers sized on
 # it cost setup later.

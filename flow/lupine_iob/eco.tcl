@@ -27,23 +27,67 @@ close $channel
 # Hold on extracted wires
 # The zones' routed trees put the mesh adapters 20 to 30 ps ahead of the
 # reference pin of the port budgets, which the repair on the global route
-# could not see. Setup is left as it is: its misses are long paths that
-# no repair here closes.
+# could not see.
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -allow_connection_faults
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 file mkdir $results/reports
+global_route -start_incremental
 if {[sta::worst_slack -min] < 0} {
-    global_route -start_incremental
     repair_timing -hold -skip_pin_swap -hold_margin 5
-    join_fences
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-} else {
-    close [open $results/reports/eco_drc.rpt w]
 }
+
+# Hold padding on setup misses
+# Hold repair on the global route pads the mesh inputs in whole delay
+# cells, and one input came out 78 ps over its hold at FF and 11 ps short
+# of setup at SS. On each path that misses setup, every delay cell is made
+# one step faster while the hold at its output keeps the margin, and put
+# back where it does not.
+set faster_cells {
+    HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+    HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
+}
+proc trim_hold_padding {faster_cells hold_margin} {
+    set trimmed {}
+    foreach round {1 2 3 4} {
+        set changed 0
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+            foreach pin [[$path_end path] pins] {
+                set cell [get_cells -of_objects $pin]
+                if {$cell eq "" || [get_property $pin direction] ne "output"} continue
+                set master [get_property $cell ref_name]
+                if {![dict exists $faster_cells $master]} continue
+                set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+                $inst swapMaster [[ord::get_db] findMaster [dict get $faster_cells $master]]
+                if {[get_property $pin slack_min] < $hold_margin} {
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                } else {
+                    lappend trimmed [get_full_name $cell]
+                    incr changed
+                }
+            }
+        }
+        puts "eco: round $round, $changed delay cells made faster"
+        if {!$changed} break
+    }
+    return [lsort -unique $trimmed]
+}
+set trimmed [trim_hold_padding $faster_cells 5]
+foreach name $trimmed {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts [format "eco: %d delay cells faster, setup %.1f ps, hold %.1f ps" [llength $trimmed] [sta::worst_slack -max] [sta::worst_slack -min]]
+
+join_fences
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 write_db $results/eco.odb
 
 # Router markers after the ECO

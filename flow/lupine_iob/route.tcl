@@ -49,12 +49,7 @@ if {$routed_views} {
 # Boundary hold closes at FF under OCV. Timing is repaired only against
 # views that carry their trees: a placed view's clock pin loads every flop
 # of the partition, which puts its flops 1.5 ns late.
-# The test controls are held by case analysis, which hides their nets from
-# design repair, although test_mode crosses the whole strip to banks 2 and
-# 3 (2.6 ns of slew unrepaired). They are freed for this repair alone.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_design -case_ports
 if {$routed_views} {
     repair_timing -setup -skip_pin_swap
     repair_timing -hold -skip_pin_swap -hold_margin 5
