@@ -12,6 +12,24 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 set_routing_layers -signal $route_layers -clock $clock_layers
 
+source $flow_dir/port_buffers.tcl
+
+# Reset release into the clk synchronizer
+# In shift mode the tester's rst_n is timed against clk, and its release
+# reached the synchronizer's clear pins 60 ps inside the removal window at
+# SS (37 ps at FF). Three delay cells ahead of those pins cover that at
+# every corner. Functional mode bounds rst_n only by its maximum delay.
+set clear_pins [get_pins {u_clk_reset_sync.*/RESETN}]
+if {[llength $clear_pins] != 2} {
+    error "cts: [llength $clear_pins] clear pins in the clk reset synchronizer, not 2"
+}
+for {set stage 0} {$stage < 3} {incr stage} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $clear_pins \
+        -buffer_name reset_release_delay -net_name reset_release_delay
+}
+join_fences
+detailed_placement
+
 source $flow_dir/$design/htree.tcl
 
 # Local trees
@@ -53,6 +71,18 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Design repair on the placement estimate
+# On the global route the router's repair takes back every buffer, since
+# some of them would stand over the partitions, where there are no rows
+# (RSZ-9988), so slew is repaired here with a margin for the routes. The
+# test controls are held by case analysis and are buffered all the same,
+# because test_mode crosses the whole strip.
+repair_design -case_ports -slew_margin 20
+join_fences
+detailed_placement
+estimate_parasitics -placement
+
 # Hold waits for the global route, because the placement estimate of the
 # zones' trees was 50 to 100 ps off the routed one and hold buffers sized on
 # it cost setup later.
