@@ -57,6 +57,7 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_register_stages`_ config        lupine_iob    route      -60.3     -2961.1   +7.4               0     4162
 `issue_engine_signoff`_                     issue_engine  sign-off   -12.8     -12.8     met                0     13084
 `lupine_iob_register_stages`_ sign-off      lupine_iob    sign-off   -3.2      -3.2      met                0     4162
+`slot_bank_layout_fixes`_                   slot_bank     sign-off   +6.0      0         +8.2     1000      0     6190
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst
@@ -67,3 +68,4 @@ Run                                         Level         Stage      WNS (ps)  T
 .. _slot_bank_signoff: slot_bank_signoff.rst
 .. _lupine_iob_register_stages: lupine_iob_register_stages.rst
 .. _issue_engine_signoff: issue_engine_signoff.rst
+.. _slot_bank_layout_fixes: slot_bank_layout_fixes.rst
