@@ -7,7 +7,9 @@ limit, and a VSS drop 0.0017 points over the partition's 1% share. We
 rebuilt the bank from its floorplan with the changes below (flow at commit
 afc9108) and ran two partial sign-off runs on the result, each on four
 threads: ``--only layout,decks`` and ``--only timing``. All four misses are
-closed. The whole sign-off run was not made.
+closed. The whole sign-off run was not made. The bank was then built again
+from its clock tree with the port-buffer script of commit 3feb07a, and its
+final DEF, netlist and database came out byte for byte the same.
 
 .. code-block:: text
 
