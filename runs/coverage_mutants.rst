@@ -282,3 +282,113 @@ because the port is full for most of that run. The sign-off figures above
 are from ``60cd59c``, before this check, and no sign-off mutant run has been
 made with it yet. It would bring the control figure to 16 of 20 if the
 command agrees.
+
+Urgent doorbells, pick order and the reset release
+--------------------------------------------------
+
+We went back over the seven survivors of the run on ``60cd59c``. Two of the
+five that were read as equivalent turned out to change behaviour that the
+Lupine-IOB specification fixes, so they got tests, and the record's two open
+ones got a test and a reading. The sweep bench gained one check and two runs
+in the sign-off list, and the run on ``1d08aed`` catches 26 of 30 over all
+modules and 17 of 20 in control logic. Each new check was first seen to
+fail by hand, on the command's mutated netlist of ``60cd59c`` built with the
+new bench, and to pass with no mutant on.
+
+* Release edge of the ``clk`` reset, in every run of the sweep bench. The
+  specification (Clocks and resets) releases the synchronizer two edges
+  after the pin, and a partition leaves reset two edges later through the
+  top's flop and its own pin register. The engine's ``fab_link`` flop then
+  rises at the next edge, so the bench may first see ``fab_link`` high at
+  the sixth ``clk`` edge after ``rst_n`` rises, which is what it sees. With
+  the synchronizer's first flop never reset it sees it at the fifth.
+* ``test=urgent``. Four banks send 239 stores to queues other than 169, each
+  retried until the retry limit of 7 ends it, so writes take every beat and
+  no queue but 169 has a count. Queue 169 (threshold 15, ``BATCH`` 128) gets
+  one accept at a time, in three rounds at different phases of the age
+  period. While the port is full its doorbell can only go as an urgent one,
+  so it must come at least four periods (512 cycles) after the accept. A
+  round with an idle beat later than two periods after the accept fails as
+  untested. The doorbells came 644, 572 and 626 cycles after their accepts,
+  and with urgency from age 4 they came after 516, 444 and 498, so rounds 2
+  and 3 fail. One round alone could have missed it, because the first tick
+  after an accept can come late in the period.
+* ``test=pick``. The scheduler picks round-robin over the slot numbers (the
+  specification's Scheduling section), and backoff is counted in ticks of a
+  common divide-by-8 counter (Retries). Bank 1 fills slots 0 to 60 with
+  completions held, so slot 60 is the last pick, and then slots 10 and 60
+  are retried one cycle apart with one backoff. Slot 10 can't be ready
+  later than slot 60, and after a pick of slot 60 the pick goes round to
+  slot 10, so slot 10 must be resent first. A second round moves the
+  retries by half a tick, so that at least one round has both ready in the
+  same cycle. With slot 60's comparison reading 61, slot 60 counts as above
+  its own pick and is resent first in both rounds.
+
+Bank 1's payload register bit 54 is explained. In the mutated netlist the
+inverted bit feeds both the beat multiplexer and the register's own hold
+input (``_075861_ = _046644_[54] ^ on[24]`` in both places), so while no
+read is enabled the bit toggles every cycle. Beat 1 of a write (SRAMs 4 to
+7) is taken into the issue register exactly two cycles after the read, and
+reads are at least two cycles apart because a new pick waits for the read
+grant. The bit has then toggled back to the stored value every time, so no
+write shows it. It stays a survivor, read as equivalent and not proved.
+
+``test=spare`` is a probe of the doorbell's spare entry that found a fault
+in the RTL. Queue 169 is accepted first, due by age, and queue 77, with
+threshold 1, is accepted 216 cycles later, while writes keep the port
+full. Queue 77's doorbell takes the head entry and waits for a free beat,
+and queue 169's is read into the spare entry before it is urgent. When
+queue 169 turns urgent the search finds it again, but the spare's match
+blocks the re-read, and a head that is not urgent yields only to a spare
+read as urgent. Queue 169's doorbell therefore waits until queue 77's turns
+urgent itself, 854 cycles after its accept, against the specification's
+five age periods plus five beats for each of the two queues and 64 cycles
+for the pipelines (714 cycles). With the spare's match stuck at 0, the run
+passes (601 cycles). The run stays in the bench as a listed miss, but not in
+the sign-off list, because every run must pass with no mutant on. It should
+join the list once the engine's doorbell staging lets an urgent queue in
+the spare entry go ahead. In the sign-off run that mutant is caught anyway,
+by ``test=doorbell`` of the top-level testbench, which saw a doorbell cover
+five writes after none had been accepted since the previous one. It had
+survived on ``60cd59c``, and the top's RTL has changed since (``a90ace4``).
+
+=============  ===========================  ============  ============
+Level          Run                          Mutants, all  Mutants, ctl
+=============  ===========================  ============  ============
+lupine_iob     sweep bench, ``60cd59c``     23 of 30      15 of 20
+lupine_iob     sweep bench, ``1d08aed``     26 of 30      17 of 20
+=============  ===========================  ============  ============
+
+The run on ``1d08aed`` (``--only mutants``, four cores, 1204 s) drew the
+same 50 mutants. Queue 55's age, the check added after ``60cd59c``, is
+caught by ``test=queues`` as expected. The top-level testbench alone catches
+63.3% and 60.0%, which is what binds at a release, so the top would still
+miss the first bar there. The pending row of the first bar was removed. The
+next commit only makes ``test=spare`` print its doorbell's wait. On that
+commit the bench check and coverage (``--only lock,design,bench,coverage``)
+pass, with 100% of lines and 99.7% of branches (389 of 390). The four
+sweep runs in the sign-off list took 5.3, 4.8, 1.9 and 1.0 s of wall time
+in the coverage run, and the nine runs of the top-level testbench 19.4 s.
+
+Seven survivors are left, and none of the readings below was proved:
+
+* Bank 1's backoff tick reset to 1, high in the first cycle after reset,
+  when no slot can be in retry-wait.
+* Bit 5 of the register read data set while it is held. Every access that
+  ends loads the register in the same edge as its done flag, and the bridge
+  copies it in the next cycle, so the held value is never read.
+* The inverted clock at slot 19's field gate in bank 0, which loads the
+  fields half a cycle early in the cycle of the slot's link. In that cycle
+  only the tail check reads them, for slot 19 itself, and a slot never
+  links behind itself. The status fetch reads them only in status-pending.
+* Bank 1's payload register bit 54, above.
+* The context store's done flag reset high (control). It is cleared in the
+  engine's first cycle out of reset, and a register request reaches the
+  engine at least a cycle later.
+* Mesh 0's response slice firing while its ready is low (control). Ready is
+  low only while the skid entry is full, and then the extra fire changes
+  neither entry, while the bank holds its status.
+* Slot 127 of bank 1 freed by any slot's status (control). The free count
+  still moves only with real frees, and the lowest free slot is taken, so
+  slot 127 is handed out again only once no lower slot is free, which is
+  after its own status has gone.

@@ -1016,6 +1016,9 @@ module lupine_iob_sweep_tb;
     if (held_writes.size() != 2)
       fail($sformatf("spare: %0d writes held, expected 2", held_writes.size()));
     held_writes.delete();
+    urgent_queue = 169;
+    urgent_rounds = 0;
+    urgent_check = 1;
     schedule_completion(first, cycle + 1);
     wait_cycles(2 * 128 - 40);
     schedule_completion(second, cycle + 1);
@@ -1028,6 +1031,7 @@ module lupine_iob_sweep_tb;
     if (queue_doorbells[169] == 0)
       fail($sformatf("spare: no doorbell of queue 169 within %0d cycles of its accept, with the port full", bound));
     wait_drain(12000);
+    urgent_check = 0;
     $display("spare: %0d stores, %0d writes, %0d resends, %0d doorbells, %0d cycles", store_count, fabric_writes,
              fabric_resends, doorbells, cycle);
     check_counters();
