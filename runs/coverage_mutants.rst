@@ -324,10 +324,10 @@ new bench, and to pass with no mutant on.
   same cycle. With slot 60's comparison reading 61, slot 60 counts as above
   its own pick and is resent first in both rounds.
 
-Bank 1's payload register bit 54 is explained. In the mutated netlist the
-inverted bit feeds both the beat multiplexer and the register's own hold
-input (``_075861_ = _046644_[54] ^ on[24]`` in both places), so while no
-read is enabled the bit toggles every cycle. Beat 1 of a write (SRAMs 4 to
+Bank 1's payload register bit 54 is explained. In the command's mutated
+netlist the inverted bit (``_075861_``) feeds both the beat multiplexer and
+the register's own hold input, so while no read is enabled the bit toggles
+every cycle. Beat 1 of a write (SRAMs 4 to
 7) is taken into the issue register exactly two cycles after the read, and
 reads are at least two cycles apart because a new pick waits for the read
 grant. The bit has then toggled back to the stored value every time, so no
