@@ -76,10 +76,15 @@ module engine_doorbell (
         end
     end
 
+    // A spare read before its queue turned urgent takes the urgency from
+    // the search, which no longer reads it again, so that it can still pass
+    // a head that is not urgent.
     always @(posedge clk) begin
         if (read_grant) begin
             spare_queue <= found_queue;
             spare_urgent <= found_urgent;
+        end else if (spare_valid && found_valid && found_urgent && found_queue == spare_queue) begin
+            spare_urgent <= 1'b1;
         end
     end
 
