@@ -34,7 +34,7 @@ output_ns = [0.0, 4.0]
 [[extra_bench]]
 top = "lupine_iob_sweep_tb"
 files = ["tests/cases/lupine_iob_sweep_tb.sv"]
-plusargs = ["+test=queues", "+test=slots", "+test=urgent", "+test=pick"]
+plusargs = ["+test=queues", "+test=slots", "+test=urgent", "+test=pick", "+test=spare"]
 
 # Hardened partitions
 [[macro]]
