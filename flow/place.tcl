@@ -18,6 +18,53 @@ set fill [expr {[dict get $figures cell_area] / $free_area}]
 set density [format %.3f [expr {min(0.95, $fill + $density_margin)}]]
 puts "place: rows filled to [format %.3f $fill], density $density"
 
+# Port register fences
+# A level may fence the flops on its bus ports into a strip along the edge
+# that holds the pins. Left free, the engine's bank registers were drawn
+# toward their loads, up to 155 um from their pins, and their wires had to
+# go round the context SRAM.
+if {[info exists port_register_fences]} {
+    set block [ord::get_db_block]
+    lassign [core_box] core_x0 core_y0 core_x1 core_y1
+    foreach {edge patterns} $port_register_fences {
+        set flops {}
+        set low inf
+        set high -inf
+        foreach port [ports_matching $patterns] {
+            set bterm [$block findBTerm $port]
+            set box [$bterm getBBox]
+            set low [expr {min($low, [$box yMin] / 1000.0)}]
+            set high [expr {max($high, [$box yMax] / 1000.0)}]
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[[[$iterm getInst] getMaster] isSequential]} {
+                    lappend flops [$iterm getInst]
+                }
+            }
+        }
+        set flops [lsort -unique $flops]
+
+        set y0 [expr {$core_y0 + floor(($low - $port_register_fence_reach - $core_y0) / $row_height) * $row_height}]
+        set y1 [expr {$core_y0 + ceil(($high + $port_register_fence_reach - $core_y0) / $row_height) * $row_height}]
+        set y0 [expr {max($y0, $core_y0)}]
+        set y1 [expr {min($y1, $core_y1)}]
+        set depth [expr {round($port_register_fence_depth / $site_width) * $site_width}]
+        switch $edge {
+            west {set x0 $core_x0; set x1 [expr {$core_x0 + $depth}]}
+            east {set x0 [expr {$core_x1 - $depth}]; set x1 $core_x1}
+            default {error "place: no port register fence on the $edge edge"}
+        }
+
+        set region [odb::dbRegion_create $block port_registers_$edge]
+        odb::dbBox_create $region [expr {round($x0 * 1000)}] [expr {round($y0 * 1000)}] \
+            [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}]
+        foreach inst $flops {
+            $region addInst $inst
+        }
+        puts [format "place: %d port registers fenced in %.2f %.2f %.2f %.2f on the %s edge" \
+            [llength $flops] $x0 $y0 $x1 $y1 $edge]
+    }
+}
+
 # First placement, for stitching only
 global_placement -density $density -skip_io
 
@@ -31,6 +78,80 @@ check_unstitched
 
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $density
+
+# Signal nets round a wall macro
+# The estimates draw a net straight over a macro that no routing layer
+# crosses, and the routed wire then goes round its south end. A level may
+# name such a macro, and every net with its driver and some loads north of
+# the macro's south edge on opposite sides gets a buffer just below the
+# macro's corner on the loads' side, which then drives those loads. Repair
+# then sees the wire round the macro. The buffers are kept, because
+# repair would remove them and put the wire back over the macro. Clock
+# nets are left to the tree, which has its own branches round the wall.
+if {[info exists signal_wall]} {
+    set block [ord::get_db_block]
+    set wall [[$block findInst $signal_wall] getBBox]
+    set buffer_master [[ord::get_db] findMaster $signal_wall_buffer]
+    set split 0
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        set clock 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getLocation]
+            }
+            if {[[$iterm getMTerm] getName] in {CLK GCLK}} {
+                set clock 1
+            }
+        }
+        if {$clock} continue
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set box [$bterm getBBox]
+                set driver [list [$box xMin] [$box yMin]]
+            }
+        }
+        if {$driver eq ""} continue
+        lassign $driver driver_x driver_y
+        if {$driver_y < [$wall yMin]} continue
+        if {$driver_x < [$wall xMin]} {
+            set side east
+        } elseif {$driver_x >= [$wall xMax]} {
+            set side west
+        } else {
+            continue
+        }
+
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            if {$y >= [$wall yMin] && (($side eq "east" && $x >= [$wall xMax]) || ($side eq "west" && $x < [$wall xMin]))} {
+                lappend far $iterm
+            }
+        }
+        if {![llength $far]} continue
+
+        set buffer [odb::dbInst_create $block $buffer_master wall_buffer_$split]
+        set branch [odb::dbNet_create $block wall_net_$split]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        set x [expr {$side eq "east" ? [$wall xMax] + 1000 : [$wall xMin] - 1000 - [$buffer_master getWidth]}]
+        $buffer setLocation $x [expr {[$wall yMin] - 2000}]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        incr split
+        incr moved [llength $far]
+    }
+    puts "place: $moved loads of $split nets moved to buffers round $signal_wall"
+}
+
 estimate_parasitics -placement
 repair_design
 

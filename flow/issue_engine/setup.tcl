@@ -14,3 +14,15 @@ set sync_pattern {sync.*meta}
 
 # Placement density over the free rows, above their fill at the start
 set density_margin 0.10
+
+# Bank port registers fenced along their own edges, clear of the context SRAM
+set port_register_fences {west {bank0_* bank1_*} east {bank2_* bank3_*}}
+set port_register_fence_depth 6.0
+set port_register_fence_reach 1.0
+
+# Signal nets over the context SRAM get a buffer round its south end
+set signal_wall u_contexts.u_contexts.u_macro
+set signal_wall_buffer BUFx4_ASAP7_75t_R
+
+# scan_en is held at 0 in functional mode, but sign-off judges its tree's slew
+set slew_repair_ports {scan_en}
