@@ -58,6 +58,9 @@ Run                                         Level         Stage      WNS (ps)  T
 `issue_engine_signoff`_                     issue_engine  sign-off   -12.8     -12.8     met                0     13084
 `lupine_iob_register_stages`_ sign-off      lupine_iob    sign-off   -3.2      -3.2      met                0     4162
 `slot_bank_layout_fixes`_                   slot_bank     sign-off   +6.0      0         +8.2     1000      0     6190
+`issue_engine_ingress`_ run 1               issue_engine  route      +1.4      0         +6.3     144       0     12905
+`issue_engine_ingress`_ run 2               issue_engine  route      +2.6      0         +9.3     150       0     13014
+`issue_engine_ingress`_ sign-off            issue_engine  sign-off   +4.0      0         +8.5                     13014
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst
@@ -69,3 +72,4 @@ Run                                         Level         Stage      WNS (ps)  T
 .. _lupine_iob_register_stages: lupine_iob_register_stages.rst
 .. _issue_engine_signoff: issue_engine_signoff.rst
 .. _slot_bank_layout_fixes: slot_bank_layout_fixes.rst
+.. _issue_engine_ingress: issue_engine_ingress.rst
