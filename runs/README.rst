@@ -60,7 +60,7 @@ Run                                         Level         Stage      WNS (ps)  T
 `slot_bank_layout_fixes`_                   slot_bank     sign-off   +6.0      0         +8.2     1000      0     6190
 `issue_engine_ingress`_ run 1               issue_engine  route      +1.4      0         +6.3     144       0     12905
 `issue_engine_ingress`_ run 2               issue_engine  route      +2.6      0         +9.3     150       0     13014
-`issue_engine_ingress`_ sign-off            issue_engine  sign-off   +4.0      0         +8.5                     13014
+`issue_engine_ingress`_ sign-off            issue_engine  sign-off   +4.0      0         +8.5               0     13014
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst

@@ -80,7 +80,9 @@ south edge, where every east to west wire now passes.
 Through the flow, from its own reports on extracted routes, and from the
 sign-off runs (``signoff run signoff/issue_engine.toml --only
 slack,electrical,clocks --out build/signoff/issue_engine.s2_timing`` on
-run 2, and the whole run before):
+run 2, and the whole run before). The routing check alone
+(``--only routing --out build/signoff/issue_engine.s2_routing``) passed on
+run 2 as well:
 
 ==================================  ======================  ======================
 Figure                              Before                  Run 2
