@@ -30,6 +30,38 @@ set eco_rounds 3
 # are freed while slew is counted and repaired.
 set free_ports [expr {[info exists slew_repair_ports] ? $slew_repair_ports : {}}]
 
+# Shorts that a round leaves
+# The engine's third round left five shorts by the context SRAM's corner,
+# where the round's new cells crowd the wires round the SRAM. The nets of
+# each marker lose their wires and are routed again, twice at most.
+proc reroute_marked_nets {report route_layers} {
+    set block [ord::get_db_block]
+    for {set pass 1} {$pass <= 2 && [router_markers $report]} {incr pass} {
+        set names {}
+        set channel [open $report]
+        while {[gets $channel line] >= 0} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                lappend names $name
+            }
+        }
+        close $channel
+        global_route -start_incremental
+        set cleared 0
+        foreach name [lsort -unique $names] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        global_route -end_incremental
+        puts "eco: pass $pass, [router_markers $report] router markers, $cleared nets routed again"
+        detailed_route -output_drc $report \
+            -bottom_routing_layer [lindex [split $route_layers -] 0] \
+            -top_routing_layer [lindex [split $route_layers -] 1] -verbose 1
+    }
+}
+
 set rounds 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     extract_parasitics -for_timing -allow_connection_faults
@@ -65,6 +97,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     detailed_route -output_drc $results/reports/eco_drc.rpt \
         -bottom_routing_layer [lindex [split $route_layers -] 0] \
         -top_routing_layer [lindex [split $route_layers -] 1] -verbose 1
+    reroute_marked_nets $results/reports/eco_drc.rpt $route_layers
     write_db $results/eco.odb
     incr rounds
 }
