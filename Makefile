@@ -63,9 +63,8 @@ include tools/synth.mk
 layout: $(if $(wildcard tools/pnr.mk),$(addprefix layout-,$(LEVELS))) \
 	$(if $(wildcard tools/route.mk),route) $(if $(wildcard tools/top.mk),build/lupine_iob/assembled.gds)
 
-# CI takes the top as far as its flow passes in the committed state: the clock tree until the top's global
-# route closes (it failed once on congestion under bank 1 at the south edge), then its assembled GDS.
-CI_TOP_STAGE ?= build/lupine_iob/cts.odb
+# CI takes the top through detailed routing to its assembled GDS.
+CI_TOP_STAGE ?= build/lupine_iob/assembled.gds
 ci_layout = $(if $(wildcard tools/pnr.mk),$(addprefix layout-,$(LEVELS))) \
 	$(if $(wildcard tools/route.mk),route) $(if $(wildcard tools/top.mk),$(CI_TOP_STAGE))
 
