@@ -25,7 +25,7 @@ $(TOP)/route.sha: FORCE $(TOP)/cts.odb
 $(TOP)/route.odb: $(TOP)/route.sha
 	$(call pnr_run,lupine_iob,flow/lupine_iob/route.tcl,START_DB=$(TOP)/cts.odb HTREE_ROUTING_HOOK=tools/htree_routing.tcl,route)
 	tr '\n' ' ' < $(TOP)/reports/global_repaired_summary.rpt; echo
-	cat $(TOP)/reports/route_summary.rpt
+	$(call route_markers,lupine_iob,route_summary)
 
 # Tap tuning on extracted wires: faster Vt for the latest branches
 $(TOP)/tune.sha: FORCE $(TOP)/route.odb
@@ -42,6 +42,7 @@ $(TOP)/eco.sha: FORCE $(TOP)/route.odb $(TOP)/tune_swaps.txt
 $(TOP)/eco.odb: $(TOP)/eco.sha
 	$(call pnr_run,lupine_iob,flow/lupine_iob/eco.tcl,START_DB=$(TOP)/route.odb TUNE_SWAPS=$(TOP)/tune_swaps.txt,eco)
 	grep -h '^eco: ' $(TOP)/logs/eco.log
+	$(call route_markers,lupine_iob,eco_summary)
 
 # Fillers, final views and parasitics, timing on extracted wires
 $(TOP)/final.sha: FORCE $(TOP)/eco.odb $(TOP)/tune_swaps.txt
