@@ -1133,16 +1133,22 @@ abuts the core edge or another macro, or has at least 14 um of rows beside
 it, because narrower rows get no tap cells.
 
 In the bank the eight payload SRAMs stand in two rows of four from the west
-edge. In each row they face each other in pairs across a 20.034 um channel
-of logic (a mirrored macro, the channel, a plain macro), and the two pairs
-stand back to back, so a channel serves two SRAMs and is one macro deep.
+edge. In each row they face each other in pairs across a channel of logic
+about 20 um wide (a mirrored macro, the channel, a plain macro), and the two
+pairs stand back to back, one site (64 nm) apart, so a channel serves two
+SRAMs and is one macro deep. The SRAM east of a channel moves east until
+the channel's rows cross a pair of power straps, since rows that end short
+of a strap pair are fed from one side only. That widens the second channel
+of each row to 20.96 um, and the first stays at 20.03 um. M5 is blocked
+along each payload SRAM's pin edge, where vias into the pins otherwise
+reached the ends of the SRAM's supply bars.
 SRAMs 0 to 3 (beat 0) are flush with the south edge. SRAMs 4 to 7 (beat 1)
 stand below a band of rows 14.58 um high along the north edge, which holds
 the mesh input registers, so their channels take write data from above and
 give read data below. About 36 um of rows separate the two macro rows. The
 address SRAM closes the south row, back to back with the last payload SRAM
-and facing east toward the engine bus that its read data feeds, and 22 um of
-rows stay east of it. The record of the bank's payload rows gives the
+and facing east toward the engine bus that its read data feeds, and about
+21 um of rows stay east of it. The record of the bank's payload rows gives the
 placements that chose this layout. With the north row flush with the north
 edge, both data streams had to pass each channel's one mouth, and the route
 overflowed by 2,844 tracks, against 117 with the band and 20 um channels.
