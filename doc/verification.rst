@@ -269,6 +269,42 @@ Lone second beat not counted           ``clk_reset``  ``CNT_TAIL_DROPPED`` reads
 ``ID`` register changed                ``registers``  Register ``0x0000`` reads ``0x4C490002``
 =====================================  =============  ==============================================
 
+Sweep bench
+-----------
+
+``tests/cases/lupine_iob_sweep_tb.sv`` is the top's extra bench in the
+sign-off configuration, so coverage and mutants at the top count it beside
+``lupine_tb``. It drives the same ports with its own models and checks, in
+five runs:
+
+==========  ==============================================================
+Run         What it checks
+==========  ==============================================================
+``queues``  Two stores to every queue from every bank. The second waits
+            for the first, so every queue's tail entry is written and
+            followed, and every accepted write is covered by a doorbell
+            within five age periods plus five beats for each queue.
+``slots``   Every slot of every bank filled and freed, with completions
+            held until the banks are full, and every response channel.
+``urgent``  Writes take every beat while one queue (169) builds a count,
+            and its doorbell must come as an urgent one, no sooner than
+            four age periods after the accept.
+``pick``    After a retry in bank 1, two slots retried one cycle apart go
+            out in round-robin order.
+``spare``   An ordinary doorbell of another queue waits at the head while
+            the port is full, and queue 169's doorbell, read before it
+            turned urgent, must still go within its bound (714 cycles).
+==========  ==============================================================
+
+Every run also checks that ``fab_link`` is not high before the sixth
+``clk`` edge after ``rst_n`` rises (two edges in the top's synchronizer,
+two more to a partition's reset, and one for the engine's ``fab_link``
+flop). The ``spare`` run found a fault in
+the engine's doorbell staging: a spare entry read before its queue turned
+urgent never took that urgency, and its doorbell waited 854 cycles. The
+staging now takes the urgency from the search, and the run passes at 599
+cycles.
+
 Four-state check
 ----------------
 
@@ -291,8 +327,9 @@ What the bench does not check
   that no issue lookup waits at the workload (the review's R2 assertion).
   From the ports the bench checks only that register accesses finish during
   traffic and that every write carries its own context.
-* That urgent doorbells go out at most once in every five beats, and
-  doorbells forced by a count of 128.
+* That urgent doorbells take at most one beat in five, and doorbells
+  forced by a count of 128. The sweep bench bounds only an urgent
+  doorbell's wait.
 * The order of statuses between queues, which is free.
 * Scan and test mode, which stay low in every run.
 * The workload window is 2,000 cycles, not the 10,000 of the Lupine-IOB
