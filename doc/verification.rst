@@ -297,9 +297,8 @@ Run         What it checks
 ==========  ==============================================================
 
 Every run also checks that ``fab_link`` is not high before the sixth
-``clk`` edge after ``rst_n`` rises (two edges in the top's synchronizer,
-two more to a partition's reset, and one for the engine's ``fab_link``
-flop). The ``spare`` run found a fault in
+``clk`` edge after ``rst_n`` rises, which the reset release stages of the
+Lupine-IOB specification (Resets) give. The ``spare`` run found a fault in
 the engine's doorbell staging: a spare entry read before its queue turned
 urgent never took that urgency, and its doorbell waited 854 cycles. The
 staging now takes the urgency from the search, and the run passes at 599
