@@ -72,7 +72,9 @@ proc trim_hold_padding {faster_cells hold_margin} {
     }
     return [lsort -unique $trimmed]
 }
-set trimmed [trim_hold_padding $faster_cells 5]
+# The margin covers the 10 ps by which this session's hold at FF read
+# better than sign-off's on the mesh inputs.
+set trimmed [trim_hold_padding $faster_cells 15]
 foreach name $trimmed {
     foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
         set net [$iterm getNet]
