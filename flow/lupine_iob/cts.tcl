@@ -14,6 +14,44 @@ set_routing_layers -signal $route_layers -clock $clock_layers
 
 source $flow_dir/port_buffers.tcl
 
+# test_mode along the south band
+# test_mode reaches every partition at its south edge and crosses the whole
+# strip, 670 um from its west pin, which the design repair leaves alone
+# (1.9 to 2.5 ns of slew at the far banks). A repeater under each load, in
+# the south band's rows, drives that load and the next repeater to the
+# east.
+proc chain_along_south_band {net_name cell name} {
+    set net [[ord::get_db_block] findNet $net_name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [$iterm getInst] [[$iterm getMTerm] getName]]
+        }
+    }
+    set next ""
+    set placed 0
+    foreach load [lsort -real -decreasing -index 0 $loads] {
+        lassign $load x inst pin
+        set pins [list [get_pins [$inst getName]/$pin]]
+        if {$next ne ""} {
+            lappend pins [get_pins $next/A]
+        }
+        set repeater [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x 1.0] \
+            -buffer_name $name -net_name $name]
+        set next [get_full_name $repeater]
+        incr placed
+    }
+    puts "cts: $placed repeaters along the south band on $net_name"
+}
+set test_mode_net [[[[ord::get_db_block] findBTerm test_mode] getNet] getName]
+foreach iterm [[[ord::get_db_block] findNet $test_mode_net] getITerms] {
+    if {[string match port_buffer* [[$iterm getInst] getName]]} {
+        set test_mode_net [[[[$iterm getInst] findITerm Y] getNet] getName]
+    }
+}
+chain_along_south_band $test_mode_net BUFx4_ASAP7_75t_R test_mode_repeater
+
 # Reset release into the clk synchronizer
 # In shift mode the tester's rst_n is timed against clk, and its release
 # reached the synchronizer's clear pins 60 ps inside the removal window at
