@@ -61,29 +61,26 @@ proc join_fences {} {
         }
     }
     puts "fences: $joined new cells joined the fence they stand in"
-    join_buffers $regions
+    join_clock_buffers $regions
 }
 
-# The tree builder and the timing repair legalize their buffers as they
-# place them, which pushes a buffer out of the fence of its loads to the
-# channel at either end, up to 120 um away (a leaf of a mesh adapter's
-# tree, or a scan_en buffer of a station). A buffer outside every fence
-# whose loads lie mostly in one fence is moved to their centre and joins
-# that fence.
-proc join_buffers {regions} {
+# The tree builder legalizes its buffers as it places them, which pushes a
+# leaf buffer out of its fence to the channel at either end, up to 60 um
+# from its flops. A clock buffer outside every fence whose sinks lie mostly
+# in one fence is moved to their centre and joins that fence.
+proc join_clock_buffers {regions} {
     set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
-        # The H-tree's own buffers and the port buffers keep their places
-        if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [regexp {^(htree_|port_buffer)} [$inst getName]]} continue
+        if {[$inst getRegion] ne "NULL" || [$inst isFixed]} continue
         set net NULL
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} {
                 set net [$iterm getNet]
             }
         }
-        if {$net eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
 
-        # Loads by fence
+        # Sinks by fence
         set sinks 0
         array unset members
         foreach iterm [$net getITerms] {
@@ -111,7 +108,7 @@ proc join_buffers {regions} {
             incr moved
         }
     }
-    puts "fences: $moved buffers moved into the fence of their loads"
+    puts "fences: $moved clock buffers moved into the fence of their sinks"
 }
 
 # Clock arrival at each partition's clock pin, late at the slow corner and

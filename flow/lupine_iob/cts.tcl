@@ -111,14 +111,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Design repair on the placement estimate
-# On the global route the router's repair takes back every buffer, once
-# hold buffers fill the fences (RSZ-9988), so slew is repaired here with a
-# margin for the routes. The test controls are held by case analysis,
-# which hides their trees from the repair, so they are freed for it:
-# test_mode crosses the whole strip and scan_en reaches every scan flop.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 30
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+# On the global route the router's repair takes back every buffer, since
+# some of them would stand over the partitions, where there are no rows
+# (RSZ-9988), so slew is repaired here with a margin for the routes.
+repair_design -case_ports -slew_margin 20
 join_fences
 detailed_placement
 estimate_parasitics -placement
