@@ -66,23 +66,8 @@ proc join_fences {} {
 
 # The tree builder legalizes its buffers as it places them, which pushes a
 # leaf buffer out of its fence to the channel at either end, up to 60 um
-# from its flops, and the repair does the same to the scan_en buffers of the
-# stations (up to 120 um). A clock or scan_en buffer outside every fence
-# whose sinks lie mostly in one fence is moved to their centre and joins
-# that fence.
-proc drives_scan_enables {net} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            if {[[$iterm getMTerm] getName] ne "SE"} {
-                return 0
-            }
-            incr loads
-        }
-    }
-    expr {$loads > 0}
-}
-
+# from its flops. A clock buffer outside every fence whose sinks lie mostly
+# in one fence is moved to their centre and joins that fence.
 proc join_clock_buffers {regions} {
     set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -93,7 +78,7 @@ proc join_clock_buffers {regions} {
                 set net [$iterm getNet]
             }
         }
-        if {$net eq "NULL" || ([$net getSigType] ne "CLOCK" && ![drives_scan_enables $net])} continue
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
 
         # Sinks by fence
         set sinks 0
@@ -123,7 +108,7 @@ proc join_clock_buffers {regions} {
             incr moved
         }
     }
-    puts "fences: $moved clock and scan_en buffers moved into the fence of their sinks"
+    puts "fences: $moved clock buffers moved into the fence of their sinks"
 }
 
 # Clock arrival at each partition's clock pin, late at the slow corner and
