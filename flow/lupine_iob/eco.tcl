@@ -33,6 +33,12 @@ extract_parasitics -for_timing -allow_connection_faults
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 file mkdir $results/reports
 global_route -start_incremental
+
+# Setup on the paths that miss, then hold
+# The routed top's own registers can miss too: the control registers'
+# counters into their read data crossed two zones on long repair buffers
+# (-79.3 ps at SS in sign-off).
+repair_timing -setup -skip_pin_swap -few_cells
 if {[sta::worst_slack -min] < 0} {
     repair_timing -hold -skip_pin_swap -hold_margin 5
 }
