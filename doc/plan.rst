@@ -41,19 +41,19 @@ are kept beside them for comparison.
      - 8 ``sram_2p_128x64`` (payload), 1 ``sram_1p_128x64`` (address)
    * - ``issue_engine``
      - ``issue_engine``, ``u_engine``
-     - 57,964
+     - 57,877
      - 42,000
      - 1 ``sram_1p_256x64`` (queue contexts)
    * - ``lupine_iob``
      - the top, with its own logic
-     - 13,859
+     - 14,482
      - 23,000
      - none
 
-That is 186,111 cells and 37 macros in all, about two thirds of the 285,000
+That is 186,647 cells and 37 macros in all, about two thirds of the 285,000
 that the plan estimated. The bank came out at about half its estimate. The
 engine is about 40% over, because its per-queue doorbell state and its
-outstanding-tag table are flops, and flops make up 20,879 of its 57,964
+outstanding-tag table are flops, and flops make up 20,879 of its 57,877
 cells. After placement, the clock tree, hold repair and routing, the flow's
 final reports count 36,315 cells in the bank (run "bank 2" in the runs
 table) and 79,000 in the engine (run "engine 2").
@@ -494,7 +494,7 @@ that comes nearest to the estimate, and any smaller value would move
 further away. Nothing was added to the bank to reach its estimated size.
 128 slots also hold the workload's peak of 112 live stores per bank and
 take random traffic to within a few percent of the target. Every level fits
-the sign-off machine at this size (the engine, the largest level, has 57,964
+the sign-off machine at this size (the engine, the largest level, has 57,877
 cells). No level overrides the parameter.
 
 Fabric port beat budget
