@@ -61,6 +61,17 @@ Run                                         Level         Stage      WNS (ps)  T
 `issue_engine_ingress`_ run 1               issue_engine  route      +1.4      0         +6.3     144       0     12905
 `issue_engine_ingress`_ run 2               issue_engine  route      +2.6      0         +9.3     150       0     13014
 `issue_engine_ingress`_ sign-off            issue_engine  sign-off   +4.0      0         +8.5               0     13014
+`lupine_iob_signoff`_ run 1                 lupine_iob    sign-off   -10.7     -184.6    +5.5               0
+`lupine_iob_signoff`_ run 2                 lupine_iob    sign-off   -7.6      -25.0     -5.0               0
+`lupine_iob_signoff`_ run 3                 lupine_iob    sign-off   -43.6     -240.3    -6.0               0
+`lupine_iob_signoff`_ run 4                 lupine_iob    global     -279.0    -24517.9  +9.7               510
+`lupine_iob_signoff`_ run 5                 lupine_iob    sign-off   -7.5      -17.1     -6.2               0
+`lupine_iob_signoff`_ run 6                 lupine_iob    sign-off   -253.4    -471.3    met                0
+`lupine_iob_signoff`_ bank rebuilt          slot_bank     sign-off   +0.9      0         +12.6              0
+`lupine_iob_signoff`_ engine rebuilt        issue_engine  sign-off   +7.4      0         +7.1               0
+`lupine_iob_signoff`_ rebuilt               lupine_iob    sign-off   -79.3     -846.4    +4.3               0     3976
+`lupine_iob_signoff`_ ECO setup             lupine_iob    sign-off   -39.5     -325.8    +4.3               0
+`lupine_iob_signoff`_ whole run             lupine_iob    sign-off   -39.5     -325.8    +4.3               0     3971
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst
@@ -73,3 +84,4 @@ Run                                         Level         Stage      WNS (ps)  T
 .. _issue_engine_signoff: issue_engine_signoff.rst
 .. _slot_bank_layout_fixes: slot_bank_layout_fixes.rst
 .. _issue_engine_ingress: issue_engine_ingress.rst
+.. _lupine_iob_signoff: lupine_iob_signoff.rst
