@@ -1010,6 +1010,15 @@ away (runs c and d of the top's first placement record). Without one the
 control registers settle in the north band over the engine (run f of the
 same record).
 
+A cell that the flow adds stands outside every fence unless it joins one,
+and the legalizer then keeps it out. A clock tree buffer whose sinks lie
+mostly in one fence joins that fence at their centre, because the mesh
+adapters' leaf buffers otherwise stood in the channels at the ends of their
+bands, up to 55 um from their flops, and broke the clock-pin slew limit
+(top's sign-off record). Every top port that meets a partition pin gets a
+buffer at the pin, and ``test_mode`` gets a repeater under each of its
+loads in the south band's rows, since it crosses the whole strip.
+
 The control registers are still hundreds of microns from the far banks and,
 in the routed top, from the engine's context port. Flat timing of the first
 routed top missed by 248.5 ps from the engine's context response into the
