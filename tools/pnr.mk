@@ -16,7 +16,7 @@ pnr_abstract_libs = $(foreach partition,$(partitions_of_$(1)),$(foreach corner,$
 # Settings for one laypnr session of a level
 pnr_env = DESIGN=$(1) RESULTS_DIR=build/$(1) BUILD_DIR=build PLATFORM_DIR=$(PNR_PLATFORM) \
 	THREADS=$(PNR_THREADS) LIB_DIR=$(LIB_DIR) NETLIST=build/$(1)/synth/synth.v \
-	SDC=constraints/$(1).func.sdc PARTITIONS="$(partitions_of_$(1))"
+	SDC=constraints/$(1).func.sdc PARTITIONS="$(partitions_of_$(1))" REPAIR_OPTIONS_HOOK=tools/repair_options.tcl
 
 # A stage fails on laypnr's exit code, and also on an error line in its log.
 define pnr_run

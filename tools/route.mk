@@ -1,6 +1,6 @@
 # Clock tree, routing, fill, GDS and partition views of the partitions with laypnr, included by the Makefile after pnr.mk
 
-route_common = flow/macro_tracks.tcl flow/port_buffers.tcl flow/corners.tcl flow/clock_tree.tcl flow/stage_reports.tcl flow/common/reports.tcl flow/common/pins.tcl
+route_common = tools/repair_options.tcl flow/macro_tracks.tcl flow/port_buffers.tcl flow/corners.tcl flow/clock_tree.tcl flow/stage_reports.tcl flow/common/reports.tcl flow/common/pins.tcl
 route_settings = constraints/$(1).func.sdc flow/$(1)/setup.tcl flow/route_settings.tcl
 route_lefs = $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
