@@ -7,6 +7,13 @@ set flow_dir [file dirname [file normalize [info script]]]
 
 set_thread_count $::env(THREADS)
 
+# Repair options of the layout tool's own, empty without its hook
+set repair_setup_options {}
+set repair_design_port_options {}
+if {[info exists ::env(REPAIR_OPTIONS_HOOK)]} {
+    source $::env(REPAIR_OPTIONS_HOOK)
+}
+
 # Technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

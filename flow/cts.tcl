@@ -53,7 +53,7 @@ set_propagated_clock [all_clocks]
 # Setup repair leaves the tree alone, because the partitions' insertion is
 # matched and flops are never clocked late for hold. It changes only the
 # cells of failing paths, rather than resizing every cell for area.
-repair_timing -setup -skip_pin_swap -skip_last_gasp -few_cells -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -skip_last_gasp {*}$repair_setup_options -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 set_dont_use $hold_delay_cells

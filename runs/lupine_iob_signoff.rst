@@ -52,7 +52,7 @@ buffers only the port's own net. A repeater now stands in the south band's
 rows under each load of the net, driving that load and the next repeater.
 
 Design repair on the global route is taken back whole by the router
-(RSZ-9988, the rows have no places for its cells), in every top build that
+for want of rows for its cells, in every top build that
 ``runs/`` records, so the top's slew was repaired only at placement. It is
 now also repaired after the clock tree on the placement estimate, with a
 20% margin.
@@ -121,7 +121,7 @@ issue_engine  +7.4 ps   +7.1    1 slew pin (415 ps), port       pass
 The top built on them with run 5's flow missed setup by 79.3 ps on 80
 endpoints, the worst on the control registers' counters into their read
 data, which crossed two zones on long repair buffers, and on mesh inputs.
-Its ECO now repairs setup on the failing paths (``-few_cells``) before hold,
+Its ECO now repairs setup, changing only cells of the failing paths, before hold,
 which took it to -39.5 ps on 37 endpoints with hold met. LVS passes with the
 mirrored banks in place. DRC finds the top grid's via stacks from its M5
 straps to M8: their M6 pads take the M8 strap's 1.6 um height (M6.W.2, 674

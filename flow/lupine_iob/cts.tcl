@@ -111,10 +111,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Design repair on the placement estimate
-# On the global route the router's repair takes back every buffer, since
-# some of them would stand over the partitions, where there are no rows
-# (RSZ-9988), so slew is repaired here with a margin for the routes.
-repair_design -case_ports -slew_margin 20
+# On the global route the router's repair is taken back whole, since some
+# of its buffers would stand over the partitions, where there are no rows,
+# so slew is repaired here with a margin for the routes.
+repair_design {*}$repair_design_port_options -slew_margin 20
 join_fences
 detailed_placement
 estimate_parasitics -placement

@@ -38,7 +38,7 @@ global_route -start_incremental
 # The routed top's own registers can miss too: the control registers'
 # counters into their read data crossed two zones on long repair buffers
 # (-79.3 ps at SS in sign-off).
-repair_timing -setup -skip_pin_swap -few_cells
+repair_timing -setup -skip_pin_swap {*}$repair_setup_options
 if {[sta::worst_slack -min] < 0} {
     repair_timing -hold -skip_pin_swap -hold_margin 5
 }

@@ -49,7 +49,7 @@ if {$routed_views} {
 # Boundary hold closes at FF under OCV. Timing is repaired only against
 # views that carry their trees: a placed view's clock pin loads every flop
 # of the partition, which puts its flops 1.5 ns late.
-repair_design -case_ports
+repair_design {*}$repair_design_port_options
 if {$routed_views} {
     repair_timing -setup -skip_pin_swap
     repair_timing -hold -skip_pin_swap -hold_margin 5
