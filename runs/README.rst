@@ -72,6 +72,7 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_signoff`_ rebuilt               lupine_iob    sign-off   -79.3     -846.4    +4.3               0     3976
 `lupine_iob_signoff`_ ECO setup             lupine_iob    sign-off   -39.5     -325.8    +4.3               0
 `lupine_iob_signoff`_ whole run             lupine_iob    sign-off   -39.5     -325.8    +4.3               0     3971
+`slot_bank_layout_fixes`_ whole run         slot_bank     sign-off   +0.9      0         +12.6              0     6264
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst

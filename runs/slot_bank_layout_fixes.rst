@@ -152,6 +152,33 @@ Open points
   the share of the M5 blockage (pins reached on M4 alone) from that of the
   moved SRAM.
 * Function, logic and project checks (gatesim, equiv, rtl, structure,
-  mutants and the rest) were not run on the new netlist.
-* The bank's views changed (insertion, pin timing), and the top has not
-  been rebuilt on them.
+  mutants and the rest) were not run on the new netlist at this point; the
+  whole run below ran them.
+* The bank's views changed (insertion, pin timing), and the top was rebuilt
+  on them later (the top's sign-off record).
+
+Whole run
+---------
+
+The engine was then rebuilt on the doorbell fix, and the bank's clock tree
+followed its new insertion, with every stage from the tree on redone. The
+bank's whole sign-off run on that layout (``signoff run
+signoff/slot_bank.toml --record`` on commit e02e5db, four cores, 22 minutes)
+passed every check:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS slot_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +0.9 ps and hold +12.6 ps, 75.0 mW at the workload, static drop
+0.373% on VDD and 0.353% on VSS, 100% of lines and branches, 30 of 30 and
+20 of 20 mutants. The run wrote the bank's figures to ``runs/signoff.csv``.
+The layout scripts were changed after this run only to take the layout
+tool's own repair options from a hook in ``tools/``; the bank's ECO stage,
+run again with the hook, gave the same figures.
