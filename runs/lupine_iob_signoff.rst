@@ -71,8 +71,9 @@ Run    Change                                        Setup     Hold    Slew     
        misses made faster where hold keeps 5 ps
 3      Test controls freed for that repair, 30%      -43.6     -6.0    491       pass         0
        margin; hold kept at 15 ps
-4      Every buffer outside a fence moved into the   (510 router markers, stopped at routing)
-       fence of its loads
+4      Every buffer outside a fence moved into the   -279.0    +9.7    --        --           0
+       fence of its loads (global route; 510 router
+       markers)
 5      Run 2 with the test_mode repeaters and the    -7.5      -6.2    479       pass         0
        15 ps hold margin
 6      Run 5 with scan_en buffers moved into their   -253.4    met     340       pass         0
