@@ -73,6 +73,7 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_signoff`_ ECO setup             lupine_iob    sign-off   -39.5     -325.8    +4.3               0
 `lupine_iob_signoff`_ whole run             lupine_iob    sign-off   -39.5     -325.8    +4.3               0     3971
 `slot_bank_layout_fixes`_ whole run         slot_bank     sign-off   +0.9      0         +12.6              0     6264
+`issue_engine_ingress`_ whole run           issue_engine  sign-off   +7.4      0         +7.1               0     13102
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst

@@ -123,3 +123,32 @@ Not run: no run took the fence alone through routing, so the share of
 each change in the result is not known. No whole sign-off run was made on
 run 2, so power, IR, DRC, LVS, equivalence and the netlist checks were not
 repeated. The bank and the top were not rebuilt on the new engine.
+
+Whole run on the doorbell fix
+-----------------------------
+
+The engine was then rebuilt from synthesis on the doorbell fix, with the
+same placement settings; its ECO left five shorts by the context SRAM's
+corner, which the ECO's new reroute of marked nets cleared. The engine's
+whole sign-off run on that layout (``signoff run signoff/issue_engine.toml
+--record`` on commit 4b898c7, four cores, 69 minutes) ended OPEN, with only
+its two listed rows failing:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   OPEN  clocks       9 of 10 items passed
+           fail port_skew/func/SS/clk: 0.054348 ns (at most 0.04165), u_contexts.u_response.q[4]$_DFF_P_/CLK
+                at 0.4031, mean 0.3487; 5 of 1704 port registers over
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF OPEN issue_engine (not signed off): 25 passed; open: clocks, electrical
+
+Setup +7.4 ps and hold +7.1 ps, 28.4 mW at the workload, static drop 0.252%
+on VDD and 0.225% on VSS, 100% of lines and branches, 28 of 30 and 19 of
+20 mutants. One pin is over the slew limit (415 ps at SS), left by the
+ECO's last round, and five port registers by the context SRAM sit 54.3 ps
+from the port registers' mean clock arrival, against 41.65 ps. The run
+wrote the engine's figures to ``runs/signoff.csv``.
