@@ -68,3 +68,8 @@ min = 999
 [[goal]]
 figure = "bench_dependent_write_cycles"
 max = 16
+
+# Outline frozen with the RTL: 694.17 x 129.06 um, from the utilization targets at the start
+[[goal]]
+figure = "die_area_um2"
+max = 89590

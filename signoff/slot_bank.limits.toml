@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline frozen with the RTL: 113.4 x 118.8 um, from the utilization targets at the start
+[[goal]]
+figure = "die_area_um2"
+max = 13472
