@@ -87,7 +87,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         read_constraints
         set_propagated_clock [all_clocks]
     }
-    repair_timing -setup -skip_pin_swap -skip_last_gasp {*}$repair_setup_options
+    repair_timing -setup -skip_pin_swap -skip_last_gasp {*}$repair_setup_options -setup_margin $eco_setup_margin
     unset_dont_use $hold_delay_cells
     repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
     set_dont_use $hold_delay_cells

@@ -23,7 +23,7 @@ set clock_max_slew 60
 set clock_cluster_diameter 20
 set clock_cluster_size 20
 # SRAMs that the tree must not cross, by level
-set clock_walls {issue_engine u_contexts.u_contexts.u_macro}
+set clock_walls {}
 
 # Insertion shared by both partition kinds
 # Both kinds are built to the same mean insertion at the slow corner, from
@@ -36,9 +36,13 @@ set clock_root_delays {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUF
 
 # Repair margins
 # Hold keeps 5 ps in hand for flat timing, where a partition's hold reads
-# a few ps worse than alone.
-set setup_margin 10
-set hold_margin 5
+# a few ps worse than alone. The ECO repairs setup to zero slack. A level
+# may keep larger margins in its own settings.
+foreach {name value} {setup_margin 10 hold_margin 5 eco_setup_margin 0} {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
 
 # Global route capacity kept back on each layer for the detailed router
 set layer_adjustments {M2-M5 0.20}

@@ -7,6 +7,7 @@ set route_layers M2-M5
 set context_master fakeram_256x64
 set macro_halo 0.54
 set min_tap_rows 14.0
+set context_north_rows 14.0
 
 # Scan: seven chains on clk
 set scan_groups {{clk 0 7}}
@@ -20,9 +21,12 @@ set port_register_fences {west {bank0_* bank1_*} east {bank2_* bank3_*}}
 set port_register_fence_depth 6.0
 set port_register_fence_reach 1.0
 
-# Signal nets over the context SRAM get a buffer round its south end
-set signal_wall u_contexts.u_contexts.u_macro
-set signal_wall_buffer BUFx4_ASAP7_75t_R
-
 # scan_en is held at 0 in functional mode, but sign-off judges its tree's slew
 set slew_repair_ports {scan_en}
+
+# Repair margins
+# The engine's timing view must meet the top's period under the top's own
+# derates, so the engine keeps slack of its own, in the ECO as well.
+set setup_margin 20
+set eco_setup_margin 15
+set hold_margin 10
