@@ -16,10 +16,6 @@ set_routing_layers -signal $route_layers -clock $clock_layers
 
 # Tree
 set detached [detach_macro_clocks]
-if {[dict exists $clock_walls $design]} {
-    split_clock_at_macro [dict get $clock_walls $design] [[[[ord::get_db_block] findBTerm clk] getNet] getName] \
-        $clock_root_buffer
-}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only \
     -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_size $clock_cluster_size

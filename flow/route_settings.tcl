@@ -22,8 +22,6 @@ set clock_max_slew 60
 # on its global route. Clusters are kept small for that.
 set clock_cluster_diameter 20
 set clock_cluster_size 20
-# SRAMs that the tree must not cross, by level
-set clock_walls {}
 
 # Insertion shared by both partition kinds
 # Both kinds are built to the same mean insertion at the slow corner, from
