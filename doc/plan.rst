@@ -1030,6 +1030,17 @@ between the two ends. A register access then takes two cycles more, the
 counters count a cycle later, and a configuration write reaches the
 partitions a cycle later (the runs record on the top's register stages).
 
+The control registers' local read multiplexer is split over two cycles as
+well. In the cycle after decode, the configuration registers and the event
+counters are each selected into a read register of their own, and the next
+cycle ORs the two into the read data and ends the access. The top's whole
+sign-off run missed setup by 39.5 ps from the decoded selects through the
+eleven-way multiplexer into the read data, because the counters settle next
+to their event stations and the read data next to the register crossing. A
+local access now takes one ``clk`` cycle more, which the four-phase
+handshake on the 4 ns ``reg_clk`` hides, and a write still takes effect in
+the cycle after decode.
+
 Partition sizes
 ~~~~~~~~~~~~~~~
 

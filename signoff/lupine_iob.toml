@@ -136,11 +136,6 @@ text = ["default: begin"]
 reason = "the slot state is reset to FREE and every transition names one of its six states, so the two spare codes are never reached"
 
 [[coverage.exclude]]
-module = "csr"
-text = ["default: begin"]
-reason = "the access phase is reset to IDLE and moves only between IDLE, EXECUTE and ENGINE, so its fourth code is never reached"
-
-[[coverage.exclude]]
 module = "reg_bridge"
 text = ["default: begin"]
 reason = "the bridge state is reset to IDLE and moves only between IDLE, BUSY and ACKED, so its fourth code is never reached"

@@ -1,8 +1,9 @@
 // Control and status registers on clk.
 // One access at a time arrives from the register port crossing. Registers
-// kept here are read or written in the cycle after decode, while QCTL and
-// context accesses are passed to the issue engine and held there until it
-// answers. The event counters run from registered partition pulses.
+// kept here are written in the cycle after decode and read over the two
+// cycles after it, while QCTL and context accesses are passed to the issue
+// engine and held there until it answers. The event counters run from
+// registered partition pulses.
 module csr (
     input  wire        clk,
     input  wire        rst_n,
@@ -48,6 +49,7 @@ module csr (
     localparam [1:0] IDLE    = 2'd0;
     localparam [1:0] EXECUTE = 2'd1;
     localparam [1:0] ENGINE  = 2'd2;
+    localparam [1:0] FINISH  = 2'd3;
 
     reg  [1:0]  phase;
     reg  [31:0] ctx_high;
@@ -74,7 +76,10 @@ module csr (
     wire [3:0]  low_index;
     wire        to_engine;
     wire        local_write;
-    wire [31:0] local_rdata;
+    wire [31:0] config_rdata;
+    wire [31:0] counter_rdata;
+    reg  [31:0] config_read;
+    reg  [31:0] counter_read;
     wire [31:0] engine_rdata;
 
     // Address decode
@@ -124,8 +129,7 @@ module csr (
                         ctx_req_valid <= 1'b1;
                         phase <= ENGINE;
                     end else begin
-                        access_done <= 1'b1;
-                        phase <= IDLE;
+                        phase <= FINISH;
                     end
                 end
                 ENGINE: begin
@@ -135,8 +139,8 @@ module csr (
                         phase <= IDLE;
                     end
                 end
-                default: begin
-                    ctx_req_valid <= 1'b0;
+                FINISH: begin
+                    access_done <= 1'b1;
                     phase <= IDLE;
                 end
             endcase
@@ -244,23 +248,33 @@ module csr (
     );
 
     // Read data
-    assign local_rdata = ({32{hit_id}} & ID_VALUE)
-                       | ({32{hit_window}} & cfg_window)
-                       | ({32{hit_retry}} & {16'd0, cfg_backoff, 4'd0, cfg_retry_limit})
-                       | ({32{hit_batch}} & {16'd0, cfg_age_period})
-                       | ({32{hit_ctx_high}} & ctx_high)
-                       | ({32{hit_counter[0]}} & cnt_accepted)
-                       | ({32{hit_counter[1]}} & cnt_retried)
-                       | ({32{hit_counter[2]}} & cnt_doorbells)
-                       | ({32{hit_counter[3]}} & cnt_cpl_dropped)
-                       | ({32{hit_counter[4]}} & cnt_tail_dropped)
-                       | ({32{hit_counter[5]}} & cnt_rejected);
+    // The local read multiplexer is split over two cycles, because the
+    // counters and the read data register end up far apart in the top.
+    assign config_rdata = ({32{hit_id}} & ID_VALUE)
+                        | ({32{hit_window}} & cfg_window)
+                        | ({32{hit_retry}} & {16'd0, cfg_backoff, 4'd0, cfg_retry_limit})
+                        | ({32{hit_batch}} & {16'd0, cfg_age_period})
+                        | ({32{hit_ctx_high}} & ctx_high);
+
+    assign counter_rdata = ({32{hit_counter[0]}} & cnt_accepted)
+                         | ({32{hit_counter[1]}} & cnt_retried)
+                         | ({32{hit_counter[2]}} & cnt_doorbells)
+                         | ({32{hit_counter[3]}} & cnt_cpl_dropped)
+                         | ({32{hit_counter[4]}} & cnt_tail_dropped)
+                         | ({32{hit_counter[5]}} & cnt_rejected);
+
+    always @(posedge clk) begin
+        if (phase == EXECUTE) begin
+            config_read <= config_rdata;
+            counter_read <= counter_rdata;
+        end
+    end
 
     assign engine_rdata = hit_ctx_hi ? ctx_rsp_rdata[63:32] : (hit_qctl ? {24'd0, ctx_rsp_rdata[7:0]} : ctx_rsp_rdata[31:0]);
 
     always @(posedge clk) begin
-        if ((phase == EXECUTE) && !to_engine) begin
-            access_rdata <= access_write ? 32'd0 : local_rdata;
+        if (phase == FINISH) begin
+            access_rdata <= access_write ? 32'd0 : (config_read | counter_read);
         end else if ((phase == ENGINE) && ctx_rsp_valid) begin
             access_rdata <= access_write ? 32'd0 : engine_rdata;
         end
