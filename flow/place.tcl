@@ -6,6 +6,7 @@ source $flow_dir/common/partition_plan.tcl
 source $flow_dir/common/pins.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/reports.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/$design/setup.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -78,6 +79,9 @@ check_unstitched
 
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $density
+
+# Spare cells, after the chains are stitched so that their flops stay out
+place_spare_cells $spare_clusters $results/reports/spares.rpt
 
 # Signal nets round a wall macro
 # The estimates draw a net straight over a macro that no routing layer

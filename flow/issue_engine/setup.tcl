@@ -15,6 +15,9 @@ set sync_pattern {sync.*meta}
 # Placement density over the free rows, above their fill at the start
 set density_margin 0.10
 
+# Spare cell clusters for metal-only ECOs, eight cells each
+set spare_clusters 16
+
 # Bank port registers fenced along their own edges, clear of the context SRAM
 set port_register_fences {west {bank0_* bank1_*} east {bank2_* bank3_*}}
 set port_register_fence_depth 6.0

@@ -17,6 +17,9 @@ set sync_pattern {sync.*meta}
 # The top's cells sit in fences, so density follows the free rows
 set density_margin 0.25
 
+# Spare cell clusters for metal-only ECOs, eight cells each
+set spare_clusters 24
+
 # Wire estimates on M6 and M7, the only layers over the partitions, which
 # the top's long nets must use, in place of the average of all layers
 set_wire_rc -signal -layers {M6 M7}

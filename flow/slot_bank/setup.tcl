@@ -17,6 +17,9 @@ set sync_pattern {sync.*meta}
 # Placement density over the free rows, above their fill at the start
 set density_margin 0.10
 
+# Spare cell clusters for metal-only ECOs, eight cells each
+set spare_clusters 12
+
 # The scan_en tree is repaired for slew on extracted wires, although case
 # analysis holds it in functional mode, because sign-off judges its slew
 set slew_repair_ports {scan_en}
