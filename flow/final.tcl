@@ -32,3 +32,12 @@ extract_parasitics -allow_connection_faults
 write_spef $results/final.spef
 read_spef $results/final.spef
 write_stage_reports final
+
+# Worst setup and hold slack at each corner, for the slack check
+set summary [open $results/reports/final_summary.rpt a]
+foreach scene [sta::scenes] {
+    set corner [string tolower [$scene name]]
+    puts $summary [format "wns_ps_%s %.1f" $corner [sta::worst_slack -corner [$scene name] -max]]
+    puts $summary [format "hold_wns_ps_%s %.1f" $corner [sta::worst_slack -corner [$scene name] -min]]
+}
+close $summary
