@@ -96,3 +96,30 @@ $(foreach partition,$(PARTITIONS),$(eval $(call route_rules,$(partition))))
 
 route: $(addprefix route-,$(PARTITIONS))
 .PHONY: route
+
+# Final slack at every corner that the final stage times, against the pending
+# list, and the check's runs on two copies of the summary: one with a hold miss
+# at FF, and one without the setup figure at SS
+define final_slack_rules
+build/$(1)/checks/final_slack: build/$(1)/final.odb checks/final_slack.py $(wildcard signoff/pending)
+	mkdir -p $$(dir $$@)
+	python3 checks/final_slack.py --level $(1) --corners $(2) > $$@.txt || { cat $$@.txt; exit 1; }
+	cat $$@.txt
+	touch $$@
+
+build/$(1)/checks/final_slack_selftest: build/$(1)/checks/final_slack
+	awk '/^hold_wns_ps(_ff)? / {$$$$2 = "-1.0"} {print}' build/$(1)/reports/final_summary.rpt > build/$(1)/checks/hold_miss_summary.rpt
+	if python3 checks/final_slack.py --level $(1) --corners $(2) --summary build/$(1)/checks/hold_miss_summary.rpt \
+		--pending /dev/null > build/$(1)/checks/hold_miss.txt; then \
+		echo "the slack check passed a hold miss at FF"; exit 1; fi
+	grep -E '^MISS hold: -1.0 ps at FF$$$$' build/$(1)/checks/hold_miss.txt
+	grep -v '^wns_ps_ss ' build/$(1)/reports/final_summary.rpt > build/$(1)/checks/no_ss_summary.rpt
+	if python3 checks/final_slack.py --level $(1) --corners $(2) --summary build/$(1)/checks/no_ss_summary.rpt \
+		--pending /dev/null > build/$(1)/checks/no_ss.txt; then \
+		echo "the slack check passed a summary without its setup figure at SS"; exit 1; fi
+	grep -E '^MISS report: no setup figure at SS ' build/$(1)/checks/no_ss.txt
+	touch $$@
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call final_slack_rules,$(partition),$(PNR_CORNERS))))
+$(foreach partition,$(PARTITIONS),$(eval route-$(partition): build/$(partition)/checks/final_slack_selftest))

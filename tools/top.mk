@@ -166,3 +166,7 @@ top-checks: $(TOP)/checks/own_selftest flat-timing cell-shares scan-shift
 top-lupine_iob: $(TOP)/assembled.gds top-checks
 
 .PHONY: flat-timing cell-shares scan-shift top-checks top-lupine_iob
+
+# Final slack of the top at both corners that its final stage times, ahead of the merge
+$(eval $(call final_slack_rules,lupine_iob,SS FF))
+$(TOP)/assembled.gds: | $(TOP)/checks/final_slack_selftest
