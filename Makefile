@@ -134,3 +134,26 @@ signoff: all
 	$(MAKE) signoff-slot_bank
 	$(MAKE) signoff-issue_engine
 	$(MAKE) signoff-lupine_iob
+
+# Hand-off views of one build, with their manifest, in build/handoff/
+HANDOFF = build/handoff
+handoff_inputs = $(foreach partition,$(PARTITIONS),build/$(partition)/final.gds build/$(partition)/abstract/$(partition).lef \
+	$(foreach corner,ss tt ff,build/$(partition)/abstract/$(partition)_$(corner).lib)) \
+	build/lupine_iob/final.gds build/lupine_iob/assembled.gds \
+	$(foreach level,$(LEVELS),build/$(level)/final.v build/$(level)/final.def build/$(level)/final.spef \
+	constraints/$(level).func.sdc constraints/$(level).shift.sdc)
+
+# Collected afresh on every call, since the manifest records the commit and the state of the tree
+handoff: $(handoff_inputs) flow/handoff.py
+	python3 flow/handoff.py --build build --out $(HANDOFF) --layout-threads $(PNR_THREADS)
+
+# Outline, pin and scan chain tables of the integration notes, committed in doc/generated/
+integration_tables = $(addprefix doc/generated/,outline.rst pins.rst scan_chains.rst)
+
+$(integration_tables) &: $(foreach level,$(LEVELS),build/$(level)/final.def build/$(level)/reports/scan_chains.rpt) \
+	flow/integration_tables.py
+	python3 flow/integration_tables.py --build build --out doc/generated
+
+integration-tables: $(integration_tables)
+
+.PHONY: handoff integration-tables
