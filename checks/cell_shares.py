@@ -14,6 +14,7 @@ SLVT_LIMIT_PCT = 32.0
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 HOLD_NAME = re.compile(r"^hold\d+$")
+SPARE_NAME = re.compile(r"^spare_\d+_")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 MODULE = re.compile(r"^\s*module\s+(\w+)")
 
@@ -76,6 +77,11 @@ def tally(instances, sizes, modules, copies=1):
             raise NetlistError(f"no LEF size for {master}")
         area = sizes[master]
         vt = CELL.match(master).group(1)
+        # Spare cells are counted apart from the function
+        if SPARE_NAME.match(name):
+            counts["spare_cells"] += copies
+            counts["spare_area"] += copies * area
+            continue
         counts["cells"] += copies
         counts["area"] += copies * area
         counts[f"cells_{vt}"] += copies
@@ -140,6 +146,7 @@ def main():
           f"{flat['hold_area']:.1f} of {flat['area']:.1f} um2) {'PASS' if hold_pass else 'FAIL'}")
     print(f"slvt_share_pct {slvt_pct:.2f} (limit {SLVT_LIMIT_PCT}, {flat['cells_SL']} of {flat['cells']} cells) "
           f"{'PASS' if slvt_pass else 'FAIL'}")
+    print(f"spare_cells {flat['spare_cells']} ({flat['spare_area']:.1f} um2, outside the cell and area figures above)")
     print("shares: PASS" if hold_pass and slvt_pass else "shares: FAIL")
     return 0 if hold_pass and slvt_pass else 1
 

@@ -21,6 +21,7 @@ MACRO_HALO = 0.54
 SYNC_FIRST_STAGE = re.compile(r"sync.*meta")
 CLOCK_MIDPOINT_TOLERANCE = 2.0
 SRAMS = ("fakeregfile_128x64", "fakeram7_128x64", "fakeram_256x64")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 class Misses:
@@ -370,7 +371,9 @@ def check_chains(level, placed, misses):
                 return net
         return None
 
-    scan_flops = {name for name, component in components.items() if component[0].startswith("SDFH")}
+    # Spare flops stay off the chains, with every input tied low
+    spares = {name for name in components if SPARE.match(name)}
+    scan_flops = {name for name, component in components.items() if component[0].startswith("SDFH")} - spares
     seen = set()
     for index in CHAINS[level]:
         head = "scan_in[%d]" % index
