@@ -106,19 +106,54 @@ model:
 	model/murphi/run
 
 # Continuous integration
-# Levels run side by side with pinned threads. Each step is its own make call, so that it sees the files that the step before it made.
-# The mutant checks run one level at a time, because each holds two large proofs in memory.
+# The bench and then the mutant checks run beside the flow, whose levels run side by side.
+# Each step is its own make call, so that it sees the files that the step before it made.
+# The mutant checks run one level at a time, because the engine's and the top's each hold two large proofs
+# in memory, and the machine has room for one of them beside the flow's sessions only.
 CI_JOBS = 3
+ci_step = echo "ci: $(1) starts at $$(date +%T)"; /usr/bin/time -f "ci: $(1) took %e s, largest process %M kB" $(2)
+
 ci:
-	$(MAKE) -j$(CI_JOBS) bench
-	$(MAKE) -j1 mutants
-	$(MAKE) -j$(CI_JOBS) SYNTH_THREADS=4 synth
-	$(MAKE) -j$(CI_JOBS) $(ci_layout)
-	$(MAKE) -j$(CI_JOBS) early
-	$(MAKE) -j$(CI_JOBS) equivalence
+	$(MAKE) -j2 ci-checks ci-flow
+
+ci-checks:
+	$(call ci_step,bench,$(MAKE) -j$(CI_JOBS) bench)
+	$(call ci_step,mutants slot_bank,$(MAKE) mutants-slot_bank)
+	$(call ci_step,mutants issue_engine,$(MAKE) mutants-issue_engine)
+	$(call ci_step,mutants lupine_iob,$(MAKE) mutants-lupine_iob)
+
+ci-flow:
+	$(call ci_step,synthesis,$(MAKE) -j$(CI_JOBS) SYNTH_THREADS=4 synth)
+	$(call ci_step,layout,$(MAKE) -j$(CI_JOBS) $(ci_layout))
+	$(call ci_step,early checks and equivalence,$(MAKE) -j$(CI_JOBS) early equivalence)
+
+.PHONY: ci-checks ci-flow
 
 # Whole sign-off, outside CI: partitions first, then the top, one run at a time
 signoff: all
 	$(MAKE) signoff-slot_bank
 	$(MAKE) signoff-issue_engine
 	$(MAKE) signoff-lupine_iob
+
+# Hand-off views of one build, with their manifest, in build/handoff/
+HANDOFF = build/handoff
+handoff_inputs = $(foreach partition,$(PARTITIONS),build/$(partition)/final.gds build/$(partition)/abstract/$(partition).lef \
+	$(foreach corner,ss tt ff,build/$(partition)/abstract/$(partition)_$(corner).lib)) \
+	build/lupine_iob/final.gds build/lupine_iob/assembled.gds \
+	$(foreach level,$(LEVELS),build/$(level)/final.v build/$(level)/final.def build/$(level)/final.spef \
+	constraints/$(level).func.sdc constraints/$(level).shift.sdc)
+
+# Collected afresh on every call, since the manifest records the commit and the state of the tree
+handoff: $(handoff_inputs) flow/handoff.py
+	python3 flow/handoff.py --build build --out $(HANDOFF) --layout-threads $(PNR_THREADS)
+
+# Outline, pin and scan chain tables of the integration notes, committed in doc/generated/
+integration_tables = $(addprefix doc/generated/,outline.rst pins.rst scan_chains.rst)
+
+$(integration_tables) &: $(foreach level,$(LEVELS),build/$(level)/final.def build/$(level)/reports/scan_chains.rpt) \
+	flow/integration_tables.py
+	python3 flow/integration_tables.py --build build --out doc/generated
+
+integration-tables: $(integration_tables)
+
+.PHONY: handoff integration-tables
