@@ -74,6 +74,11 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_signoff`_ whole run             lupine_iob    sign-off   -39.5     -325.8    +4.3               0     3971
 `slot_bank_layout_fixes`_ whole run         slot_bank     sign-off   +0.9      0         +12.6              0     6264
 `issue_engine_ingress`_ whole run           issue_engine  sign-off   +7.4      0         +7.1               0     13102
+`issue_engine_closure`_ run 1               issue_engine  route      +19.0     0         -19.5    247       0     12810
+`issue_engine_closure`_ run 2               issue_engine  route      +26.9     0         +7.1     246       0     12932
+`issue_engine_closure`_ run 2 sign-off      issue_engine  sign-off   +43.6     0         +8.8               0     12932
+`issue_engine_closure`_ run 3               issue_engine  route      +43.2     0         +9.9     291       0     12966
+`issue_engine_closure`_ run 3 sign-off      issue_engine  sign-off   +54.4     0         +8.6               0     12966
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst
@@ -86,4 +91,5 @@ Run                                         Level         Stage      WNS (ps)  T
 .. _issue_engine_signoff: issue_engine_signoff.rst
 .. _slot_bank_layout_fixes: slot_bank_layout_fixes.rst
 .. _issue_engine_ingress: issue_engine_ingress.rst
+.. _issue_engine_closure: issue_engine_closure.rst
 .. _lupine_iob_signoff: lupine_iob_signoff.rst
