@@ -1416,6 +1416,35 @@ before the reference pin of the port budgets. Every slack that includes an
 SRAM path rests on the macros' typical-only views with a 10% derate, so it
 is an estimate.
 
+Partition margins
+-----------------
+
+Each partition keeps 5 ps of setup slack and 8 ps of hold slack in its own
+sign-off run, at every corner and in both modes, for the top and for the
+flat run.
+
+The setup margin covers the difference between extractions. A partition's
+internal paths take launch and capture clocks from the same pin, so the
+top's tree moves both alike, and the common part of the clock path carries
+no derate in either run. What remains is the wire model. The flat run reads
+each partition's SPEF from the layout flow, while the partition's sign-off
+extracts its own, and on the same bank database the flow's final stage read
+-3.4 ps where the sign-off run read +0.9 ps (the bank's whole run on commit
+e02e5db). That 4.3 ps is rounded up to 5 ps.
+
+Hold gets the same 5 ps, and 3 ps more because hold inside a hardened block
+reads a few picoseconds worse flat than alone (the sign-off command's notes
+on closing give 4 to 6 ps on ASAP7). The flat view also replaces the
+partition's ideal port driver on ``clk`` with the H-tree's last buffer,
+whose slew shifts the early and late arrivals by different amounts. Port
+paths are held to the partition port budgets above, which already leave the
+top its share of the period, so the margins apply to them as well.
+
+The layout flow repairs to a 10 ps setup margin after the tree and a 5 ps
+hold margin at every repair, and its ECO repairs any path under zero on its
+own extraction. The bank's timing run on its spare-cell build read +7.0 ps
+setup and +9.1 ps hold (the runs record of the closure builds, bank 3).
+
 Sign-off names
 --------------
 

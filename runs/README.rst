@@ -73,6 +73,7 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_signoff`_ ECO setup             lupine_iob    sign-off   -39.5     -325.8    +4.3               0
 `lupine_iob_signoff`_ whole run             lupine_iob    sign-off   -39.5     -325.8    +4.3               0     3971
 `slot_bank_layout_fixes`_ whole run         slot_bank     sign-off   +0.9      0         +12.6              0     6264
+`closure_builds`_ bank 3                    slot_bank     sign-off   +7.0      0         +9.1     140       0     6207
 `issue_engine_ingress`_ whole run           issue_engine  sign-off   +7.4      0         +7.1               0     13102
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
@@ -85,5 +86,6 @@ Run                                         Level         Stage      WNS (ps)  T
 .. _lupine_iob_register_stages: lupine_iob_register_stages.rst
 .. _issue_engine_signoff: issue_engine_signoff.rst
 .. _slot_bank_layout_fixes: slot_bank_layout_fixes.rst
+.. _closure_builds: closure_builds.rst
 .. _issue_engine_ingress: issue_engine_ingress.rst
 .. _lupine_iob_signoff: lupine_iob_signoff.rst
