@@ -117,13 +117,13 @@ both must be rebuilt on this engine, and the flat check run again, before
 the flat skew, the tap spread and the top's view of the engine's minimum
 period can be judged. None of them was run here.
 
-The engine's timing view from run 3 gives a minimum period of 832.997 ps
-at its clock pin, against 833.247 ps before, so the top's check on it would
-pass by a few femtoseconds only. In a session like the one that writes
-the view, the timer gives 787.0 ps as the minimum period of the engine's
-register paths, and the view's figure stayed the same with a 900 ps clock,
-so it does not follow the engine's setup slack. Which check of the view
-sets it was not found.
+The engine's timing view writes the minimum period of its register paths,
+or the clock's period where they meet it. Before, those paths needed
+833.25 ps in the session that writes the view, and the view gave
+833.247 ps, which the top missed by 0.25 ps. On run 3 they need 787.0 ps,
+and the view gives the period itself (832.997 ps, and 899.996 ps when we
+wrote it with a 900 ps clock). The top's check on the new view was not
+run.
 
 Sign-off hold is +8.6 ps on a scan path between two ingress entries at FF,
 although the flow repaired hold to 10 ps. A partition's hold reads a few
