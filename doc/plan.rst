@@ -1173,13 +1173,15 @@ placements that chose this layout. With the north row flush with the north
 edge, both data streams had to pass each channel's one mouth, and the route
 overflowed by 2,844 tracks, against 117 with the band and 20 um channels.
 
-In the engine the context SRAM is flush with the north edge, just east of
-the clock pin, facing west into the arbiter and transmitter logic, with
-61.5 um of rows east of it. Both bus edges stay free for the bank pins. No
-wire on M2 to M5 crosses the SRAM, so the clock tree stage splits the clock
-nets at it and roots the far side's sinks just below its corner (partition
-clock and route record). Room between the SRAM and the north edge would
-remove that wall and has not been tried.
+In the engine the context SRAM stands just east of the clock pin, facing
+west into the arbiter and transmitter logic, with 61.5 um of rows east of
+it and 14.16 um of rows above it. Both bus edges stay free for the bank
+pins. No wire on M2 to M5 crosses the SRAM, and flush with the north edge
+it was a wall: the clock tree reached the registers beyond it round its
+south end, 30 ps late, and nets between the two ingress sides took a
+detour of up to 269 um. With rows above it, the tree and those nets pass
+over it, the engine's flop skew fell from 74.1 to 43.5 ps at SS, and its
+last slew miss went (the engine's closure record).
 
 Each SRAM is moved 12 nm onto the M4 tracks at the clock tree stage, because
 the floorplan's positions leave their M4 pins off the router's grid.
@@ -1442,7 +1444,10 @@ top its share of the period, so the margins apply to them as well.
 
 The layout flow repairs to a 10 ps setup margin after the tree and a 5 ps
 hold margin at every repair, and its ECO repairs any path under zero on its
-own extraction. The bank's timing run on its spare-cell build read +7.0 ps
+own extraction. The engine repairs to 20 ps of setup and 10 ps of hold, and
+its ECO to 15 ps of setup, because its timing view must also meet the top's
+period under the top's derates. Its timing run on the rebuilt layout read
++54.4 ps setup and +8.6 ps hold (the engine's closure record). The bank's timing run on its spare-cell build read +7.0 ps
 setup and +9.1 ps hold (the runs record of the closure builds, bank 3).
 
 Sign-off names
