@@ -10,6 +10,38 @@ insert_taps $macro_halo $macro_halo
 
 # Logic that only feeds a fence's cells joins the fence, so that the
 # synthesized gates, which keep no module name, stay with their registers.
+# So does logic between a fence's cells and the partition pins or ports
+# along its edge: left out, the output inverters of a mesh adapter were
+# kept out of the band by its fence and stood at its ends, up to 110 um
+# from both their register and their bank pin.
+proc beside_fence {region box} {
+    set fence [lindex [$region getBoundaries] 0]
+    set reach 1000
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    expr {$x >= [$fence xMin] - $reach && $x <= [$fence xMax] + $reach && \
+        $y >= [$fence yMin] - $reach && $y <= [$fence yMax] + $reach}
+}
+
+proc feeds_only_fence {inst region inside} {
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        foreach bterm [$net getBTerms] {
+            if {![beside_fence $region [$bterm getBBox]]} {
+                return 0
+            }
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [dict exists $inside [[$load getInst] getName]]} continue
+            if {![[[$load getInst] getMaster] isBlock] || ![beside_fence $region [$load getBBox]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 proc absorb_logic {region} {
     set inside {}
     foreach inst [$region getRegionInsts] {
@@ -20,34 +52,25 @@ proc absorb_logic {region} {
     while {[llength $queue]} {
         set inst [lindex $queue end]
         set queue [lrange $queue 0 end-1]
+        set candidates {}
         foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
             set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            foreach driver [$net getITerms] {
-                if {![$driver isOutputSignal]} continue
-                set source [$driver getInst]
-                set master [$source getMaster]
-                if {[dict exists $inside [$source getName]] || [$master isBlock]} continue
-                if {[regexp {^(SDFH|DFF|ICG|TAP)} [$master getName]]} continue
-                set only_inside 1
-                foreach output [$source getITerms] {
-                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-                    if {[llength [[$output getNet] getBTerms]]} {
-                        set only_inside 0
-                    }
-                    foreach load [[$output getNet] getITerms] {
-                        if {[$load isInputSignal] && ![dict exists $inside [[$load getInst] getName]]} {
-                            set only_inside 0
-                        }
-                    }
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                if {[$iterm isInputSignal] ? [$other isOutputSignal] : [$other isInputSignal]} {
+                    lappend candidates [$other getInst]
                 }
-                if {$only_inside} {
-                    dict set inside [$source getName] 1
-                    $region addInst $source
-                    lappend queue $source
-                    incr added
-                }
+            }
+        }
+        foreach source $candidates {
+            set master [$source getMaster]
+            if {[dict exists $inside [$source getName]] || [$master isBlock]} continue
+            if {[regexp {^(SDFH|DFF|ICG|TAP)} [$master getName]]} continue
+            if {[feeds_only_fence $source $region $inside]} {
+                dict set inside [$source getName] 1
+                $region addInst $source
+                lappend queue $source
+                incr added
             }
         }
     }
