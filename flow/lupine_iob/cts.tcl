@@ -14,6 +14,15 @@ set_routing_layers -signal $route_layers -clock $clock_layers
 
 source $flow_dir/port_buffers.tcl
 
+# scan_en tree
+# scan_en is held constant in both modes, so design repair buffered it
+# for slew alone, with its buffers in the channels up to 120 um from the
+# stations' flops. It is rebuilt here as a trunk along the north band and
+# a branch in each fence, in the rows that the floorplan kept, and left
+# alone by the repairs from here on.
+source $flow_dir/$design/scan_enable.tcl
+build_scan_enable_tree
+
 # test_mode along the south band
 # test_mode reaches every partition at its south edge and crosses the whole
 # strip, 670 um from its west pin, which the design repair leaves alone

@@ -133,3 +133,7 @@ foreach bank {0 1 2 3} index {0 1 3 4} {
     fence mesh_adapter$bank [list u_mesh$bank] $x0 $band_y0 [expr {$x0 + $bank_width}] $die_height \
         [list [reset_stage [lindex $banks $bank]]]
 }
+
+# Rows kept in every fence for its scan_en buffers
+source $flow_dir/$design/scan_enable.tcl
+keep_scan_enable_rows
