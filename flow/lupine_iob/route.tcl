@@ -49,7 +49,10 @@ if {$routed_views} {
 # Boundary hold closes at FF under OCV. Timing is repaired only against
 # views that carry their trees: a placed view's clock pin loads every flop
 # of the partition, which puts its flops 1.5 ns late.
-repair_design {*}$repair_design_port_options
+# Slew stays with the clock tree stage's repair and its margin. Here design
+# repair was either taken back whole for want of rows, or, once the scan_en
+# tree had left rows free, it put 5,935 buffers into the band over the
+# engine's north-west corner, where the router left 90 markers.
 if {$routed_views} {
     repair_timing -setup -skip_pin_swap
     repair_timing -hold -skip_pin_swap -hold_margin 5
