@@ -34,6 +34,13 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] 
 file mkdir $results/reports
 global_route -start_incremental
 
+# Zones set on the extracted wires at both corners, ahead of any repair
+source $flow_dir/$design/zones.tcl
+if {[views_have_trees]} {
+    balance_zones_at_corners eco
+    report_taps eco
+}
+
 # Setup on the paths that miss, then hold
 # The routed top's own registers can miss too: the control registers'
 # counters into their read data crossed two zones on long repair buffers

@@ -26,8 +26,8 @@ proc tree_path {text kind slew} {
     expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
 }
 
-proc view_insertion {partition {slew 0.0}} {
-    set channel [open $::env(BUILD_DIR)/$partition/abstract/${partition}_ss.lib]
+proc view_insertion {partition {slew 0.0} {corner ss}} {
+    set channel [open $::env(BUILD_DIR)/$partition/abstract/${partition}_${corner}.lib]
     set text [read $channel]
     close $channel
     expr {([tree_path $text min $slew] + [tree_path $text max $slew]) / 2.0}
@@ -192,5 +192,123 @@ proc balance_zones {stage before after {cell BUFx12f_ASAP7_75t_R}} {
         }
         puts [format "%s: zone %s target %.1f ps, %d registers from %.1f to %.1f ps, %d delay buffers" \
             $stage $zone $target [llength $pins] $initial [mean_arrival $pins] [llength [delay_chain $zone]]]
+    }
+}
+
+# Zones balanced on extracted wires, at SS and FF together
+# The trees priced on the global route put zones up to 50 ps from their
+# partitions' flops once routed (mesh adapter 1 ahead of the port registers'
+# mean at SS), so each zone is set again on the extracted wires. A zone
+# takes or loses a delay buffer at the head of its chain, or one chain
+# buffer moves one Vt step, whichever brings the larger of its two errors
+# (late at SS, early at FF) down the most, until nothing does.
+set vt_steps {_R _L _SL}
+
+# The views' own tree paths take the constraints' OCV derates, late at SS
+# and early at FF, as the partitions' flops do in flat timing.
+set view_derates {1.05 0.95}
+
+proc zone_errors {pins targets} {
+    set late 0.0
+    set early 0.0
+    foreach pin $pins {
+        set late [expr {$late + [get_property $pin arrival_max_rise]}]
+        set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    }
+    set count [llength $pins]
+    list [expr {$late / $count - [lindex $targets 0]}] [expr {$early / $count - [lindex $targets 1]}]
+}
+
+proc zone_cost {errors} {
+    expr {max(abs([lindex $errors 0]), abs([lindex $errors 1]))}
+}
+
+proc swap_vt {inst step} {
+    regexp {^(.*_ASAP7_75t)(_\w+)$} [[$inst getMaster] getName] -> base vt
+    set index [expr {[lsearch $::vt_steps $vt] + $step}]
+    if {$index < 0 || $index >= [llength $::vt_steps]} {
+        return 0
+    }
+    set dont_touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $base[lindex $::vt_steps $index]]
+    $inst setDoNotTouch $dont_touch
+    return 1
+}
+
+# A move applied, or taken back; returns 0 when the move does not apply
+proc zone_move {zone move {undo 0}} {
+    set chain [delay_chain $zone]
+    switch $move {
+        add {
+            if {$undo} {return [remove_delay $zone]}
+            add_delay $zone BUFx12f_ASAP7_75t_R
+            return 1
+        }
+        remove {
+            if {$undo} {
+                add_delay $zone $::removed_master
+                return 1
+            }
+            if {![llength $chain]} {return 0}
+            set ::removed_master [[[lindex $chain 0] getMaster] getName]
+            return [remove_delay $zone]
+        }
+        faster - slower {
+            set step [expr {$move eq "faster" ? 1 : -1}]
+            if {$undo} {
+                return [swap_vt $::swapped_buffer [expr {-$step}]]
+            }
+            # The slowest buffer speeds up first, the fastest slows first
+            set order [lmap inst $chain {list $inst [lsearch $::vt_steps [regsub {^.*_ASAP7_75t} [[$inst getMaster] getName] {}]]}]
+            foreach entry [lsort -integer -index 1 [expr {$step > 0 ? "-increasing" : "-decreasing"}] $order] {
+                if {[swap_vt [lindex $entry 0] $step]} {
+                    set ::swapped_buffer [lindex $entry 0]
+                    return 1
+                }
+            }
+            return 0
+        }
+    }
+}
+
+proc balance_zones_at_corners {stage} {
+    dict for {zone entry} [find_zones] {
+        lassign $entry branch pins
+        set partition [[[[ord::get_db_block] findInst $branch] getMaster] getName]
+        set tap [get_pins $branch/clk]
+        set targets [list \
+            [expr {[get_property $tap arrival_max_rise] + \
+                [lindex $::view_derates 0] * [view_insertion $partition [get_property $tap slew_max_rise] ss]}] \
+            [expr {[get_property $tap arrival_min_rise] + \
+                [lindex $::view_derates 1] * [view_insertion $partition [get_property $tap slew_min_rise] ff]}]]
+        set sample {}
+        for {set i 0} {$i < [llength $pins]} {incr i 4} {
+            lappend sample [get_pins [lindex $pins $i]]
+        }
+        set initial [zone_errors $sample $targets]
+        set cost [zone_cost $initial]
+        set moves {}
+        while {[llength $moves] < 24} {
+            set best ""
+            set best_cost $cost
+            foreach move {add remove faster slower} {
+                if {![zone_move $zone $move]} continue
+                set trial [zone_cost [zone_errors $sample $targets]]
+                zone_move $zone $move 1
+                if {$trial < $best_cost - 0.5} {
+                    set best $move
+                    set best_cost $trial
+                }
+            }
+            if {$best eq ""} break
+            zone_move $zone $best
+            set cost $best_cost
+            lappend moves $best
+        }
+        set final [zone_errors $sample $targets]
+        set vts [lmap inst [delay_chain $zone] {regsub {^.*_ASAP7_75t_} [[$inst getMaster] getName] {}}]
+        puts [format "%s: zone %s off its partition by %+.1f ps at SS and %+.1f ps at FF, now %+.1f and %+.1f with %d delay buffers (%s)" \
+            $stage $zone {*}$initial {*}$final [llength $vts] [join $vts " "]]
     }
 }
