@@ -45,6 +45,8 @@ set clock_layers M4-M7
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
+source $flow_dir/$design/fences.tcl
+
 # New cells in a fence
 # The mesh adapters' fences cover the band over every bank and keep other
 # cells out, so a clock, hold or repair buffer that lands in one joins it
@@ -69,6 +71,7 @@ proc join_fences {} {
     }
     puts "fences: $joined new cells joined the fence they stand in"
     join_clock_buffers $regions
+    join_boundary_buffers
 }
 
 # The tree builder legalizes its buffers as it places them, which pushes a

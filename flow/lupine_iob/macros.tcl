@@ -8,21 +8,14 @@ foreach inst [concat [lrange $banks 0 1] $engine [lrange $banks 2 3]] x $partiti
 }
 insert_taps $macro_halo $macro_halo
 
+source $flow_dir/$design/fences.tcl
+
 # Logic that only feeds a fence's cells joins the fence, so that the
 # synthesized gates, which keep no module name, stay with their registers.
 # So does logic between a fence's cells and the partition pins or ports
 # along its edge: left out, the output inverters of a mesh adapter were
 # kept out of the band by its fence and stood at its ends, up to 110 um
 # from both their register and their bank pin.
-proc beside_fence {region box} {
-    set fence [lindex [$region getBoundaries] 0]
-    set reach 1000
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    expr {$x >= [$fence xMin] - $reach && $x <= [$fence xMax] + $reach && \
-        $y >= [$fence yMin] - $reach && $y <= [$fence yMax] + $reach}
-}
-
 proc feeds_only_fence {inst region inside} {
     foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
