@@ -41,6 +41,11 @@ if {[views_have_trees]} {
     report_taps eco
 }
 
+# The port budgets' reference register moved with its zone, so the
+# constraints are read again before hold is repaired against it
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 # Setup on the paths that miss, then hold
 # The routed top's own registers can miss too: the control registers'
 # counters into their read data crossed two zones on long repair buffers

@@ -42,6 +42,11 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -allow_connection_faults
 write_spef $results/final.spef
 read_spef $results/final.spef
+
+# The port budgets' reference register is picked again on the extracted
+# wires, as sign-off picks it
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_taps final
 write_timing_reports $results/reports/final
 

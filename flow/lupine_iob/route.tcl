@@ -45,6 +45,12 @@ if {$routed_views} {
     }
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# picked when the constraints are read. The global route and the zones'
+# new delays move that mean, so they are read again ahead of the repairs.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 # Repair on the global route
 # Boundary hold closes at FF under OCV. Timing is repaired only against
 # views that carry their trees: a placed view's clock pin loads every flop
