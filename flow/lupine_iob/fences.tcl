@@ -14,14 +14,17 @@ proc center_point {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Hold buffers only: the repair's own buffers on a long net stand along it
+# on purpose, and taken to its far end they left the bank pins to drive
+# 130 um alone (622 slew pins at SS).
 proc movable_buffer {inst} {
     set master [$inst getMaster]
     expr {[$inst getRegion] eq "NULL" && ![$master isBlock] && ![$inst isFixed] && ![$inst isDoNotTouch] && \
-        [regexp {^(BUF|HB)} [$master getName]]}
+        [regexp {^(BUF|HB)} [$master getName]] && [string match hold* [$inst getName]]}
 }
 
-# The far ends of a buffer outside every fence: the loads past it and past
-# any such buffers after it, as {pin box, region or NULL, is a partition pin}
+# The far ends of a hold buffer outside every fence: the loads past it and
+# past any such buffers after it, as {pin box, region or NULL, is a partition pin}
 proc buffer_ends {inst} {
     set ends {}
     set queue [list [[$inst findITerm Y] getNet]]
@@ -47,12 +50,34 @@ proc buffer_ends {inst} {
     return $ends
 }
 
-# Hold and repair buffers whose loads all lie in one fence, or at the
-# partition pins and ports beside it with at least one in it, join that
-# fence at their loads. The repair places them as cells outside every
-# fence, so the legalizer had put the hold buffers of the stations' inputs
-# and of their engine outputs in the bands and the south rows, up to 90 um
-# from their loads, at up to 628 ps of slew.
+# The fence of the cell that drives a hold buffer, through any hold
+# buffers ahead of it
+proc buffer_source_region {inst} {
+    for {set step 0} {$step < 50} {incr step} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return NULL
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![movable_buffer $driver]} {
+            return [expr {$driver eq "NULL" ? "NULL" : [$driver getRegion]}]
+        }
+        set inst $driver
+    }
+    return NULL
+}
+
+# Hold buffers whose loads all lie in one fence, or at the partition pins
+# and ports beside the fence that drives them, join that fence at their
+# loads. The repair places them as cells outside every fence, so the
+# legalizer had put the hold buffers of the stations' inputs and of their
+# engine outputs in the bands and the south rows, up to 90 um from their
+# loads, at up to 628 ps of slew.
 proc join_boundary_buffers {} {
     set block [ord::get_db_block]
     set joined 0
@@ -65,6 +90,9 @@ proc join_boundary_buffers {} {
                 set region [lindex $end 1]
                 break
             }
+        }
+        if {$region eq "NULL"} {
+            set region [buffer_source_region $inst]
         }
         if {$region eq "NULL"} continue
         set points {}
@@ -85,5 +113,5 @@ proc join_boundary_buffers {} {
         $region addInst $inst
         incr joined
     }
-    puts "fences: $joined buffers that feed one fence joined it"
+    puts "fences: $joined hold buffers that feed one fence joined it"
 }
