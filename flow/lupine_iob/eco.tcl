@@ -58,18 +58,18 @@ if {[sta::worst_slack -min] < 0} {
 # Hold padding on setup misses
 # Hold repair on the global route pads the mesh inputs in whole delay
 # cells, and one input came out 78 ps over its hold at FF and 11 ps short
-# of setup at SS. On each path that misses setup, every delay cell is made
-# one step faster while the hold at its output keeps the margin, and put
-# back where it does not.
+# of setup at SS. On each path that misses setup or comes within the setup
+# margin of it, every delay cell is made one step faster while the hold at
+# its output keeps the hold margin, and put back where it does not.
 set faster_cells {
     HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
     HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
 }
-proc trim_hold_padding {faster_cells hold_margin} {
+proc trim_hold_padding {faster_cells hold_margin setup_margin} {
     set trimmed {}
     foreach round {1 2 3 4} {
         set changed 0
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
             foreach pin [[$path_end path] pins] {
                 set cell [get_cells -of_objects $pin]
                 if {$cell eq "" || [get_property $pin direction] ne "output"} continue
@@ -90,9 +90,11 @@ proc trim_hold_padding {faster_cells hold_margin} {
     }
     return [lsort -unique $trimmed]
 }
-# The margin covers the 10 ps by which this session's hold at FF read
-# better than sign-off's on the mesh inputs.
-set trimmed [trim_hold_padding $faster_cells 15]
+# The hold margin covers the 10 ps by which this session's hold at FF read
+# better than sign-off's on the mesh inputs. The setup margin covers a mesh
+# input that passed here and missed sign-off's setup by 0.5 ps behind three
+# delay cells.
+set trimmed [trim_hold_padding $faster_cells 15 10]
 foreach name $trimmed {
     foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
         set net [$iterm getNet]
