@@ -74,6 +74,17 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_signoff`_ whole run             lupine_iob    sign-off   -39.5     -325.8    +4.3               0     3971
 `slot_bank_layout_fixes`_ whole run         slot_bank     sign-off   +0.9      0         +12.6              0     6264
 `issue_engine_ingress`_ whole run           issue_engine  sign-off   +7.4      0         +7.1               0     13102
+`lupine_iob_closure`_ 0                     lupine_iob    global     -215.4    -2002.5   +4.2     5827
+`lupine_iob_closure`_ 0                     lupine_iob    route                                             18
+`lupine_iob_closure`_ 6'                    lupine_iob    global     -89.6     -1166.8   +1.1     4467
+`lupine_iob_closure`_ 1                     lupine_iob    route      -21.4     -1881.7   +5.6     297       72
+`lupine_iob_closure`_ 2                     lupine_iob    sign-off   +4.3      0         +6.6     297       18    4051
+`lupine_iob_closure`_ 3                     lupine_iob    sign-off   +3.5      0         +5.6     326       18    4123
+`lupine_iob_closure`_ 5                     lupine_iob    sign-off   +4.0      0         +4.1     181       18    4191
+`lupine_iob_closure`_ 7                     lupine_iob    sign-off   -8.2      -23.1     +5.4     297       18    4123
+`lupine_iob_closure`_ 8                     lupine_iob    sign-off   -0.5      -0.5      +5.5     297       18    4110
+`lupine_iob_closure`_ 10                    lupine_iob    sign-off   -12.3     -15.6     -1.2     294       18    4094
+`lupine_iob_closure`_ 11                    lupine_iob    sign-off   +5.7      0         +5.5     297       18    4103
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst
@@ -87,3 +98,4 @@ Run                                         Level         Stage      WNS (ps)  T
 .. _slot_bank_layout_fixes: slot_bank_layout_fixes.rst
 .. _issue_engine_ingress: issue_engine_ingress.rst
 .. _lupine_iob_signoff: lupine_iob_signoff.rst
+.. _lupine_iob_closure: lupine_iob_closure.rst
