@@ -153,6 +153,8 @@ Slew over 320 ps                   375 pins, worst 547 ps          none
 Capacitance                        1 pin, 25.5 fF of 23.04         none
 Port register skew, SS / TT / FF   50.5 / 41.2 / 35.5 ps           27.0 / 19.9 / 19.3 ps
 Mean clock arrival (insertion)     511.9 ps                        555.3 ps
+Clock skew of the top's registers  95.4 ps                         52.3 ps
+Clock-pin slew at TT               52.1 ps                         39.9 ps
 Engine view's minimum period       -0.25 ps                        -0.25 ps
 Cell area                          3,971 um2                       4,103 um2
 =================================  ==============================  ==============================
@@ -180,6 +182,12 @@ flops. The latest register of the top is 623.4 ps late at SS, against the
 650 ps insertion limit, which the project's flat check (not run here) also
 counts on the partitions' own flops.
 
+A clean rebuild of the committed flow from the floorplan gave run 11's
+final figures to the tenth of a picosecond. The equivalence proof of run
+11's netlist against the RTL passed with ``scan_en`` held at 0, and all
+5,245 scan-enable pins and the five partitions' ``scan_en`` pins hang on
+the new tree, which the proof does not cover.
+
 What is open
 ------------
 
@@ -194,5 +202,6 @@ What is open
 * The zones cannot match their partitions at both corners with whole
   buffers of one kind: a delay buffer weighs twice as much at SS as at FF,
   so most zones end a few ps late at SS and 6 to 19 ps early at FF.
-* Not run here: the project's flat checks, the scan shift simulation, the
-  equivalence proof of the new netlist and sign-off's other checks.
+* Not run here: the project's flat checks and the scan shift simulation
+  (this build holds no partition parasitics or chain reports), and
+  sign-off's other checks.
