@@ -236,7 +236,7 @@ proc swap_vt {inst step} {
     return 1
 }
 
-# A move applied, or taken back; returns 0 when the move does not apply
+# A move applied or taken back, or 0 where the move does not apply
 proc zone_move {zone move {undo 0}} {
     set chain [delay_chain $zone]
     switch $move {
