@@ -71,8 +71,11 @@ ci_layout = $(if $(wildcard tools/pnr.mk),$(addprefix layout-,$(LEVELS))) \
 # The project's own flat checks of the assembled top, outside CI
 top_checks = $(if $(wildcard tools/top.mk),top-checks)
 
-# Sign-off checks, each run in its own folder and on a pinned number of cores
+# Sign-off checks, each run in its own folder and on a pinned number of cores.
+# SIGNOFF_OPTIONS=--record writes a whole run's figures to runs/signoff.csv,
+# which a later run's record check compares against.
 SIGNOFF_THREADS ?= 4
+SIGNOFF_OPTIONS ?=
 
 # The early check takes the placed DEF where the layout has one, else the synthesized netlist.
 placed_or_synth = $(firstword $(wildcard build/$(1)/place.def) build/$(1)/synth/synth.v)
@@ -88,7 +91,7 @@ early-$(1): build/$(1)/synth/synth.v
 	signoff run -j $$(SIGNOFF_THREADS) signoff/$(1).toml --early $$(call placed_or_synth,$(1)) --out build/signoff/$(1).early
 
 signoff-$(1):
-	signoff run -j $$(SIGNOFF_THREADS) signoff/$(1).toml
+	signoff run -j $$(SIGNOFF_THREADS) $$(SIGNOFF_OPTIONS) signoff/$(1).toml
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
