@@ -779,6 +779,15 @@ run during shift. Port registers and stations are never behind a clock gate,
 which keeps them at the mean clock arrival that the port budgets count from.
 No chain ends on a synchronizer's first flop.
 
+``scan_en`` is held constant in both modes, so no timing repair sees it,
+and design repair alone left its buffers in the channels and south rows,
+up to 120 um from the fenced flops they fed. At the top it is therefore a
+scripted tree, built after placement: one branch for each fence and one for
+the free registers and the partition pins, each of bisected groups of at
+most 16 loads, in a row along the middle of its band or a column down its
+channel that the floorplan keeps free, and a trunk along the north band
+that feeds the branches. The repairs after it leave it alone.
+
 The flop counts are from synthesis at commit bef42c1 (tools README,
 Results), and the chain lengths from the scan chain reports of the placed
 levels (the layout's ``scan_chains.rpt``).
@@ -1011,7 +1020,13 @@ control registers settle in the north band over the engine (run f of the
 same record).
 
 A cell that the flow adds stands outside every fence unless it joins one,
-and the legalizer then keeps it out. A clock tree buffer whose sinks lie
+and the legalizer then keeps it out. The logic between a fence's registers
+and the partition pins or ports beside that fence joins the fence at the
+floorplan, so a mesh adapter's output inverters stand over their bank pins
+and not at the ends of the band, which had cost those outputs up to 253 ps
+of setup. Hold buffers whose loads all lie in one fence, or at the
+partition pins beside it, join that fence at their loads (the top's closure
+record). A clock tree buffer whose sinks lie
 mostly in one fence joins that fence at their centre, because the mesh
 adapters' leaf buffers otherwise stood in the channels at the ends of their
 bands, up to 55 um from their flops, and broke the clock-pin slew limit
@@ -1271,7 +1286,16 @@ each station channel, and the free registers nearest each tap. A zone hangs
 on a sub-tap of its own, fed by a zone driver beside its branch's last
 stage, so every last stage drives the same load. Each zone gets whole delay
 buffers until its mean arrival matches its partition's flops, and it is
-balanced again on the global route.
+balanced again on the global route. The ECO sets every zone once more on
+extracted wires, at SS and FF together, against its partition's flops (the
+tap's arrival plus the view's mean tree path, with the constraints' OCV
+derates), by a delay buffer more or less at the head of its chain or a Vt
+step of one chain buffer. The global route priced the zones' trees up to
+60 ps off, and balanced at SS alone, mesh adapter 1 came out about 50 ps
+ahead of the mean, which broke the port register skew limit and cost its
+mesh inputs setup (the top's closure record). The constraints are read
+again after each such move, because the register that the port budgets
+count from is chosen when they are read.
 
 The figures below come from the flat checks of run G (the top's H-tree and
 routes record, ``checks/flat_checks.py``). That run used the partitions'
