@@ -70,9 +70,12 @@ set clear_pins [get_pins {u_clk_reset_sync.*/RESETN}]
 if {[llength $clear_pins] != 2} {
     error "cts: [llength $clear_pins] clear pins in the clk reset synchronizer, not 2"
 }
+# They are kept from every repair after this, since setup repair on the
+# reset's recovery path once took them out for its own buffers.
 for {set stage 0} {$stage < 3} {incr stage} {
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $clear_pins \
-        -buffer_name reset_release_delay -net_name reset_release_delay
+    set delay [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $clear_pins \
+        -buffer_name reset_release_delay -net_name reset_release_delay]
+    [[ord::get_db_block] findInst [get_full_name $delay]] setDoNotTouch 1
 }
 join_fences
 detailed_placement

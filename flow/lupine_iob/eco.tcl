@@ -50,9 +50,11 @@ set_propagated_clock [all_clocks]
 # The routed top's own registers can miss too: the control registers'
 # counters into their read data crossed two zones on long repair buffers
 # (-79.3 ps at SS in sign-off).
+# Hold is repaired to 10 ps here, because sign-off's extraction read the
+# mesh inputs 5.3 ps shorter at FF than these wires did.
 repair_timing -setup -skip_pin_swap {*}$repair_setup_options
-if {[sta::worst_slack -min] < 0} {
-    repair_timing -hold -skip_pin_swap -hold_margin 5
+if {[sta::worst_slack -min] < 10} {
+    repair_timing -hold -skip_pin_swap -hold_margin 10
 }
 
 # Hold padding on setup misses
