@@ -74,6 +74,7 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_signoff`_ whole run             lupine_iob    sign-off   -39.5     -325.8    +4.3               0     3971
 `slot_bank_layout_fixes`_ whole run         slot_bank     sign-off   +0.9      0         +12.6              0     6264
 `closure_builds`_ bank 3                    slot_bank     sign-off   +7.0      0         +9.1     140       0     6207
+`closure_builds`_ bank 4                    slot_bank     sign-off   +11.7     0         +9.1               0     6203
 `issue_engine_ingress`_ whole run           issue_engine  sign-off   +7.4      0         +7.1               0     13102
 `issue_engine_closure`_ run 1               issue_engine  route      +19.0     0         -19.5    247       0     12810
 `issue_engine_closure`_ run 2               issue_engine  route      +26.9     0         +7.1     246       0     12932
@@ -91,6 +92,7 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_closure`_ 8                     lupine_iob    sign-off   -0.5      -0.5      +5.5     297       18    4110
 `lupine_iob_closure`_ 10                    lupine_iob    sign-off   -12.3     -15.6     -1.2     294       18    4094
 `lupine_iob_closure`_ 11                    lupine_iob    sign-off   +5.7      0         +5.5     297       18    4103
+`closure_builds`_ top A                     lupine_iob    sign-off   +28.2     0         -32.8              0     
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst

@@ -36,3 +36,78 @@ difference lies within what a rebuild moves. Both margins of the
 specification (5 ps setup, 8 ps hold, Partition margins) are met. This
 build is not final, because the bank's tree follows the engine's, which is
 still being rebuilt.
+
+Bank 4: on the engine's rebuilt tree
+------------------------------------
+
+The engine's context SRAM moved off its north edge (the engine's closure
+record), which lowered its insertion by 38 ps, and the placement step lost
+the code that split nets round a wall macro. The bank was rebuilt from its
+placement to the new reference insertion.
+
+==========================  ================  ================
+Figure                      Bank 3            Bank 4
+==========================  ================  ================
+Setup, flow's final stage   +1.2 ps           +2.8 ps
+Setup, sign-off             +7.0 ps           +11.7 ps
+Hold, sign-off (FF)         +9.1 ps           +9.1 ps
+Hold buffers, share         2.6%              2.6%
+Router markers              0                 0
+==========================  ================  ================
+
+Port register skew, slew and capacitance pass. This is the bank that the
+top below was built on.
+
+Top A: every change together
+----------------------------
+
+The top was rebuilt from synthesis on bank 4 and the engine's last build,
+with the control registers' two-cycle read, the M8 straps at 3.6 um, spare
+cells in the bands and the closure work of the top's own record. The first
+try of the M8 straps started them at 1.0 um, which drew the south band's M5
+straps down to 59 nm from the fabric pins and left 18 router markers (the
+top's closure record). Starting at 3.0 um, as the old straps did, left the
+M5 ends where they were, 163 nm clear, and the route and the ECO had no
+marker.
+
+The flow's final stage read setup +30.0 ps at SS and hold +2.5 ps at FF,
+with the taps 6.9 ps apart late and 14.7 ps early. Sign-off's slack,
+electrical and clocks checks read:
+
+.. code-block:: text
+
+   OPEN  slack        40 of 45 items passed
+         fail hold/func/FF: -0.002913 ns (at least 0), mesh2_req_data[129] to u_mesh2.u_request.main_data[188]$_DFFE_PP_/D; 2 of 13251 endpoints miss
+         fail removal/shift/SS: -0.025962 ns (at least 0), rst_n to u_clk_reset_sync.meta$_DFF_PN0_/RESETN; 2 of 4 endpoints miss
+   FAIL  electrical   13 of 14 items passed   (only the stale pending row)
+   FAIL  clocks       16 of 17 items passed   (only the stale pending row)
+   figures: setup_slack_ns=0.028166 hold_slack_ns=-0.03282
+
+Setup passed (+28.2 ps), and slew, capacitance and port register skew had
+no miss. The removal miss came back because the three delay cells ahead of
+the reset synchronizer's clear pins were gone: the setup repair after the
+tree had rebuilt the reset net with its own buffers. The two mesh inputs
+missed hold by 2.9 ps at FF, where the flow's ECO had read +2.4 ps and so
+repaired nothing. The delay cells are now kept from every later repair,
+and the top's ECO repairs hold whenever it reads under 10 ps, to 10 ps.
+
+The project's flat check (``make top-checks``) ran on this top and its
+partitions and passed every target:
+
+==============================  ================  ===============  ===========
+Flat target                     Before (7641422)  Top A            Limit
+==============================  ================  ===============  ===========
+Register setup, SS              -68.4 ps          +2.8 ps          >= 0
+Boundary setup                  -35.9 ps          +33.7 ps         >= 0
+Register hold, FF               +7.6 ps           +5.4 ps          >= 0
+Boundary hold                   +26.7 ps          +16.7 ps         >= 0
+Insertion, SS / FF              610.4 / 359.5     533.8 / 327.3    650 ps
+Skew in a partition, SS         74.1 ps           46.2 ps          60 ps
+Flat skew, SS / FF              148.0 / 94.5      54.8 / 50.4      120 ps
+Tap spread, SS / FF             21.3 / 10.9       6.3 / 15.3       20 ps
+Hold buffers, share of area     5.13%             4.18%            under 7%
+SLVT cells                      5.94%             5.61%            32%
+Scan chains shifted             34 of 34          34 of 34
+==============================  ================  ===============  ===========
+
+The 704 spare cells (89.8 um2) are counted apart from these shares.
