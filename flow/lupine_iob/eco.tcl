@@ -93,10 +93,11 @@ proc trim_hold_padding {faster_cells hold_margin setup_margin} {
     return [lsort -unique $trimmed]
 }
 # The hold margin covers the 10 ps by which this session's hold at FF read
-# better than sign-off's on the mesh inputs. The setup margin covers a mesh
-# input that passed here and missed sign-off's setup by 0.5 ps behind three
-# delay cells.
-set trimmed [trim_hold_padding $faster_cells 15 10]
+# better than sign-off's on the mesh inputs. The setup window is 25 ps,
+# because sign-off read a mesh input 14 ps slower at SS than this session
+# did (-4.0 against +10.1 ps), behind three delay cells with 83 ps of hold
+# to spare at FF.
+set trimmed [trim_hold_padding $faster_cells 15 25]
 foreach name $trimmed {
     foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
         set net [$iterm getNet]
