@@ -4,8 +4,10 @@ Lupine-IOB design review
 The architecture plan was reviewed against the requirements by working
 concrete cases through it, and the plan and the interface specification
 were fixed before design work started. Rows R1 to R10 are that review's
-findings. Rows D1 to D3 were found by reading the fixed plan again, and rows
-S1 to S9 while the specification was written and its budgets recomputed.
+findings. Rows D1 to D3 were found by reading the fixed plan again, rows
+S1 to S9 while the specification was written and its budgets recomputed,
+and rows C1 to C5 are faults that the plan should have caught and that
+the closure builds found (the runs records named in each row).
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the run that covers it with its result.
 
@@ -274,3 +276,49 @@ The sign-off command's whole run of the assembled top has not run yet.
        0.432 um. Floorplan and
        scan check: pass. Run G's top route: 55 router markers, most at the
        north mouth of the west station channel.
+   * - C1
+     - The top grid joins its M5 straps to 1.6 um M8 straps through M6
+       and M7. Each via stack leaves an M6 pad 1.6 um tall, against the
+       kit's 640 nm maximum, and V7 cuts without M7 enclosure (672 and 77
+       markers in the top's whole run).
+     - high
+     - M8 straps 0.544 um wide at a 3.6 um pitch keep the metal share and
+       every pad legal (specification, Layers and power). They start at
+       3.0 um, since straps from 1.0 um drew the south band's M5 straps
+       into the fabric pins' spacing.
+     - The kit's deck on windows of the new grid: no M6.W.2 or V7.M7.EN.1
+       marker. Top route and ECO: no router marker (runs record of the
+       closure builds).
+   * - C2
+     - The engine's context SRAM stood flush with the north edge, a wall
+       that no layer from M2 to M5 crosses. The tree reached the registers
+       beyond it round its south end (engine skew 74.1 ps flat, port
+       register skew 54.3 ps) and nets between the ingress sides took up
+       to 269 um (a 415 ps slew miss).
+     - medium
+     - 14 um of rows above the SRAM (specification, Macro placement).
+     - Engine: skew 43.5 ps at SS, port register skew 25.0 ps, no slew
+       miss (the engine's closure record).
+   * - C3
+     - ``scan_en`` is constant in both modes, so no timing repair sees it,
+       and its design repair left the buffers outside the fences, up to
+       120 um from the stations' flops (375 slew misses at the top).
+     - medium
+     - A scripted tree with a branch in each fence (specification, Scan).
+     - Top: no slew miss (the top's closure record).
+   * - C4
+     - The zones of the top's own registers were balanced on the global
+       route's estimate and at SS only, up to 60 ps off the routed trees
+       (mesh adapter 1 about 50 ps early, port register skew 50.5 ps).
+     - medium
+     - The ECO sets every zone on extracted wires at SS and FF together
+       (specification, Clock tree).
+     - Top: port register skew 27.0 ps at SS (the top's closure record).
+   * - C5
+     - The top's power and drop analysis takes each partition's power from
+       that partition's own whole run, so a top run ahead of the
+       partitions' runs counted them at 0 mW.
+     - medium
+     - ``make signoff`` runs the partitions first, and the top's whole run
+       follows theirs.
+     - The top's whole run in the runs record of the closure builds.

@@ -1232,6 +1232,14 @@ Layers and power
      - The top's power grid, with via stacks down to the partitions' M5
        straps
 
+The top's M9 straps are 1.6 um wide at a 20 um pitch, and its M8 straps
+0.544 um wide at a 3.6 um pitch from 3.0 um. Every via stack from an M5
+strap to M8 leaves an M6 and an M7 pad as tall as the M8 strap, and the
+kit allows at most 640 nm of M6 and M7 across their direction, so the M8
+straps stay under that width. The finer pitch keeps the metal share of
+1.6 um straps at 10.8 um (30%). Those pads cover 0.29% of M6 and 0.17% of
+M7 over the partitions, against 0.28% and 0.17% with the wide straps.
+
 The static IR drop limit of 3% per rail is split between the levels,
 because their drops add. Each partition may drop 1.0% inside itself and the
 top 2.0% from its feed points to the partitions' supply pins. The top's grid
