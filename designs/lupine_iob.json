@@ -83,7 +83,10 @@
       "+test=limits",
       "+test=registers",
       "+test=doorbell",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=queues",
+      "+test=slots",
+      "+test=urgent"
     ]
   },
   "spec": "doc/plan.rst",

@@ -72,7 +72,10 @@
       "+test=limits",
       "+test=registers",
       "+test=doorbell",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=queues",
+      "+test=slots",
+      "+test=urgent"
     ]
   },
   "spec": "doc/plan.rst",

@@ -93,6 +93,9 @@ Resets                                      Ready, ``fab_link`` and ``reg_ack`` 
 Registers and counters                      Every read, and all six counters once traffic has drained
                                             (Registers)
 Unknown values                              No control output is unknown once the reset has acted
+Link after reset                            ``fab_link`` is not high before the sixth ``clk`` edge after
+                                            ``rst_n`` rises, which the reset release stages of the
+                                            Lupine-IOB specification (Resets) give
 ==========================================  ===========================================================
 
 Some rules leave room, and the bench reads them as follows.
@@ -111,10 +114,27 @@ Some rules leave room, and the bench reads them as follows.
   traffic. The bench checks the lower bound in every run and the upper
   bound exactly in ``latency``, where nothing else is sent. The first part
   of ``order`` runs other traffic beside it and allows 24 cycles more. At
-  backoff 0 the longest resend came 17 cycles after its retry.
+  backoff 0 the longest resend came 16 cycles after its retry.
 * Stores that meet a ``WINDOW`` write within 8 cycles of its acknowledge, or
   a ``QCTL`` write before its acknowledge, may have either outcome. So may
   a doorbell's address right after a context write.
+* Contexts are not reset, so the address of a write or doorbell is checked
+  only for a queue whose context the run has written, and in the
+  four-state simulator it may be unknown for the others. ``queues``,
+  ``slots`` and ``urgent`` write the contexts of every 50th queue (5, 55 and
+  so on), which saves 250 register writes in each.
+* On a quiet port a due doorbell takes the next free beat. Where a run
+  says so, the bench then requires a doorbell within 32 cycles of the
+  accept that brought its queue to the threshold, and a doorbell that falls
+  due by age within three age periods and 32 cycles of the accept that
+  started the count. The 32 cycles are the bench's allowance for the
+  completion, count, search and context read pipeline.
+* On a port that writes keep full, urgent doorbells go ahead of writes one
+  in five beats. Ages count ticks of one common counter, so once a doorbell
+  has gone ahead of writes, every waiting queue whose accept came no later
+  than that doorbell's is urgent too. The bench then allows 6 cycles
+  between one doorbell and the next, five beats and one more for the
+  second beat of a write in progress.
 
 Runs
 ----
@@ -136,16 +156,18 @@ Run                  What it does                                               
 ``latency``          Three stores to one queue in each bank, one bank at a time, with     S2, S3
                      nothing else running. Measures completion to the next write.
                      Then a store retried to limit 15 at backoff 0, and one retried
-                     at limit 0, which allows one attempt.
+                     at limit 0, which allows one attempt. Doorbells are timed as on
+                     a quiet port throughout.
 ``order``            Six stores to one queue with 0 to 5 planned retries at limit 3,      R1
                      core 5 sending to queue 80 (always retried) and 81 (accepted),
                      slot reuse across queues, a tail held in status-pending under
                      back-pressure, and mixed retries from every core.
 ``clk_reset``        A ``clk`` reset with writes outstanding and a mesh store cut         R5, R6, R7
-                     between its beats, an access raised in reset and a store offered
-                     in the first cycle after it. A second reset is timed from the
-                     measured reset and credit delays to cut a fabric write between
-                     its beats.
+                     between its beats, a ``QCTL`` read raised in reset, which the
+                     engine serves in its first cycles after the reset, and a store
+                     offered in the first cycle after it. A second reset is timed
+                     from the measured reset and credit delays to cut a fabric write
+                     between its beats, with a ``RETRY`` read raised in it.
 ``reg_reset``        One-cycle ``reg_clk`` resets in mid-access with traffic running: a   R8
                      read of context A, then a write to B as the first access, B
                      written twice and read back, A read back. Writes cut by a reset,
@@ -159,11 +181,38 @@ Run                  What it does                                               
                      ``QCTL_ALL``, contexts with ``CTX_HIGH``, contexts written and
                      read during traffic, and a queue given a new context after it is
                      disabled.
-``doorbell``         Five writes at threshold 2 (two batches and one by age), then        R4
-                     round trips of 500 cycles with every slot busy and a port that
-                     credits keep full, at threshold 15 and an age period of 64.
+``doorbell``         Five writes at threshold 2 (two batches and one by age, timed as     R4
+                     on a quiet port), then round trips of 500 cycles with every slot
+                     busy and a port that credits keep full, at threshold 15 and an
+                     age period of 64.
 ``mixed``            Random retries, rejections, back-pressure, gaps and fabric buffer
                      on 16 queues.
+``queues``           Walking ones through ``QCTL`` and four contexts. Then two stores
+                     to every queue from every bank, in four rounds that fill every
+                     slot: the first store's completion is held, so the second must
+                     wait behind it, and statuses are held back on two ports. Then
+                     two rounds of one store to each queue of one index parity (by
+                     the count of ones in the index), so that every queue one index
+                     bit away is idle. The busy queues are enabled by their own
+                     ``QCTL`` writes at threshold 15 and get their doorbell by age
+                     (``BATCH`` 256), the idle ones are disabled at threshold 0.
+``slots``            Every slot of every bank holds a write at the fabric at once,
+                     with one more store in each mesh adapter and statuses stalled
+                     on every port, and each write ends at the retry limit of 1. In
+                     the first fill every retry comes at once at backoff 0, in the
+                     second one every four cycles at backoff 1, so that every slot's
+                     resend is timed. A third fill of two stores per queue is
+                     accepted queue by queue from the top, and each doorbell must
+                     come within 200 cycles. Last, bank 1's pick after two retries
+                     one cycle apart must go round-robin from its last pick
+                     (Lupine-IOB specification, Scheduling).
+``urgent``           Writes retried to their limit take every beat of the port. Queue
+                     169 gets one accept at a time in three rounds, and its doorbell
+                     must go as an urgent one, no sooner than four age periods after
+                     the accept. The same again behind an ordinary doorbell of queue
+                     77 that waits at the head, within 714 cycles. Then eight queues
+                     accepted together, whose urgent doorbells must be at least five
+                     beats and at most 6 cycles apart.
 ===================  ===================================================================  ==================
 
 ``+test=random`` runs the random-queue traffic on its own, after its own
@@ -174,9 +223,12 @@ writes are made twice.
 Results
 -------
 
-These figures and times come from one pass of all nine runs in the
-simulator that the sign-off command uses (Verilator), one after another, on
-the RTL as it stood when they were made.
+These figures and times come from the sign-off command's bench check of
+the top, run with the release bars' configuration (the top's configuration
+without its extra bench) on the current RTL, in which a local register
+read takes one more ``clk`` cycle than before. The bench expects no
+latency of the register port beyond its handshake, and its results did not
+change with that.
 
 .. list-table::
    :header-rows: 1
@@ -197,11 +249,18 @@ the RTL as it stood when they were made.
      - 13 in all 8 samples (limit 16)
      - ``latency``
    * - Writes per 1,000 cycles, random queues
-     - 378 (375 in ``+test=random``)
+     - 378 (375 in ``+test=random``, on an earlier pass)
      - ``workload``, second window
    * - Latest doorbell, port held full
-     - 370 cycles after its batch began (5.7 age periods of 64)
+     - 366 cycles after its batch began (5.7 age periods of 64)
      - ``doorbell``
+   * - Urgent doorbells of queue 169, port full
+     - 554 to 628 cycles after the accept (4.3 to 4.9 age periods of 128);
+       638 cycles behind an ordinary doorbell (bound 714)
+     - ``urgent``
+   * - Spacing of eight urgent doorbells
+     - 5 beats (at least 5, at most 6 allowed)
+     - ``urgent``
    * - Longest register access during traffic
      - 8 ``reg_clk`` cycles
      - ``registers``
@@ -220,26 +279,31 @@ specification's estimate of 0.38 to 0.39 writes per cycle.
 ===============  =======  =============  ======================================
 Run              Result   Wall time (s)  Cycles
 ===============  =======  =============  ======================================
-``workload``     pass     12.1           10,019 (5,092 of them at a slow clk)
-``latency``      pass     1.5            1,534
-``order``        pass     3.1            2,967
-``clk_reset``    pass     3.9            3,937
-``reg_reset``    pass     3.0            2,742
-``limits``       pass     3.2            3,295
-``registers``    pass     3.3            3,050
-``doorbell``     pass     4.2            3,644
-``mixed``        pass     2.9            2,902
+``workload``     pass     4.2            10,561
+``latency``      pass     0.5            1,550
+``order``        pass     1.7            3,102
+``clk_reset``    pass     1.9            4,325
+``reg_reset``    pass     1.6            2,876
+``limits``       pass     1.4            3,307
+``registers``    pass     1.8            3,286
+``doorbell``     pass     1.9            3,717
+``mixed``        pass     0.9            3,017
+``queues``       pass     6.9            18,618
+``slots``        pass     5.4            12,927
+``urgent``       pass     3.9            12,035
 ===============  =======  =============  ======================================
 
-The nine runs took 37.2 s in all on this pass, with the machine's load at
-about 8 on 15 cores, and between 36 and 41 s over the day as that load
-changed. The budget is 40 s, so there is little room left on a busy
-machine. The runs are bound by the processor (user time equals wall time),
-and most of it is the design itself, which simulates at about one clock
-edge of either clock per millisecond. The 256 context writes that the
-workload needs take 8 s of the workload's 12. All nine runs in the
-four-state simulator, and the other eight with seeds 2, 3 and 4 there, gave
-the same results.
+The twelve runs took 31.9 s in all (the command's ``rtl_simulation_s``),
+with the machine's load at about 11 on 15 cores. The budget is 40 s. The
+runs are bound by the processor, and most of it is the design itself, so
+the times grow with the machine's load. ``queues`` is the longest because
+its two age rounds write 128 ``QCTL`` registers each and wait three age
+periods of 256 cycles. All twelve runs pass in the four-state simulator as
+well, with seed 1. Earlier passes there had also run eight of the first
+nine runs with seeds 2, 3 and 4. The twelve runs alone cover every line
+and branch of the bank's and the engine's RTL, and every line and 99.7% of
+the branches of the top's (the sign-off command's coverage check at each
+level, less its extra bench).
 
 Once every slot of a bank is held, the mesh port may take one more store,
 which waits in the mesh adapter's two-entry buffer (interface
@@ -274,8 +338,22 @@ Sweep bench
 
 ``tests/cases/lupine_iob_sweep_tb.sv`` is the top's extra bench in the
 sign-off configuration, so coverage and mutants at the top count it beside
-``lupine_tb``. It drives the same ports with its own models and checks, in
-five runs:
+``lupine_tb``. Extra benches do not count at a release, so ``lupine_tb``
+carries these cases in its own runs: ``queues`` holds the sweep's
+``queues``, ``slots`` holds ``slots`` and ``pick``, and ``urgent`` holds
+``urgent`` and ``spare``. Two of them are stronger there. In ``queues`` the
+first store's completion is held. Without that, a second store that wrongly
+skips the wait still went out only after the first had completed, because
+its bank was crowded with ready slots, and a tail entry that was not
+followed went unseen. In ``slots`` a second fill times every slot's
+resend. The unit benches of the
+bank and the engine drive their partition's own ports, which the top-level
+bench can't reach, and only their cases that show at the top's ports came
+over: the engine bench's per-queue thresholds, ages and ``QCTL`` writes (the
+age rounds of ``queues``), its doorbell timing on a quiet port
+(``latency`` and ``doorbell``) and its urgent spacing (``urgent``). The
+sweep bench drives the same ports with its own models and checks, in five
+runs:
 
 ==========  ==============================================================
 Run         What it checks
@@ -304,6 +382,100 @@ urgent never took that urgency, and its doorbell waited 854 cycles. The
 staging now takes the urgency from the search, and the run passes at 599
 cycles.
 
+Mutants
+-------
+
+At a release the sign-off command counts this bench alone, so its twelve
+runs must catch 26 of the 30 mutants drawn over all modules and 14 of the
+20 drawn in control logic, at each of the three levels. The same runs serve
+every level. The table gives what ``lupine_tb`` caught before the
+``queues``, ``slots`` and ``urgent`` runs came in, in the mutant check of
+each level's last whole sign-off run, and what it catches now, from the
+command's mutant check (``--only mutants``) on each level's configuration
+less its extra bench, on the current RTL.
+
+================  ======================  ======================
+Level             Before (all, control)   Now (all, control)
+================  ======================  ======================
+``slot_bank``     25 of 30, 14 of 20      27 of 30, 20 of 20
+``issue_engine``  19 of 30, 14 of 20      26 of 30, 19 of 20
+``lupine_iob``    19 of 30, 11 of 20      26 of 30, 16 of 20
+================  ======================  ======================
+
+Each level's mutant check took 12 to 21 minutes on four cores. At the
+engine and the top its proofs run two processes side by side, of up to
+13 GB and 16 GB each, and at the bank no process passes 2 GB.
+
+The mutants that still survive, and why no test at the ports sees them,
+are listed below by the number that the check gives them.
+
+========================  =====================================================================
+Mutant                    Why it survives
+========================  =====================================================================
+Bank 4: slot 64 left out  The scheduler's search from slot 0 then picks another ready slot of
+of the index of its       slots 64 to 71. Only the order of writes of different queues in one
+group, in the search      bank changes, and the bench checks the round-robin order only in the
+from slot 0               pick case of ``slots``, because from the ports it can't tell which
+                          slots are ready at any other time.
+Bank 7: the reset of      A ``clk`` reset holds the bank in reset for at least two cycles and
+``beat_valid`` in the     ready is low from the first, so the second edge clears the flop in any
+mesh input lost           case.
+Bank 25: slot 116 leaves  The tick count changes only in the cycle of a tick, so the two agree,
+backoff when its          unless the deadline equals the count at the retry already. That needs
+deadline equals the tick  a backoff of 255, whose deadline wraps round the 8-bit count, and no
+count, without the tick   run uses it (its resend would come 2,052 cycles after the retry).
+Engine 1: the search's    The search then takes nearly the lowest due queue instead of going
+test for queues above     round from the last doorbell. Only the order of doorbells of different
+the pointer inverted in   queues changes, which the specification leaves free, and no run saw a
+the pointer's group       doorbell miss its bound.
+Engine 4: the response    The response and its valid pass the same station registers to the
+register of the context   control registers, which take the data in the cycle in which the valid
+store loaded in every     arrives, so the extra loads are never seen.
+cycle
+Engine 12: the context    Every reader takes the read data in the cycle after its own read, and
+SRAM model's read output  a write holds the SRAM's one port in a cycle of its own, so the data
+also loaded by a write    that a write leaves on the output is never taken.
+Engine 25: bit 2 of the   The counter still allows an urgent doorbell five cycles after the one
+urgent spacing counter    before, but for that cycle only rather than until it is used. On a
+stuck at 0                port full of writes that cycle always falls on a free beat, since each
+                          write takes two, so urgent doorbells still go five beats apart. Only a
+                          write that starts after a free beat could move them, and no run
+                          arranges one while doorbells are urgent.
+Engine 97: the            The next pick then waits one cycle for the lookup to clear, which the
+arbiter's pick waits for  second beat of the write in progress hides. Writes still leave back to
+an empty lookup stage     back: with this mutant ``workload`` measures the same 420 writes per
+                          1,000 cycles and 378 on random queues.
+Top 7: the tick of bank   The tick is then high in the first cycle after the reset only, when no
+1's backoff timer reset   slot can be in backoff, and the tick count does not follow it.
+to 1
+Top 9: bit 5 of the       The crossing copies the read data at the edge after it is loaded,
+control registers' read   when the done flag rises with it, so the held value is never read.
+data set while it holds
+Top 13: the clock of a    The slot's owner, queue and predecessor then load at the falling
+clock gate of bank 0's    edge, half a cycle early. They are written when a store is linked
+slot 19 inverted          into the slot and first read at the next store's link, at least two
+                          cycles later, so nothing at the ports changes.
+Top 24: bit 54 of a       The flop is inverted only where it holds its value between reads. The
+payload SRAM's read data  bank takes the read data in the cycle after each read, so the changed
+in bank 1 inverted while  value is never used.
+it holds
+Top 104: the engine's     The request flop beside it is reset as well, so the done flag clears
+register request done     at the first edge after the reset whatever its reset value. The
+flag reset to 1           ``clk_reset`` run sends a ``QCTL`` read that reaches the engine in
+                          its first cycles after the reset, and it is served.
+Top 105: a search result  The only effect is to read the spare's context once more when its
+that matches the spare    queue turns urgent, which the spare's own urgency update already does.
+entry not recognized      The extra SRAM cycle can only delay a register access, which is not
+                          timed.
+Top 106: the response     That ready flop is low only while the skid entry is full, and a
+skid buffer of mesh port  transfer into a full skid entry changes nothing.
+0 takes a status while
+its ready flop is low
+Top 108: bank 1's slot    The free list picks the lowest free slot and its count grows only
+127 freed by every        when a status is sent. A slot 127 freed early is therefore taken again
+status that is sent       only after its own status, as it would be anyway.
+========================  =====================================================================
+
 Four-state check
 ----------------
 
@@ -326,15 +498,17 @@ What the bench does not check
   that no issue lookup waits at the workload (the review's R2 assertion).
   From the ports the bench checks only that register accesses finish during
   traffic and that every write carries its own context.
-* That urgent doorbells take at most one beat in five, and doorbells
-  forced by a count of 128. The sweep bench bounds only an urgent
-  doorbell's wait.
-* The order of statuses between queues, which is free.
+* Doorbells forced by a count of 128. The spacing of urgent doorbells is
+  checked only in ``urgent``, on eight queues.
+* The order of statuses between queues, which is free, and the order in
+  which due doorbells of different queues are sent, which the
+  specification leaves free as well.
 * Scan and test mode, which stay low in every run.
 * The workload window is 2,000 cycles, not the 10,000 of the Lupine-IOB
   specification (Throughput and the sizing parameter), to keep the runs
   within their time budget. With the offered rate fixed, the count per
   1,000 cycles does not depend on the window's length beyond rounding.
-* Coverage and mutants are run by the sign-off command at every level,
-  with the unit benches as extra benches; the figures and what is still
-  open are in the runs record on coverage and mutants.
+* Coverage and mutants are run by the sign-off command at every level.
+  The unit benches and the sweep bench still stand as extra benches in the
+  sign-off configurations, but the figures under Mutants come from this
+  bench alone, as a release counts them.

@@ -22,6 +22,15 @@ module lupine_tb;
   // Accepts taken this many cycles before a doorbell must be in its count
   localparam int DOORBELL_INCLUDE = 24;
 
+  // Pipeline allowance for a doorbell on a quiet port
+  localparam int DOORBELL_PROMPT = 32;
+
+  // Longest gap between urgent doorbells while more are waiting: five beats, and one more for a write's second beat
+  localparam int URGENT_GAP = 6;
+
+  // Earliest clk edge after rst_n rises at which fab_link may be seen high
+  localparam int LINK_EARLIEST = 6;
+
   // Store states
   localparam int S_QUEUED = 0;
   localparam int S_HEAD   = 1;
@@ -320,6 +329,32 @@ module lupine_tb;
   int     watch_hit;
   int     watch_round_trip;
 
+  // Completions held back by the test, and per-queue and per-slot records
+  bit     hold_completions;
+  int     held_writes [$];
+  int     held_queues [$];
+  int     queue_doorbells [QUEUES];
+  bit     slot_seen [BANKS][SLOT_LIMIT];
+  int     slot_count [BANKS];
+  int     resend_log [$];
+  int     last_idle_cycle;
+  int     release_cycle;
+
+  // Doorbells on a quiet port: at threshold within DOORBELL_PROMPT cycles of the accept that reached it, by age
+  // within three age periods and DOORBELL_PROMPT cycles
+  bit     prompt_check;
+
+  // A doorbell of urgent_queue must wait four age periods on a port that writes keep full
+  bit     urgent_check;
+  int     urgent_queue;
+  int     urgent_rounds;
+
+  // Doorbells that went ahead of writes on a full port, at most one in five beats
+  bit     spacing_check;
+  int     spacing_doorbells;
+  int     spacing_accept;
+  int     last_doorbell_cycle;
+
   // Figures
   bit [3:0] banks_completed;
   bit     window_on_first_completions;
@@ -538,6 +573,9 @@ module lupine_tb;
     if (!link_seen && link) begin
       bridge_credits = 0;
       credit_pulses_due = fabric_depth;
+      if (release_cycle >= 0 && cycle - release_cycle < LINK_EARLIEST)
+        fail($sformatf("fab_link seen high at the clk edge %0d after rst_n rose", cycle - release_cycle));
+      release_cycle = -1;
     end
     link_seen = link;
 
@@ -562,6 +600,8 @@ module lupine_tb;
       fail($sformatf("second beat of the write with tag 0x%0h missing in the cycle after its first", write_open_tag));
       write_open = 0;
     end
+    if (!fab_req_valid)
+      last_idle_cycle = cycle;
 
     // Credit pulse sampled at this edge
     if (credit_wire && link)
@@ -574,8 +614,22 @@ module lupine_tb;
     string message;
     bit [51:0] expected;
 
-    if ($isunknown({fab_req_tag, fab_req_last, fab_req_addr, fab_req_data})) begin
+    if ($isunknown({fab_req_tag, fab_req_last, fab_req_data})) begin
       fail("unknown bits in a fabric beat");
+      return;
+    end
+
+    // The address comes from the queue's context, which is unknown until the run writes it
+    if (write_open)
+      queue_index = (write_open_store >= 0) ? st_queue[write_open_store] : -1;
+    else if (fab_req_tag[9])
+      queue_index = int'(fab_req_tag[7:0]);
+    else if (int'(fab_req_data[31:0]) < store_count)
+      queue_index = st_queue[int'(fab_req_data[31:0])];
+    else
+      queue_index = -1;
+    if ($isunknown(fab_req_addr) && (queue_index < 0 || model.ctx_known[queue_index])) begin
+      fail("unknown bits in a fabric beat's address");
       return;
     end
 
@@ -592,8 +646,12 @@ module lupine_tb;
         return;
       if (fab_req_data != payload(id, 1))
         fail($sformatf("second beat data of store %0d differs from its payload", id));
-      if (st_state[id] == S_OUT)
-        schedule_completion(id, st_beat0_cycle[id] + pick_round_trip(id));
+      if (st_state[id] == S_OUT) begin
+        if (hold_completions || st_queue[id] inside {held_queues})
+          held_writes.push_back(id);
+        else
+          schedule_completion(id, st_beat0_cycle[id] + pick_round_trip(id));
+      end
       return;
     end
 
@@ -634,7 +692,7 @@ module lupine_tb;
 
     // Address from the context at lookup
     expected = model.write_address(queue_index, st_addr[id]);
-    if (fab_req_addr != expected) begin
+    if (model.ctx_known[queue_index] && fab_req_addr != expected) begin
       if (!(model.ctx_previous_known[queue_index] && st_taken_cycle[id] <= ctx_change_cycle[queue_index]
             && fab_req_addr == model.previous_write_address(queue_index, st_addr[id])))
         fail($sformatf("write of store %0d queue %0d to address 0x%0h, expected 0x%0h", id, queue_index, fab_req_addr, expected));
@@ -656,6 +714,7 @@ module lupine_tb;
         st_state[id] = S_OUT;
         st_attempts[id]++;
         fabric_resends++;
+        resend_log.push_back(id);
       end
       S_HELD: begin
         if ((st_allow[id] & ALLOW_SENT) == 0)
@@ -672,6 +731,10 @@ module lupine_tb;
         st_state[id] = S_OUT;
         st_attempts[id] = 1;
         st_write_cycle[id] = cycle;
+        if (!slot_seen[store_bank(id)][fab_req_tag[6:0]]) begin
+          slot_seen[store_bank(id)][fab_req_tag[6:0]] = 1;
+          slot_count[store_bank(id)]++;
+        end
         fabric_writes++;
         if (cycle >= window_start && cycle < window_end)
           window_writes++;
@@ -689,6 +752,40 @@ module lupine_tb;
     endcase
   endfunction
 
+  // While writes take every beat, a doorbell goes only as an urgent one, four to five age periods after its count
+  // left zero. The accept at the fabric port is taken as that point, which can only be early.
+  function automatic void urgent_doorbell(int waited);
+    int since_idle;
+    urgent_rounds++;
+    since_idle = last_idle_cycle - model.oldest_uncovered(urgent_queue);
+    if (since_idle >= 2 * model.age_period())
+      fail($sformatf("urgent round %0d: idle beat %0d cycles after the accept of queue %0d, so its wait was not tested",
+                     urgent_rounds, since_idle, urgent_queue));
+    else if (waited < 4 * model.age_period())
+      fail($sformatf("doorbell of queue %0d went ahead of writes %0d cycles after its accept, before four age periods",
+                     urgent_queue, waited));
+    $display("urgent round %0d: doorbell of queue %0d %0d cycles after its accept, last idle beat %0d cycles after it",
+             urgent_rounds, urgent_queue, waited, since_idle);
+  endfunction
+
+  // On a quiet port a due doorbell takes the next free beat
+  function automatic void prompt_watch();
+    for (int q = 0; q < QUEUES; q++) begin
+      int due;
+      if (model.uncovered(q) == 0)
+        continue;
+      if (model.uncovered(q) >= model.threshold(q))
+        due = model.accept_cycle[q][model.threshold(q) - 1];
+      else
+        due = model.oldest_uncovered(q) + 3 * model.age_period();
+      if (cycle - due > DOORBELL_PROMPT) begin
+        fail($sformatf("queue %0d has %0d accepted writes (threshold %0d), due at cycle %0d, and no doorbell on a quiet port",
+                       q, model.uncovered(q), model.threshold(q), due));
+        model.accept_cycle[q].delete();
+      end
+    end
+  endfunction
+
   function automatic void doorbell_seen();
     int queue_index;
     int count;
@@ -699,11 +796,25 @@ module lupine_tb;
       fail($sformatf("doorbell beat with tag 0x%0h last %0b", fab_req_tag, fab_req_last));
     if (fab_req_data != model.doorbell_data(queue_index, count))
       fail($sformatf("doorbell of queue %0d carries data 0x%0h", queue_index, fab_req_data[63:0]));
-    if (fab_req_addr != model.doorbell_address(queue_index)
+    if (model.ctx_known[queue_index] && fab_req_addr != model.doorbell_address(queue_index)
         && !(model.ctx_previous_known[queue_index] && fab_req_addr == model.previous_doorbell_address(queue_index)))
       fail($sformatf("doorbell of queue %0d to address 0x%0h, expected 0x%0h", queue_index, fab_req_addr, model.doorbell_address(queue_index)));
     if (model.uncovered(queue_index) > 0 && cycle - model.oldest_uncovered(queue_index) > doorbell_delay_max)
       doorbell_delay_max = int'(cycle - model.oldest_uncovered(queue_index));
+    queue_doorbells[queue_index]++;
+    if (model.uncovered(queue_index) > 0) begin
+      if (urgent_check && queue_index == urgent_queue)
+        urgent_doorbell(cycle - model.oldest_uncovered(queue_index));
+      if (spacing_check && cycle - model.oldest_uncovered(queue_index) >= 4 * model.age_period()) begin
+        if (spacing_doorbells > 0 && cycle - last_doorbell_cycle < 5 && last_idle_cycle < last_doorbell_cycle)
+          fail($sformatf("doorbell of queue %0d went ahead of writes %0d beats after the one before it",
+                         queue_index, cycle - last_doorbell_cycle));
+        spacing_doorbells++;
+        if (model.oldest_uncovered(queue_index) > spacing_accept)
+          spacing_accept = model.oldest_uncovered(queue_index);
+      end
+    end
+    last_doorbell_cycle = cycle;
     message = model.doorbell(queue_index, count, cycle, DOORBELL_INCLUDE);
     if (message != "")
       fail(message);
@@ -1016,6 +1127,8 @@ module lupine_tb;
     case (rsp_mode[port])
       1: mesh_rsp_ready[port] <= random_percent(rsp_ready_percent[port]);
       2: mesh_rsp_ready[port] <= 1'b0;
+      3: mesh_rsp_ready[port] <= (cycle % 7) < 4;
+      4: mesh_rsp_ready[port] <= (cycle % 37) == 0 || (cycle % 37) == 19 || (cycle % 37) == 20;
       default: mesh_rsp_ready[port] <= 1'b1;
     endcase
   endtask
@@ -1053,6 +1166,8 @@ module lupine_tb;
         request_monitor(p);
       if (clk_live && cycle % 16 == 0)
         doorbell_watch();
+      if (clk_live && prompt_check)
+        prompt_watch();
       if (core_period > 0)
         for (int c = 0; c < CORES; c++)
           if (core_auto[c] != AUTO_OFF && cycle >= core_next[c]) begin
@@ -1295,6 +1410,7 @@ module lupine_tb;
     repeat (hold_cycles) @(negedge clk);
     #((period_ps / 3) * 1ps);
     rst_n = 1'b1;
+    release_cycle = cycle;
     model.clk_reset();
     window_change_until = -1;
     qctl_change_until = -1;
@@ -1432,6 +1548,25 @@ module lupine_tb;
     watch_slot = -1;
     watch_store = -1;
     watch_hit = -1;
+    hold_completions = 0;
+    held_writes.delete();
+    held_queues.delete();
+    for (int q = 0; q < QUEUES; q++)
+      queue_doorbells[q] = 0;
+    for (int p = 0; p < BANKS; p++) begin
+      slot_count[p] = 0;
+      for (int s = 0; s < SLOT_LIMIT; s++)
+        slot_seen[p][s] = 0;
+    end
+    last_idle_cycle = 0;
+    release_cycle = -1;
+    prompt_check = 0;
+    urgent_check = 0;
+    urgent_queue = -1;
+    urgent_rounds = 0;
+    spacing_check = 0;
+    spacing_doorbells = 0;
+    last_doorbell_cycle = 0;
     window_start = 32'h7FFF_FFFF;
     window_end = 32'h7FFF_FFFF;
     window_round_trip_min = 1 << 30;
@@ -1458,6 +1593,7 @@ module lupine_tb;
     repeat (8) @(negedge clk);
     #((period_ps / 3) * 1ps);
     rst_n = 1'b1;
+    release_cycle = cycle;
     #1.1;
     reg_rst_n = 1'b1;
     clk_live = 1;
@@ -1597,6 +1733,7 @@ module lupine_tb;
     rt_min = 30;
     rt_max = 30;
     doorbell_bound = 5 * 4096 + 200;
+    prompt_check = 1;
     for (int bank = 0; bank < BANKS; bank++) begin
       int core;
       core = bank * 16 + 3 + bank * 4;
@@ -1645,6 +1782,7 @@ module lupine_tb;
                      st_result[ids[2]], st_attempts[ids[2]]));
     wait_drain(2000);
     wait_doorbells();
+    prompt_check = 0;
     check_counters();
   endtask
 
@@ -1849,9 +1987,9 @@ module lupine_tb;
         first_store = new_store(20, 5, 0);
         st_addr[first_store][51:20] = 0;
 
-        // An access raised in reset is served once the reset ends
+        // An access raised in reset is served once the reset ends; this one goes on to the engine
         wait_cycles(8);
-        reg_check(REG_RETRY);
+        reg_check(qctl_address(5));
       end
     join
     check_reg_ack_in_reset = 0;
@@ -1908,6 +2046,11 @@ module lupine_tb;
         stop_auto();
         drop_queued_stores();
         clk_reset(40);
+      end
+      begin
+        while (cycle < assert_cycle + 16)
+          wait_cycles(1);
+        reg_check(REG_RETRY);
       end
     join
     credit_hold = 0;
@@ -2282,6 +2425,7 @@ module lupine_tb;
     // Threshold 2: five writes make two full batches and one by age
     reg_write(qctl_address(20), 32'h21);
     doorbells_before = fabric_doorbells;
+    prompt_check = 1;
     for (int i = 0; i < 5; i++)
       ids.push_back(store(12, 20));
     foreach (ids[i])
@@ -2290,6 +2434,7 @@ module lupine_tb;
     $display("doorbell batching: 5 writes, %0d doorbells", fabric_doorbells - doorbells_before);
     if (fabric_doorbells - doorbells_before != 3)
       fail($sformatf("5 writes at threshold 2 gave %0d doorbells, expected 3", fabric_doorbells - doorbells_before));
+    prompt_check = 0;
     ids.delete();
 
     // Round trip 500 with every slot busy and a port that the credits keep full
@@ -2357,10 +2502,439 @@ module lupine_tb;
     print_peaks();
   endtask
 
+  // Walking ones through QCTL and the contexts. The first access to the engine after the reset is a write.
+  task automatic register_sweep();
+    bit [31:0] pattern;
+    reg_write(qctl_address(93), 32'hF1);
+    reg_check(qctl_address(93));
+    reg_check(REG_ID);
+    reg_check(REG_RETRY);
+    reg_check(REG_BATCH);
+    for (int b = 0; b < 32; b++) begin
+      pattern = 32'h1 << b;
+      reg_write(qctl_address(b * 8 + 3), pattern);
+      reg_check(qctl_address(b * 8 + 3));
+    end
+    for (int b = 0; b < 32; b++) begin
+      pattern = 32'h1 << b;
+      reg_write(REG_CTX_HIGH, pattern);
+      reg_write(ctx_lo_address(200 + b % 4), ~pattern);
+      reg_check(ctx_lo_address(200 + b % 4));
+      reg_check(ctx_hi_address(200 + b % 4));
+    end
+    reg_write(REG_QCTL_ALL, 32'h0);
+    reg_check(qctl_address(93));
+    reg_check(REG_QCTL_ALL);
+  endtask
+
+  // Contexts of every 50th queue; writes to the others are not checked for their address
+  task automatic program_spaced_contexts(int generation);
+    for (int q = 5; q < QUEUES; q += 50) begin
+      reg_write(REG_CTX_HIGH, {12'(q * 3), 12'(q * 16 + 8), 8'h3C});
+      reg_write(ctx_lo_address(q), ctx_low_value(q, generation));
+    end
+  endtask
+
+  // Every queue from every bank, then doorbells by age for each queue with its neighbours idle
+  task automatic test_queues();
+    int core;
+    int queue_index;
+    int id;
+    int waited;
+    setup_clock(1);
+    register_sweep();
+    program_common(32'h000A_5C31, 4, 1, 16);
+    program_spaced_contexts(11);
+    reg_write(REG_QCTL_ALL, 32'h31);
+    setup_clock(0);
+    rt_min = 40;
+    rt_max = 40;
+    doorbell_bound = 5 * 16 + 5 * QUEUES + 64;
+
+    // Two stores to every queue from every bank, in four rounds of 64 queues per bank, which fill every slot. The
+    // first store's completion is held, so the second must wait behind it in its queue, and a tail that was not
+    // followed shows as a write out of order. Odd rounds send every first store ahead of the second ones, so the
+    // tails take other slot numbers.
+    rsp_mode[0] = 3;
+    rsp_mode[2] = 3;
+    for (int round = 0; round < 4; round++) begin
+      hold_completions = 1;
+      for (int pass = 0; pass < 2; pass++)
+        for (int k = 0; k < 64; k++)
+          for (int bank = 0; bank < BANKS; bank++) begin
+            queue_index = (64 * (bank + round) + k) % QUEUES;
+            core = bank * 16 + (k * 5 + bank + round) % 16;
+            if (round % 2 == 0 && pass == 0) begin
+              id = store(core, queue_index);
+              st_plan_retries[id] = (k % 13 == 0) ? 1 : 0;
+              void'(store(core, queue_index));
+            end else if (round % 2 == 1) begin
+              id = store(core, queue_index);
+              if (pass == 0)
+                st_plan_retries[id] = (k % 13 == 0) ? 1 : 0;
+            end
+          end
+      waited = 0;
+      while (held_writes.size() < BANKS * 64 && waited < 2000) begin
+        wait_cycles(8);
+        waited += 8;
+      end
+      wait_cycles(40);
+      if (held_writes.size() != BANKS * 64)
+        fail($sformatf("queues round %0d: %0d first writes held, expected %0d", round, held_writes.size(), BANKS * 64));
+      hold_completions = 0;
+      foreach (held_writes[i])
+        schedule_completion(held_writes[i], cycle + 1 + i);
+      held_writes.delete();
+      wait_drain(4000);
+      mark($sformatf("queues round %0d done", round));
+    end
+    rsp_mode[0] = 0;
+    rsp_mode[2] = 0;
+    wait_doorbells();
+    check_counters();
+
+    // One store to each queue of one index parity, so that every queue one index bit away is idle. The busy
+    // queues are enabled by their own QCTL write at threshold 15 and wait for their age, and the idle ones are
+    // disabled at threshold 0, which acts as 1.
+    for (int parity = 0; parity < 2; parity++) begin
+      mark($sformatf("age round %0d", parity));
+      setup_clock(1);
+      reg_write(REG_BATCH, 32'd256);
+      reg_write(REG_QCTL_ALL, 32'h00);
+      for (int q = 0; q < QUEUES; q++)
+        if ($countones(q[7:0]) % 2 == parity)
+          reg_write(qctl_address(q), 32'hF1);
+      setup_clock(0);
+      doorbell_bound = 5 * 256 + 5 * 128 + 64;
+      for (int q = 0; q < QUEUES; q++)
+        if ($countones(q[7:0]) % 2 == parity)
+          void'(store((q % 4) * 16 + (q / 4) % 16, q));
+      wait_drain(4000);
+      wait_doorbells();
+    end
+    check_counters();
+  endtask
+
+  function automatic bit port_has_store(int port);
+    if (drive_state[port] != DRIVE_IDLE)
+      return 1;
+    for (int c = port * 16; c < port * 16 + 16; c++)
+      if (core_fifo[c].size() != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // Completions held until every slot of every bank holds a write at the fabric
+  task automatic fill_banks();
+    int waited;
+    waited = 0;
+    while (held_writes.size() < BANKS * SLOT_LIMIT && waited < 3000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    wait_cycles(64);
+    for (int p = 0; p < BANKS; p++) begin
+      if (slot_count[p] != SLOT_LIMIT)
+        fail($sformatf("bank %0d used %0d slots with every slot held", p, slot_count[p]));
+      if (mesh_req_ready[p] !== 1'b0 && port_has_store(p))
+        fail($sformatf("mesh %0d ready with every slot of its bank held and a store waiting", p));
+    end
+  endtask
+
+  function automatic int store_in_slot(int bank, int slot);
+    for (int id = store_count - 1; id >= 0; id--)
+      if (st_tag[id] == bank * 128 + slot && store_bank(id) == bank)
+        return id;
+    return -1;
+  endfunction
+
+  // Every slot of every bank holds a store at once, with one more in each mesh adapter, and every write is retried
+  // until the limit of 1 ends it. Response channels stall, so each status queue fills. Each later fill needs every
+  // slot to have been freed. Then the round-robin pick after a retry.
+  task automatic test_slots();
+    int id;
+    int found;
+    int waited;
+    int slot10;
+    int slot60;
+    int start;
+    setup_clock(1);
+    program_common(32'h000A_5C31, 1, 0, 64);
+    program_spaced_contexts(12);
+    reg_write(REG_QCTL_ALL, 32'hF1);
+    setup_clock(0);
+    rt_min = 24;
+    rt_max = 24;
+    doorbell_bound = 5 * 64 + 5 * QUEUES + 64;
+
+    // In the first fill every retry comes at once at backoff 0. In the second they come one every four cycles at
+    // backoff 1, which leaves the port half free, so that every slot's resend is timed against its backoff.
+    for (int fill = 0; fill < 2; fill++) begin
+      if (fill == 1) begin
+        setup_clock(1);
+        reg_write(REG_RETRY, 32'h0000_0101);
+        setup_clock(0);
+        for (int p = 0; p < BANKS; p++) begin
+          slot_count[p] = 0;
+          for (int s = 0; s < SLOT_LIMIT; s++)
+            slot_seen[p][s] = 0;
+        end
+      end
+      hold_completions = 1;
+      for (int i = 0; i < SLOT_LIMIT + 8; i++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          id = store(bank * 16 + i % 16, (i + 64 * bank) % QUEUES);
+          st_plan_retries[id] = 2;
+        end
+      rsp_mode[0] = 4;
+      rsp_mode[1] = 4;
+      rsp_mode[2] = 3;
+      rsp_mode[3] = 4;
+      fill_banks();
+      hold_completions = 0;
+      foreach (held_writes[i])
+        schedule_completion(held_writes[i], cycle + 2 + (fill == 0 ? i : 4 * i));
+      held_writes.delete();
+      wait_drain(8000);
+      for (int p = 0; p < BANKS; p++)
+        rsp_mode[p] = 0;
+      wait_doorbells();
+    end
+    mark("last fill");
+
+    // Two stores of every queue, threshold 2, both accepted at once from the top queue down, so that each doorbell
+    // is the only one due and lies below the last one sent
+    setup_clock(1);
+    reg_write(REG_QCTL_ALL, 32'h21);
+    setup_clock(0);
+    for (int p = 0; p < BANKS; p++) begin
+      slot_count[p] = 0;
+      for (int s = 0; s < SLOT_LIMIT; s++)
+        slot_seen[p][s] = 0;
+    end
+    hold_completions = 1;
+    for (int i = 0; i < SLOT_LIMIT; i++)
+      for (int bank = 0; bank < BANKS; bank++)
+        void'(store(bank * 16 + (i + 3) % 16, (i + 64 * bank) % QUEUES));
+    fill_banks();
+    hold_completions = 0;
+    for (int q = QUEUES - 1; q >= 0; q--) begin
+      found = 0;
+      foreach (held_writes[i])
+        if (st_queue[held_writes[i]] == q) begin
+          schedule_completion(held_writes[i], cycle + 1);
+          found++;
+        end
+      if (found != 2)
+        fail($sformatf("queue %0d has %0d writes held, expected 2", q, found));
+      waited = 0;
+      while (queue_doorbells[q] == 0 && waited < 200) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (queue_doorbells[q] == 0)
+        fail($sformatf("no doorbell of queue %0d within 200 cycles of its accepts, with no other doorbell due", q));
+    end
+    held_writes.delete();
+    wait_drain(3000);
+    wait_doorbells();
+    check_counters();
+    mark("pick");
+
+    // Bank 1 fills slots 0 to 60, held at the fabric, so slot 60 is the last pick. Slots 10 and 60 are then retried
+    // one cycle apart with one backoff. A common tick counts the backoff, so slot 10 is ready no later than slot 60,
+    // and when both are ready the pick after slot 60 goes round to slot 10 first. The second round shifts the
+    // retries by half a tick.
+    setup_clock(1);
+    program_common(32'h000A_5C31, 4, 1, 256);
+    reg_write(REG_QCTL_ALL, 32'h11);
+    setup_clock(0);
+    hold_completions = 1;
+    for (int i = 0; i <= 60; i++)
+      void'(store(16 + i % 16, 3 * i + 1));
+    wait_cycles(400);
+    slot10 = store_in_slot(1, 10);
+    slot60 = store_in_slot(1, 60);
+    if (held_writes.size() != 61 || slot10 < 0 || slot60 < 0 || held_writes[60] != slot60) begin
+      fail($sformatf("pick: %0d writes held, slot 10 store %0d, slot 60 store %0d", held_writes.size(), slot10, slot60));
+      finish_run();
+    end
+    st_plan_retries[slot10] = 2;
+    st_plan_retries[slot60] = 2;
+    start = cycle;
+    for (int round = 0; round < 2; round++) begin
+      while ((cycle - start) % 8 != 4 * round)
+        wait_cycles(1);
+      resend_log.delete();
+      schedule_completion(slot10, cycle + 1);
+      schedule_completion(slot60, cycle + 2);
+      wait_cycles(200);
+      if (resend_log.size() != 2)
+        fail($sformatf("pick round %0d: %0d resends", round + 1, resend_log.size()));
+      else if (resend_log[0] != slot10)
+        fail($sformatf("pick round %0d: slot 60 resent before slot 10, after a pick of slot 60", round + 1));
+    end
+    hold_completions = 0;
+    foreach (held_writes[i])
+      if (held_writes[i] != slot10 && held_writes[i] != slot60)
+        schedule_completion(held_writes[i], cycle + 2 + i);
+    schedule_completion(slot10, cycle + 80);
+    schedule_completion(slot60, cycle + 81);
+    held_writes.delete();
+    wait_drain(3000);
+    wait_doorbells();
+    check_counters();
+  endtask
+
+  // Background writes from every bank to 60 queues each, every one retried until its limit of 7 ends it, so they
+  // take every beat and leave no count
+  task automatic background_writes();
+    int id;
+    for (int i = 0; i < 60; i++)
+      for (int bank = 0; bank < BANKS; bank++)
+        if (!((bank * 64 + i) inside {held_queues, urgent_queue})) begin
+          id = store(bank * 16 + i % 16, bank * 64 + i);
+          st_plan_retries[id] = 8;
+        end
+  endtask
+
+  // Doorbells on a port that writes keep full
+  task automatic test_urgent();
+    int waited;
+    int first;
+    int second;
+    int bound;
+    int accepted;
+    int spread [8];
+    int doorbells_before;
+    int gap;
+    int gap_max;
+    bit pending;
+    setup_clock(1);
+    program_common(32'h000A_5C31, 7, 0, 128);
+    program_spaced_contexts(13);
+    reg_write(REG_QCTL_ALL, 32'hF1);
+    setup_clock(0);
+    rt_min = 40;
+    rt_max = 40;
+    doorbell_bound = 5 * 128 + 5 * QUEUES + 64;
+
+    // Queue 169 gets one accept at a time, in three rounds at different phases of the age period, and each
+    // doorbell must wait for the urgent rule
+    urgent_queue = 169;
+    background_writes();
+    wait_cycles(300);
+    urgent_check = 1;
+    for (int round = 0; round < 3; round++) begin
+      void'(store(5, urgent_queue));
+      waited = 0;
+      while (queue_doorbells[urgent_queue] == round && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (queue_doorbells[urgent_queue] == round)
+        fail($sformatf("urgent round %0d: no doorbell of queue %0d", round + 1, urgent_queue));
+      wait_cycles(37 * round + 11);
+    end
+    urgent_check = 0;
+    wait_drain(12000);
+    wait_doorbells();
+    mark("spare");
+
+    // An urgent doorbell behind an ordinary one. Queue 169 is accepted first and falls due by age, and queue 77,
+    // with threshold 1, is accepted two age periods minus 40 cycles later, so its doorbell is found first and waits
+    // for a free beat that the full port never gives. Queue 169 turns urgent four to five periods after its accept,
+    // and must then go ahead of writes within five beats for each of the two queues, plus 64 cycles.
+    setup_clock(1);
+    reg_write(qctl_address(77), 32'h11);
+    setup_clock(0);
+    held_queues = '{169, 77};
+    first = store(40, 169);
+    second = store(20, 77);
+    background_writes();
+    wait_cycles(400);
+    if (held_writes.size() != 2)
+      fail($sformatf("spare: %0d writes held, expected 2", held_writes.size()));
+    held_writes.delete();
+    urgent_rounds = 0;
+    urgent_check = 1;
+    doorbells_before = queue_doorbells[169];
+    schedule_completion(first, cycle + 1);
+    wait_cycles(2 * 128 - 40);
+    schedule_completion(second, cycle + 1);
+    bound = 5 * 128 + 5 * 2 + 64;
+    accepted = st_end_cycle[first];
+    while (queue_doorbells[169] == doorbells_before && cycle - accepted <= bound)
+      wait_cycles(1);
+    if (last_idle_cycle > accepted)
+      fail($sformatf("spare: idle beat %0d cycles after the accept of queue 169, so the port was not full",
+                     last_idle_cycle - accepted));
+    if (queue_doorbells[169] == doorbells_before)
+      fail($sformatf("spare: no doorbell of queue 169 within %0d cycles of its accept, with the port full", bound));
+    urgent_check = 0;
+    held_queues.delete();
+    wait_drain(12000);
+    wait_doorbells();
+    mark("spacing");
+
+    // Eight queues accepted together behind full-port traffic turn urgent on the same ticks, and their doorbells
+    // must go ahead of writes at most once in five beats
+    urgent_queue = -1;
+    for (int k = 0; k < 8; k++) begin
+      spread[k] = 7 + 32 * k;
+      held_queues.push_back(spread[k]);
+      void'(store(k * 8 + 1, spread[k]));
+    end
+    background_writes();
+    wait_cycles(400);
+    if (held_writes.size() != 8)
+      fail($sformatf("spacing: %0d writes held, expected 8", held_writes.size()));
+    foreach (held_writes[i])
+      schedule_completion(held_writes[i], cycle + 1 + i);
+    held_writes.delete();
+    spacing_check = 1;
+    spacing_doorbells = 0;
+    spacing_accept = 0;
+    waited = 0;
+    gap_max = 0;
+    do begin
+      wait_cycles(1);
+      waited++;
+      pending = 0;
+      foreach (spread[k])
+        if (queue_doorbells[spread[k]] == 0) begin
+          pending = 1;
+
+          // Ages count common ticks, so a queue whose count left zero no later than that of the last urgent
+          // doorbell is urgent as well, and waits only for the one-in-five rule
+          if (spacing_doorbells > 0 && model.uncovered(spread[k]) > 0
+              && model.oldest_uncovered(spread[k]) <= spacing_accept) begin
+            gap = cycle - last_doorbell_cycle;
+            if (gap > gap_max)
+              gap_max = gap;
+          end
+        end
+    end while (pending && waited < 5 * 128 + 5 * 8 + 64);
+    spacing_check = 0;
+    $display("spacing: %0d doorbells went ahead of writes, an urgent doorbell waited at most %0d cycles after the one before it",
+             spacing_doorbells, gap_max);
+    if (gap_max > URGENT_GAP)
+      fail($sformatf("spacing: an urgent doorbell waited %0d cycles after the one before it, with writes behind it", gap_max));
+    if (pending)
+      fail("spacing: a doorbell of the eight queues did not come with the port full");
+    if (spacing_doorbells < 4)
+      fail($sformatf("spacing: only %0d doorbells went ahead of writes, so their spacing was not tested", spacing_doorbells));
+    held_queues.delete();
+    wait_drain(12000);
+    wait_doorbells();
+    check_counters();
+  endtask
+
   // Watchdog
   initial begin
     int limit_us;
-    limit_us = 40;
+    limit_us = 80;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1us);
     fail("watchdog: the run did not finish");
@@ -2393,6 +2967,9 @@ module lupine_tb;
       "doorbell":  test_doorbell();
       "mixed":     test_mixed();
       "random":    test_random();
+      "queues":    test_queues();
+      "slots":     test_slots();
+      "urgent":    test_urgent();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d stores, %0d statuses, %0d writes, %0d resends, %0d doorbells, %0d cycles",
