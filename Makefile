@@ -109,28 +109,30 @@ model:
 	model/murphi/run
 
 # Continuous integration
-# The bench and then the mutant checks run beside the flow, whose levels run side by side.
+# The bench and the mutant checks run beside the flow, whose levels run side by side.
 # Each step is its own make call, so that it sees the files that the step before it made.
-# The mutant checks run one level at a time, because the engine's and the top's each hold two large proofs
-# in memory, and the machine has room for one of them beside the flow's sessions only.
+# The engine's and the top's mutant checks hold two proofs of about 13 and 15 GB each, so they run
+# one after the other; the bank's takes 2 GB and runs beside them.
 CI_JOBS = 3
 ci_step = echo "ci: $(1) starts at $$(date +%T)"; /usr/bin/time -f "ci: $(1) took %e s, largest process %M kB" $(2)
 
 ci:
-	$(MAKE) -j2 ci-checks ci-flow
+	$(MAKE) -j3 ci-checks ci-bank-mutants ci-flow
 
 ci-checks:
 	$(call ci_step,bench,$(MAKE) -j$(CI_JOBS) bench)
-	$(call ci_step,mutants slot_bank,$(MAKE) mutants-slot_bank)
 	$(call ci_step,mutants issue_engine,$(MAKE) mutants-issue_engine)
 	$(call ci_step,mutants lupine_iob,$(MAKE) mutants-lupine_iob)
+
+ci-bank-mutants:
+	$(call ci_step,mutants slot_bank,$(MAKE) mutants-slot_bank)
 
 ci-flow:
 	$(call ci_step,synthesis,$(MAKE) -j$(CI_JOBS) SYNTH_THREADS=4 synth)
 	$(call ci_step,layout,$(MAKE) -j$(CI_JOBS) $(ci_layout))
 	$(call ci_step,early checks and equivalence,$(MAKE) -j$(CI_JOBS) early equivalence)
 
-.PHONY: ci-checks ci-flow
+.PHONY: ci-checks ci-bank-mutants ci-flow
 
 # Whole sign-off, outside CI: partitions first, then the top, one run at a time
 signoff: all
