@@ -93,6 +93,8 @@ Run                                         Level         Stage      WNS (ps)  T
 `lupine_iob_closure`_ 10                    lupine_iob    sign-off   -12.3     -15.6     -1.2     294       18    4094
 `lupine_iob_closure`_ 11                    lupine_iob    sign-off   +5.7      0         +5.5     297       18    4103
 `closure_builds`_ top A                     lupine_iob    sign-off   +28.2     0         -32.8              0     
+`closure_builds`_ top B                     lupine_iob    sign-off   -4.0      -5.1      +9.1               0     
+`closure_builds`_ top C                     lupine_iob    sign-off   +6.2      0         +9.1               0     
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst

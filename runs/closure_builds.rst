@@ -111,3 +111,40 @@ Scan chains shifted             34 of 34          34 of 34
 ==============================  ================  ===============  ===========
 
 The 704 spare cells (89.8 um2) are counted apart from these shares.
+
+Tops B and C: reset delay cells kept, hold margin, trimmed padding
+------------------------------------------------------------------
+
+Top B kept the reset delay cells and repaired hold to 10 ps in the ECO.
+Removal in shift mode and hold passed, and setup missed by 4.0 ps on four
+mesh 1 inputs:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.00399 ns (at least 0), mesh1_req_data[106] to u_mesh1.u_request.skid_data[165]$_DFFE_PP_/D; 4 of 13224 endpoints miss
+
+The path ran through three delay cells (190 ps at SS) that hold repair had
+put on the skid register's branch, and that endpoint had 82.7 ps of hold
+to spare at FF, since the cells were sized for the main register on the
+same input. The ECO's trimming of hold padding only looked at paths within
+10 ps of setup, and the ECO read this path at +10.1 ps, 14 ps better than
+sign-off. Top C widens that window to 25 ps. The ECO then made 1,234 delay
+cells one step faster and read +17.4 ps setup and +10.0 ps hold.
+
+=================================  ===============  ===============  ===============
+Sign-off at SS unless said         Top A            Top B            Top C
+=================================  ===============  ===============  ===============
+Setup                              +28.2 ps         -4.0 ps          +6.2 ps
+Hold, worst corner                 -2.9 ps (FF)     +9.1 ps          +9.1 ps
+Removal, shift mode                -32.8 ps         passes           passes
+Slew, capacitance                  pass             pass             pass
+Port register skew                 passes           passes           passes
+Flow's final setup / hold          +30.0 / +2.5     -10.7 / +10.5    +2.7 / +10.5
+=================================  ===============  ===============  ===============
+
+Top C's flat check passes every target: register setup +2.8 ps, boundary
+setup +1.5 ps, register hold +9.3 ps, boundary hold +23.7 ps, insertion
+531.6 ps at SS and 324.2 ps at FF, flat skew 55.0 and 47.5 ps, tap spread
+8.9 and 12.8 ps, every partition's skew at most 46.2 ps, and 34 of 34
+chains shifted. The boundary setup's margin is thin: the fabric outputs
+from the engine lie 1.5 ps from the limit in the flat session.
