@@ -148,3 +148,29 @@ setup +1.5 ps, register hold +9.3 ps, boundary hold +23.7 ps, insertion
 8.9 and 12.8 ps, every partition's skew at most 46.2 ps, and 34 of 34
 chains shifted. The boundary setup's margin is thin: the fabric outputs
 from the engine lie 1.5 ps from the limit in the flat session.
+
+Top grid: DRC of the new straps
+-------------------------------
+
+The sign-off command's DRC check alone (``--only drc``) ran on top B's
+assembled GDS, whose grid is the one that top C and the later builds have.
+It judged no marker: the M6.W.2 and V7.M7.EN.1 markers of the old grid are
+gone, and the 97,432 markers in its 182 sampled windows all lie in the 17
+rules that stock blocks break too. The only failing item was the pending
+row that still listed the old grid's markers.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2407 s
+           fail pending/*: nothing fails under the pending row lupine_iob:drc: remove the row
+           note: the deck ran on 182 of the die's 910 windows; --seed draws others
+           note: 97432 markers lie in 17 rules that stock blocks break too, and are not judged
+
+Bank 4: whole run
+-----------------
+
+The bank's whole run on bank 4 (``make signoff-slot_bank
+SIGNOFF_OPTIONS=--record``, four cores, 31 minutes) ended **SIGNOFF PASS**
+with 28 checks: setup +11.7 ps, hold +9.1 ps, 75.0 mW at the workload, a
+VSS drop of 0.355% against its 1.0% share, 30 of 30 and 20 of 20 mutants,
+coverage 100% of lines and branches, DRC and LVS clean.
