@@ -100,9 +100,10 @@ bench: $(addprefix bench-,$(LEVELS))
 mutants: $(addprefix mutants-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
-# The README's layout picture, drawn from the assembled top's GDS (committed as doc/layout.png)
+# The README's layout picture, drawn from the assembled top's GDS (committed as doc/layout.png, generated)
 picture: build/lupine_iob/assembled.gds flow/layout_picture.py
-	$(PYTHON_EXE) flow/layout_picture.py --gds $< --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out doc/layout.png
+	$(PYTHON_EXE) flow/layout_picture.py --gds $< --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out doc/layout.png \
+		$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x64,--macro-lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 # Protocol models, outside CI
 model:
