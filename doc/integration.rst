@@ -8,15 +8,18 @@ banks and the engine, the register port, the clock tree and the power grid.
 The ports, their protocols and the registers are given in the Lupine-IOB
 interface, and the design itself in the Lupine-IOB specification.
 
-The block is not signed off. The bank's whole sign-off run on its current
-layout ended SIGNOFF PASS, and the engine's and the top's ended SIGNOFF
-OPEN with only the rows of the sign-off pending list failing (see
-`Estimates and open items`_). Every figure below names the run that made
-it. A level's "whole run" is its last whole sign-off run, on the layout
-that the hand-off holds. The "flat check" is ``make top-checks``, the
-project's own flat timing of every level's final netlist and parasitics,
-run on the top as it was built before its ECO's setup repair, which has the
-same clock tree.
+The block is not signed off. The current build is "bank 4" and "top C"
+(the runs record Closure builds) with the engine's "run 3" (the engine's
+closure record). The bank's whole sign-off run on bank 4 ended SIGNOFF
+PASS. The engine's whole run on run 3 has not finished and the top's whole
+run on top C has not started, so the few figures that only a whole run
+gives still come from the last whole runs of the engine (commit 4b898c7)
+and of the top (commit 7641422), which were made on earlier layouts and
+ended SIGNOFF OPEN. Each such figure says so (see `Estimates and open
+items`_). Every figure below names the run that made it. The "flat check
+on top C" is ``make top-checks``, the project's own flat timing of every
+level's final netlist and parasitics, run on top C with bank 4 and run 3
+as its partitions.
 
 Hand-off views
 --------------
@@ -270,11 +273,25 @@ registers, with a ``BUFx4_ASAP7_75t_R`` driver and 5 fF as at the top's
 ports. ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in
 ``shift``.
 
-In the flat check every boundary hold path met, the worst by 26.7 ps at FF
-into the engine. Setup at SS missed by 35.9 ps on 10 paths into the
-engine, by 22.5 ps on 67 paths out of it and by 24.0 ps on one path into
-bank 1. The top's ECO has repaired setup since, and the flat check has not
-been run on it again.
+In the flat check on top C every path across a boundary meets setup and
+hold at both corners in both modes. The table gives the worst slack in
+``func``, setup at SS and hold at FF, where each is worst. Shift mode has
+the same hold, and at least 4.6 ns of setup.
+
+============  ===============  ================  ==============  ===============
+Partition     Inputs, setup    Outputs, setup    Inputs, hold    Outputs, hold
+============  ===============  ================  ==============  ===============
+``u_bank0``   +196.0 ps        +73.2 ps          +53.7 ps        +37.0 ps
+``u_bank1``   +317.4 ps        +60.5 ps          +49.2 ps        +24.8 ps
+``u_engine``  +46.1 ps         +1.5 ps           +29.2 ps        +30.7 ps
+``u_bank2``   +335.2 ps        +57.4 ps          +50.8 ps        +23.7 ps
+``u_bank3``   +204.5 ps        +89.4 ps          +53.0 ps        +35.2 ps
+============  ===============  ================  ==============  ===============
+
+Note that the engine's outputs have little setup margin. The worst are
+its fabric outputs (``fab_req_data[13]`` at +1.5 ps), which the engine
+registers and drives straight to the top's south pins. Register paths inside the levels meet
+setup by 2.8 ps at SS (the banks' slot tables) and hold by 9.3 ps at FF.
 
 Partition views
 ~~~~~~~~~~~~~~~
@@ -283,9 +300,26 @@ The top is built on each partition's routed views: the LEF abstract and
 one Liberty file per corner, written as under `Hand-off views`_. Both
 partitions are built to nearly the same clock insertion inside, so that the
 H-tree can balance its taps to them. The mean arrival at the registers
-from the partition's clock pin is 338.4 ps in the bank and 348.7 ps in the
-engine at SS, 244.2 and 254.8 ps at TT, and 190.2 and 201.1 ps at FF (each
-partition's whole run).
+from the partition's clock pin, as the partition's own sign-off times it,
+is:
+
+==========  =========  =========  =========  ====================================
+Partition   SS         TT         FF         Run
+==========  =========  =========  =========  ====================================
+Bank        306.9 ps   223.3 ps   175.6 ps   bank 4's whole run
+Engine      311.9 ps   229.2 ps   181.9 ps   run 3, sign-off's timing checks
+==========  =========  =========  =========  ====================================
+
+In the flat check on top C, which drives each clock pin from its H-tree
+branch, the mean from the tap is 302.3 to 302.5 ps in the banks and
+308.9 ps in the engine at SS, and 172.8 to 172.9 ps and 179.9 ps at FF.
+
+Each partition keeps 5 ps of setup and 8 ps of hold slack in its own
+sign-off for the top and the flat run (Lupine-IOB specification, Partition
+margins). Bank 4's whole run has +11.7 ps of setup and +9.1 ps of hold,
+and the timing checks of run 3 give the engine +54.4 ps and +8.6 ps, both
+hold figures at FF. Top C's sign-off timing reads every partition view's
+minimum period as met.
 
 Clock at the chip
 -----------------
@@ -297,61 +331,64 @@ north edge. Every branch has four stages of ``BUFx12f_ASAP7_75t_R`` and, as
 near as it can, the stage length of the longest branch (71.1 um, to bank
 3). The nets run on M6 and M7 at double width and spacing. The engine's
 branch, 9 um long as the crow flies, zigzags along the band to carry the
-same cells and wire. After routing, the top's tap tuning swapped 20 stages
-of the latest branches to a faster Vt, which leaves stages 0 to 2 of banks
-0 and 1, stage 0 of banks 2 and 3 and of the engine in SLVT, and stage 1 of
-banks 2 and 3 in LVT (the tuning list of the current top). The top's own
-registers hang on sub-taps in zones (each mesh adapter, each station
-channel and the free registers nearest each tap), each balanced with delay
-buffers to its partition's flops (Lupine-IOB specification, Clock tree).
+same cells and wire. After routing, the top's tap tuning moves stages of
+the latest branches to a faster Vt. On top C it made 20 swaps, which leave
+stages 0 to 2 of bank 0, stages 0 and 1 of bank 1 and of the engine, and
+stage 0 of banks 2 and 3 in SLVT, and stage 3 of bank 0 and stage 1 of
+bank 2 in LVT (top C's tuning list). The top's own registers hang on
+sub-taps in zones (each mesh adapter, each station channel and the free
+registers nearest each tap), each balanced with delay buffers to its
+partition's flops (Lupine-IOB specification, Clock tree).
 
 ========  =========  ==================  ==================  ====================
-Tap       x (um)     SS, flat check      FF, flat check      Top's final stage,
-                                                             late / early
+Tap       x (um)     SS, flat check      FF, flat check      Top C's final stage,
+                     on top C            on top C            late / early
 ========  =========  ==================  ==================  ====================
-u_bank0   80.700     203.5 ps            137.4 ps            237.9 / 143.9 ps
-u_bank1   206.076    193.8 ps            127.9 ps            207.1 / 118.0 ps
-u_engine  356.076    209.4 ps            126.5 ps            225.1 / 116.9 ps
-u_bank2   506.076    215.1 ps            136.2 ps            233.5 / 128.1 ps
-u_bank3   631.452    213.5 ps            135.6 ps            229.5 / 125.9 ps
-Spread               21.3 ps (limit 20)  10.9 ps             30.8 / 27.1 ps
+u_bank0   80.700     191.8 ps            132.9 ps            205.8 / 123.7 ps
+u_bank1   206.076    200.7 ps            127.5 ps            215.5 / 118.4 ps
+u_engine  356.076    195.8 ps            123.0 ps            211.0 / 113.7 ps
+u_bank2   506.076    200.7 ps            124.0 ps            215.6 / 115.1 ps
+u_bank3   631.452    196.9 ps            120.1 ps            211.9 / 111.2 ps
+Spread               8.9 ps              12.8 ps             9.8 / 12.5 ps
 ========  =========  ==================  ==================  ====================
 
-The last column comes from the final stage of the current top, with the
-5% derates and the partitions read as their Liberty views, late at SS and
-early at FF. The flat check reads the full netlists and parasitics of
-every level. The flat check at SS and the final stage miss the
-specification's 20 ps, and the flat check at FF meets it.
+The last column comes from top C's final stage, with the 5% derates and
+the partitions read as their Liberty views, late at SS and early at FF.
+The flat check reads the full netlists and parasitics of every level.
+Every spread meets the specification's 20 ps.
 
-Insertion from the ``clk`` pin to the flops, from the flat check:
+Insertion from the ``clk`` pin to the flops, and the skew inside each
+level, from the flat check on top C:
 
-============  ======  ===================  ===================
-Level         Flops   SS, least to most    FF, least to most
-============  ======  ===================  ===================
-Top           5,092   462.4 to 550.1 ps    265.0 to 316.3 ps
-``u_bank0``   9,086   522.4 to 564.7 ps    317.7 to 343.1 ps
-``u_bank1``   9,086   512.7 to 555.0 ps    308.2 to 333.6 ps
-``u_engine``  20,880  536.3 to 610.4 ps    315.3 to 359.5 ps
-``u_bank2``   9,086   533.9 to 576.2 ps    316.4 to 341.7 ps
-``u_bank3``   9,086   533.0 to 575.3 ps    316.3 to 341.6 ps
-Flat          62,316  462.4 to 610.4 ps    265.0 to 359.5 ps
-============  ======  ===================  ===================
+============  ======  ===================  ===================  ===============
+Level         Flops   SS, least to most    FF, least to most    Skew, SS / FF
+============  ======  ===================  ===================  ===============
+Top           5,156   483.4 to 521.3 ps    276.7 to 320.3 ps    37.9 / 43.6 ps
+``u_bank0``   9,086   476.6 to 522.8 ps    294.0 to 324.2 ps    46.2 / 30.2 ps
+``u_bank1``   9,086   485.4 to 531.6 ps    288.6 to 318.8 ps    46.2 / 30.2 ps
+``u_engine``  20,880  486.5 to 530.0 ps    293.8 to 315.6 ps    43.5 / 21.8 ps
+``u_bank2``   9,086   485.4 to 531.6 ps    285.1 to 315.3 ps    46.2 / 30.2 ps
+``u_bank3``   9,086   481.8 to 528.0 ps    281.3 to 311.5 ps    46.2 / 30.2 ps
+Flat          62,380  476.6 to 531.6 ps    276.7 to 324.2 ps    55.0 / 47.5 ps
+============  ======  ===================  ===================  ===============
 
-The insertion meets the specification's 650 ps. The flat skew is 148.0 ps
-at SS against 120 ps, and 94.5 ps at FF.
+The insertion meets the specification's 650 ps with 118 ps to spare at SS.
+The skew inside each partition meets its 60 ps, and the flat skew its
+120 ps.
 
 The port budgets assume that the chip clocks its own registers at the mesh
 and fabric ports at the mean arrival of the top's registers. That arrival
-is 511.9 ps after the edge reaches the ``clk`` pin at SS, 377.6 ps at TT
-and 301.1 ps at FF (top's whole run). The chip's tree must therefore bring
-the edge to the ``clk`` pin that much ahead of its own port registers, or
-the difference comes out of the budgets. Note that the fabric port is
-registered inside the engine, whose flops arrive about 50 ps after the
-top's mean at SS (555.0 ps against 505.6 ps in the flat check).
+is 513.0 ps after the edge reaches the ``clk`` pin at SS, 377.5 ps at TT
+and 300.4 ps at FF (sign-off's timing checks on top C). The chip's tree
+must therefore bring the edge to the ``clk`` pin that much ahead of its
+own port registers, or the difference comes out of the budgets. The fabric
+port is registered inside the engine, whose flops arrive with the top's
+own (a mean of 504.7 ps against 503.3 ps at SS in the flat check on top C).
 
 ``reg_clk`` enters on M6 at the west end and clocks only the register
-front end, on its own local tree. Its registers see the edge 142.4 ps
-after the pin at SS, 104.0 ps at TT and 82.4 ps at FF (top's whole run).
+front end, on its own local tree. Its registers see the edge 161.8 ps
+after the pin at SS, 118.8 ps at TT and 94.0 ps at FF (sign-off's timing
+checks on top C).
 It is asynchronous to ``clk``. In ``shift`` both clocks run at 10 ns
 through the same pins, with no path between them, because every chain
 stays in one domain.
@@ -364,48 +401,58 @@ partitions' M5 straps with via stacks. For analysis the chip grid feeds it
 at 140 points for each net, one every 40 um along each M9 strap (y =
 4.53, 44.53, 84.53 and 124.53 um, and x = 4.0 + 20k um for VSS and
 7.2 + 20k um for VDD, k = 0 to 34). ``flow/lupine_iob/power_sources.py``
-writes these points from the top's DEF into its sign-off configuration. A partition's own analysis
-feeds it at its M5 supply pins (21 for each net in the bank and 30 in the
-engine, whole runs).
+writes these points from the top's DEF into its sign-off configuration.
+A partition's own analysis feeds it at its M5 supply pins, 21 for each net
+in the bank and 30 in the engine (the current abstracts, and bank 4's
+whole run).
 
 The specification's 3% static drop per rail is shared out because the
 levels' drops add: 1.0% inside each partition and 2.0% in the top, from
 its feed points to the partitions' supply pins.
 
-================  =====  ==================  ==================  ==================
-Level             Share  VDD                 VSS                 Run
-================  =====  ==================  ==================  ==================
-``slot_bank``     1.0%   0.373% (2.61 mV)    0.353% (2.47 mV)    bank's whole run
-``issue_engine``  1.0%   0.252% (1.77 mV)    0.225% (1.57 mV)    engine's whole run
-``lupine_iob``    2.0%   0.644% (4.51 mV)    1.045% (7.32 mV)    top's whole run
-================  =====  ==================  ==================  ==================
+================  =====  ================  ================  ================================
+Level             Share  VDD               VSS               Run
+================  =====  ================  ================  ================================
+``slot_bank``     1.0%   0.355% (2.48 mV)  0.353% (2.47 mV)  bank 4's whole run
+``issue_engine``  1.0%   0.252% (1.77 mV)  0.225% (1.57 mV)  engine's whole run on commit
+                                                             4b898c7, before run 3
+``lupine_iob``    2.0%   0.644% (4.51 mV)  1.045% (7.32 mV)  top's whole run on commit
+                                                             7641422, before top C
+================  =====  ================  ================  ================================
 
-The top's figure does not yet hold the partitions' current. Its whole run
-came before the partitions' whole runs and counted every partition at
-0 mW (the run's power report), so its drop is that of the top's own cells.
-It must be run again on the partitions' power before the shares can be
-added up.
+Only the bank's figure is from its current layout. The engine's comes from
+the layout before its context SRAM moved, and its whole run on run 3 has
+not finished. The top's figure does not hold the partitions' current. That
+run came before the partitions' whole runs and counted every partition at
+0 mW (the run's power report), so its drop is that of the top's own cells,
+on the grid before the M8 straps moved to a 3.6 um pitch. It must be run
+again on top C with the partitions' power before the shares can be added
+up.
 
 Power is taken at TT over the workload run's measured window, where
 ``clk`` runs at 833 ps. Each SRAM draws its Liberty power at the run's
 activity plus the specification's figure for analysis (1.2 mW for each
 two-port and 0.9 mW for each single-port macro), which the partitions'
 sign-off limits add to every instance. In the bank that is 56.2 mW by
-Liberty and 10.5 mW added, and in the engine 3.4 mW and 0.9 mW, so the
-SRAM figures are above the specification's and rest on the typical-only
-macro views.
+Liberty and 10.5 mW added (bank 4's whole run), and in the engine 3.4 mW
+and 0.9 mW (the engine's whole run on commit 4b898c7), so the SRAM figures
+are above the specification's and rest on the typical-only macro views.
 
-==============================  ==========  ===========  ====================
-Level                           Power       SRAMs in it  Run
-==============================  ==========  ===========  ====================
-``slot_bank``, each             75.0 mW     66.7 mW      bank's whole run
-``issue_engine``                28.4 mW     4.3 mW       engine's whole run
-``lupine_iob``, own cells       15.0 mW     none         top's whole run
-Block                           343.5 mW    271.0 mW     sum of the above
-==============================  ==========  ===========  ====================
+==========================  ========  ===========  ================================
+Level                       Power     SRAMs in it  Run
+==========================  ========  ===========  ================================
+``slot_bank``, each         75.0 mW   66.7 mW      bank 4's whole run
+``issue_engine``            28.4 mW   4.3 mW       engine's whole run on commit
+                                                   4b898c7, before run 3
+``lupine_iob``, own cells   15.0 mW   none         top's whole run on commit
+                                                   7641422, before top C
+Block                       343.5 mW  271.0 mW     sum of the above
+==========================  ========  ===========  ================================
 
-The block's sum takes every bank at the bank run's figure. The activity
-comes from a run without cell delays, so glitch power is left out.
+The engine's and the top's rows wait for their whole runs on run 3 and
+top C, so the block's sum mixes those layouts with bank 4. It takes every
+bank at the bank run's figure. The activity comes from a run without cell
+delays, so glitch power is left out.
 
 Resets and test
 ---------------
@@ -452,7 +499,29 @@ by ``flow/integration_tables.py``.
 The kit's scan flop has only an inverted output, so every stage inverts,
 and a chain of odd length returns the complement of what was shifted in.
 The scan shift check shifted a pattern through all 34 chains of the final
-netlists and passed on each (``make scan-shift``, current layouts).
+netlists of top C, bank 4 and run 3, and passed on each (``make
+scan-shift``, part of the flat check on top C).
+
+Cells and shares
+----------------
+
+The share check of the flat check on top C counts every placed cell of
+each level, with the banks taken four times and the spare cells left out.
+
+================  ======  =======  ==========  ============  ==========  ======
+Level             Copies  Cells    Area (um2)  Hold buffers  Hold area   SLVT
+                                                             (um2)       cells
+================  ======  =======  ==========  ============  ==========  ======
+``lupine_iob``    1       28,485   3,937.6     7,123         525.2       689
+``slot_bank``     4       144,896  24,761.4    10,160        643.3       10,480
+``issue_engine``  1       77,609   12,949.2    10,907        691.4       2,555
+Flat                      250,990  41,648.2    28,190        1,859.9     13,724
+================  ======  =======  ==========  ============  ==========  ======
+
+Hold buffers take 4.47% of the flat cell area, under the specification's
+7%, and 5.47% of the cells are SLVT, against its 32%. Inside the levels
+the hold buffers take 2.6% of a bank's cell area and 5.3% of the engine's
+(the final stages of bank 4 and run 3).
 
 Spare cells and ECOs
 --------------------
@@ -469,20 +538,21 @@ partitions and fences. Cells are named ``spare_C_CELL`` (for example
 dont_touch except the flop, because the tree builder stops on a dont_touch
 flop.
 
-The cluster counts are set in each level's layout settings:
+The cluster counts are set in each level's layout settings. The stage
+writes each level's count, area and cluster positions to
+``build/LEVEL/reports/spares.rpt``, which gives for the current build:
 
-====================  ========  =====
-Level                 Clusters  Cells
-====================  ========  =====
-``slot_bank``, each   12        96
-``issue_engine``      16        128
-``lupine_iob``        24        192
-====================  ========  =====
+====================  ========  =====  ==========  ==========
+Level                 Clusters  Cells  Area (um2)  Run
+====================  ========  =====  ==========  ==========
+``slot_bank``, each   12        96     12.2        bank 4
+``issue_engine``      16        128    16.3        run 3
+``lupine_iob``        24        192    24.5        top C
+Block                 88        704    89.8
+====================  ========  =====  ==========  ==========
 
-The stage writes each level's count, area and cluster positions to
-``build/LEVEL/reports/spares.rpt``. The build in the hand-off predates
-the spare cells and holds none. The next build of every level will have
-them.
+The hand-off last collected in ``build/handoff/`` predates these builds
+and holds no spare cells, so it must be collected again.
 
 An ECO never changes the frozen build. Its RTL, scripts and constraints
 stay as they are, so that ``make`` keeps rebuilding the same database. An
@@ -527,24 +597,25 @@ These figures rest on estimates:
 * the top's static drop, which leaves out the partitions' current,
 * the partition budget's hop estimate under `Partition port budgets`_.
 
-These are open, each with its figure in the sign-off pending list:
+These wait for whole runs:
 
-* Top setup at SS, -39.5 ps on 37 of 13,096 endpoints (the control
-  registers' counters into their read data, and mesh inputs), and the
-  engine view's minimum period, -0.25 ps (top's whole run).
-* Slew, 375 pins over 320 ps at SS in the top (worst 547 ps, on the
-  stations' scan enables), and one pin in the engine at 415 ps (whole
-  runs).
-* Port register skew, 50.5 ps against 41.65 ps on mesh adapter 1's
-  registers in the top, and 54.3 ps on five registers in the engine
-  (whole runs).
-* DRC of the top grid's via stacks from M5 to M8 (M6.W.2, 672 markers,
-  and V7.M7.EN.1, 77 markers, top's whole run).
-* The top's levels check, which accepted neither partition because the
-  top's whole run came before theirs.
-* Flat setup, -68.4 ps at SS on register paths, and -35.9 ps on port paths
-  into the engine, with the mesh 1 response outputs 9.4 ps short of hold at
-  FF (flat check).
-* Flat clock: the engine's skew of 74.1 ps against 60 ps, the flat skew of
-  148.0 ps against 120 ps and the tap spread of 21.3 ps against 20 ps, all
-  at SS (flat check).
+* The engine's power and static drop come from its whole run on commit
+  4b898c7, before run 3. Its whole run on run 3 has not finished.
+* The top's power and static drop come from its whole run on commit
+  7641422, before top C and its new grid. The whole run on top C has not
+  started, so neither its DRC and LVS nor its netlist, equivalence and
+  power checks have been run on top C.
+* The top's levels check, the one row left in the sign-off pending list,
+  fails until that run, because the top's last whole run came before the
+  partitions' passing runs.
+
+The misses of the earlier top and engine are met on the current build. Top setup is +6.2 ps and hold +9.1 ps, with no slew,
+capacitance or port register skew miss and every partition view's minimum
+period met (sign-off's timing checks on top C). The engine has no slew
+miss and 25.0 ps of port register skew (run 3). The grid's via stacks
+leave no judged DRC marker (the DRC check on top B's assembled GDS, whose
+grid top C has). Flat setup and hold, the skews and the tap spread pass
+(the flat check on top C). The thinnest margins are the engine's fabric
+outputs, 1.5 ps of setup in the flat check on top C, and the engine's
++8.6 ps of hold at FF in run 3, against the 8 ps that the specification's
+partition margins ask.

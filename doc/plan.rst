@@ -789,7 +789,7 @@ channel that the floorplan keeps free, and a trunk along the north band
 that feeds the branches. The repairs after it leave it alone.
 
 The flop counts are from synthesis at commit bef42c1 (tools README,
-Results), and the chain lengths from the scan chain reports of the placed
+Results), the top's from the current synthesis, and the chain lengths from the scan chain reports of the placed
 levels (the layout's ``scan_chains.rpt``).
 
 .. list-table::
@@ -813,8 +813,8 @@ levels (the layout's ``scan_chains.rpt``).
      - 19,500 flops
    * - Top, ``clk``
      - 2
-     - 4,748
-     - 2,374
+     - 5,154
+     - 2,577
      - 4,800 flops
    * - Top, ``reg_clk``
      - 1
@@ -827,7 +827,8 @@ the write fields, about 10,400 flops), the outstanding-tag table (512 tags
 with a queue index, about 4,600) and the per-queue doorbell state (256 x 18
 bits, about 4,600). Its 20,879 flops would make six chains of about 3,480,
 so the engine takes seven chains and the top's own ``clk`` logic two. The
-top has 4,845 flops at synthesis. The six flops of its three reset
+top has 5,251 flops at synthesis of the current RTL, with the register
+stages of its context port and the control registers' read stage. The six flops of its three reset
 synchronizers have an asynchronous reset and no scan twin, so they stay off
 the chains.
 

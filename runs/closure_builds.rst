@@ -172,5 +172,5 @@ Bank 4: whole run
 The bank's whole run on bank 4 (``make signoff-slot_bank
 SIGNOFF_OPTIONS=--record``, four cores, 31 minutes) ended **SIGNOFF PASS**
 with 28 checks: setup +11.7 ps, hold +9.1 ps, 75.0 mW at the workload, a
-VSS drop of 0.355% against its 1.0% share, 30 of 30 and 20 of 20 mutants,
+drop of 0.355% on VDD and 0.353% on VSS against its 1.0% share, 30 of 30 and 20 of 20 mutants,
 coverage 100% of lines and branches, DRC and LVS clean.
