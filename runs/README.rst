@@ -75,6 +75,8 @@ Run                                         Level         Stage      WNS (ps)  T
 `slot_bank_layout_fixes`_ whole run         slot_bank     sign-off   +0.9      0         +12.6              0     6264
 `closure_builds`_ bank 3                    slot_bank     sign-off   +7.0      0         +9.1     140       0     6207
 `closure_builds`_ bank 4                    slot_bank     sign-off   +11.7     0         +9.1               0     6203
+`closure_builds`_ bank 4 whole run          slot_bank     sign-off   +11.7     0         +9.1               0     6203
+`closure_builds`_ engine run 3 whole run    issue_engine  sign-off   +54.4     0         +8.6               0     12966
 `issue_engine_ingress`_ whole run           issue_engine  sign-off   +7.4      0         +7.1               0     13102
 `issue_engine_closure`_ run 1               issue_engine  route      +19.0     0         -19.5    247       0     12810
 `issue_engine_closure`_ run 2               issue_engine  route      +26.9     0         +7.1     246       0     12932

@@ -174,3 +174,14 @@ SIGNOFF_OPTIONS=--record``, four cores, 31 minutes) ended **SIGNOFF PASS**
 with 28 checks: setup +11.7 ps, hold +9.1 ps, 75.0 mW at the workload, a
 drop of 0.355% on VDD and 0.353% on VSS against its 1.0% share, 30 of 30 and 20 of 20 mutants,
 coverage 100% of lines and branches, DRC and LVS clean.
+
+Engine run 3: whole run
+-----------------------
+
+The engine's whole run on its run 3 layout (the engine's closure record;
+``make signoff-issue_engine SIGNOFF_OPTIONS=--record``, four cores, 58
+minutes) ended **SIGNOFF PASS** with 28 checks: setup +54.4 ps, hold
++8.6 ps, port register skew 25.0 ps, clock skew 42.7 ps, 28.0 mW at the
+workload, a drop of 0.185% against its 1.0% share, 28 of 30 and 19 of 20
+mutants with every bench, coverage 100% of lines and branches, DRC and LVS
+clean. Its hold margin is 0.6 ps over the specification's 8 ps.
