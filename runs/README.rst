@@ -77,6 +77,7 @@ Run                                         Level         Stage      WNS (ps)  T
 `closure_builds`_ bank 4                    slot_bank     sign-off   +11.7     0         +9.1               0     6203
 `closure_builds`_ bank 4 whole run          slot_bank     sign-off   +11.7     0         +9.1               0     6203
 `closure_builds`_ engine run 3 whole run    issue_engine  sign-off   +54.4     0         +8.6               0     12966
+`closure_builds`_ top C whole run           lupine_iob    sign-off   +6.2      0         +9.1               0     3962
 `issue_engine_ingress`_ whole run           issue_engine  sign-off   +7.4      0         +7.1               0     13102
 `issue_engine_closure`_ run 1               issue_engine  route      +19.0     0         -19.5    247       0     12810
 `issue_engine_closure`_ run 2               issue_engine  route      +26.9     0         +7.1     246       0     12932

@@ -185,3 +185,33 @@ minutes) ended **SIGNOFF PASS** with 28 checks: setup +54.4 ps, hold
 workload, a drop of 0.185% against its 1.0% share, 28 of 30 and 19 of 20
 mutants with every bench, coverage 100% of lines and branches, DRC and LVS
 clean. Its hold margin is 0.6 ps over the specification's 8 ps.
+
+Top C: whole run
+----------------
+
+The top's whole run on top C, after both partitions' passing runs
+(``make signoff-lupine_iob SIGNOFF_OPTIONS=--record``, four cores, 61
+minutes), ended **SIGNOFF FAIL** with 28 checks passing and one failing:
+
+.. code-block:: text
+
+   FAIL  ir
+           fail drop/VDD: 7.9031 % (at most 2), 55.3 mV at u_bank3 (633.12, 61.416)
+           fail drop/VSS: 8.0604 % (at most 2), 56.4 mV at u_bank3 (633.312, 61.419)
+   PASS  levels       2 of 2 items passed (both partitions' reports say PASS)
+   PASS  drc          3 of 3 items passed, 3225 s
+   SIGNOFF FAIL lupine_iob (not signed off): 28 passed; failed: ir
+
+Setup +6.2 ps, hold +9.1 ps, port register skew 19.2 ps, 341.5 mW at the
+workload with the partitions' own powers, 26 of 30 and 16 of 20 mutants,
+coverage 100% of lines and 99.7% of branches, DRC and LVS clean.
+
+The drop is new with the partitions' currents: the top's earlier runs
+counted them at 0 mW. The drop analysis takes each partition's power from
+its own whole run and draws it at one node at the partition's centre
+(``u_bank3`` at 633.12, 61.416 reads 644.7 mV), so 107 mA of a bank leave
+the top's grid at one point. The top's own cells read at most 25 mV in the
+channels and the ends beside the partitions and at most 3.9 mV in the
+bands. The row stays in the pending list. Not yet tried: a small case that
+shows how the analysis treats a hardened block's current, and a grid that
+holds the drop under such a point load.

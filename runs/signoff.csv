@@ -19,21 +19,21 @@ issue_engine,wire_length_um,562938
 lupine_iob,bench_dependent_write_cycles,13
 lupine_iob,bench_device_round_trip_cycles,999
 lupine_iob,bench_fabric_writes_per_kcycle,420
-lupine_iob,bench_power_window_end_ns,21295
-lupine_iob,bench_power_window_start_ns,19629
-lupine_iob,cell_area_um2,3971.08
+lupine_iob,bench_power_window_end_ns,21312
+lupine_iob,bench_power_window_start_ns,19646
+lupine_iob,cell_area_um2,3962.13
 lupine_iob,core_area_um2,89589.6
 lupine_iob,die_area_um2,89589.6
 lupine_iob,excepted_endpoints,438
 lupine_iob,exceptions,18
-lupine_iob,hold_slack_ns,0.004346
+lupine_iob,hold_slack_ns,0.009134
 lupine_iob,max_delays_ns,10.833
 lupine_iob,period_ns,0.833
-lupine_iob,power_mw,15.0364
-lupine_iob,setup_slack_ns,-0.039459
-lupine_iob,synth_cells,14482
-lupine_iob,timed_endpoints,27169
-lupine_iob,wire_length_um,740678
+lupine_iob,power_mw,341.505
+lupine_iob,setup_slack_ns,0.006211
+lupine_iob,synth_cells,14633
+lupine_iob,timed_endpoints,27425
+lupine_iob,wire_length_um,342180
 slot_bank,bench_dependent_write_cycles,13
 slot_bank,bench_device_round_trip_cycles,999
 slot_bank,bench_fabric_writes_per_kcycle,420
