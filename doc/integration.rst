@@ -10,13 +10,9 @@ interface, and the design itself in the Lupine-IOB specification.
 
 The block is not signed off. The current build is "bank 4" and "top C"
 (the runs record Closure builds) with the engine's "run 3" (the engine's
-closure record). The bank's whole sign-off run on bank 4 ended SIGNOFF
-PASS. The engine's whole run on run 3 has not finished and the top's whole
-run on top C has not started, so the few figures that only a whole run
-gives still come from the last whole runs of the engine (commit 4b898c7)
-and of the top (commit 7641422), which were made on earlier layouts and
-ended SIGNOFF OPEN. Each such figure says so (see `Estimates and open
-items`_). Every figure below names the run that made it. The "flat check
+closure record). The whole sign-off runs on bank 4 and run 3 ended SIGNOFF
+PASS, and the top's on top C ended SIGNOFF FAIL on its static drop alone
+(see `Estimates and open items`_). Every figure below names the run that made it. The "flat check
 on top C" is ``make top-checks``, the project's own flat timing of every
 level's final netlist and parasitics, run on top C with bank 4 and run 3
 as its partitions.
@@ -414,20 +410,17 @@ its feed points to the partitions' supply pins.
 Level             Share  VDD               VSS               Run
 ================  =====  ================  ================  ================================
 ``slot_bank``     1.0%   0.355% (2.48 mV)  0.353% (2.47 mV)  bank 4's whole run
-``issue_engine``  1.0%   0.252% (1.77 mV)  0.225% (1.57 mV)  engine's whole run on commit
-                                                             4b898c7, before run 3
-``lupine_iob``    2.0%   0.644% (4.51 mV)  1.045% (7.32 mV)  top's whole run on commit
-                                                             7641422, before top C
+``issue_engine``  1.0%   0.185% (1.29 mV)  0.185% (1.29 mV)  the engine's whole run on
+                                                             run 3
+``lupine_iob``    2.0%   7.90% (55.3 mV)   8.06% (56.4 mV)   top C's whole run (miss)
 ================  =====  ================  ================  ================================
 
-Only the bank's figure is from its current layout. The engine's comes from
-the layout before its context SRAM moved, and its whole run on run 3 has
-not finished. The top's figure does not hold the partitions' current. That
-run came before the partitions' whole runs and counted every partition at
-0 mW (the run's power report), so its drop is that of the top's own cells,
-on the grid before the M8 straps moved to a 3.6 um pitch. It must be run
-again on top C with the partitions' power before the shares can be added
-up.
+The top's figure holds the partitions' currents, which its drop analysis
+draws at one node at each partition's centre, so a bank's 107 mA leave the
+top's grid at one point (55.3 mV at bank 3's centre). The top's own cells
+read at most 25 mV beside the partitions and 3.9 mV in the bands. Its
+earlier run, which counted the partitions at 0 mW, read 0.644% and 1.045%.
+The miss stands in the sign-off pending list.
 
 Power is taken at TT over the workload run's measured window, where
 ``clk`` runs at 833 ps. Each SRAM draws its Liberty power at the run's
@@ -435,23 +428,20 @@ activity plus the specification's figure for analysis (1.2 mW for each
 two-port and 0.9 mW for each single-port macro), which the partitions'
 sign-off limits add to every instance. In the bank that is 56.2 mW by
 Liberty and 10.5 mW added (bank 4's whole run), and in the engine 3.4 mW
-and 0.9 mW (the engine's whole run on commit 4b898c7), so the SRAM figures
+and 0.9 mW (the engine's whole run on run 3), so the SRAM figures
 are above the specification's and rest on the typical-only macro views.
 
 ==========================  ========  ===========  ================================
 Level                       Power     SRAMs in it  Run
 ==========================  ========  ===========  ================================
 ``slot_bank``, each         75.0 mW   66.7 mW      bank 4's whole run
-``issue_engine``            28.4 mW   4.3 mW       engine's whole run on commit
-                                                   4b898c7, before run 3
-``lupine_iob``, own cells   15.0 mW   none         top's whole run on commit
-                                                   7641422, before top C
-Block                       343.5 mW  271.0 mW     sum of the above
+``issue_engine``            28.0 mW   4.3 mW       the engine's whole run on run 3
+``lupine_iob``, own cells   13.7 mW   none         top C's whole run
+Block                       341.5 mW  271.0 mW     top C's whole run
 ==========================  ========  ===========  ================================
 
-The engine's and the top's rows wait for their whole runs on run 3 and
-top C, so the block's sum mixes those layouts with bank 4. It takes every
-bank at the bank run's figure. The activity comes from a run without cell
+The block's figure is the top's whole run, which takes every partition at
+its own whole run's figure. The activity comes from a run without cell
 delays, so glitch power is left out.
 
 Resets and test
@@ -597,17 +587,14 @@ These figures rest on estimates:
 * the top's static drop, which leaves out the partitions' current,
 * the partition budget's hop estimate under `Partition port budgets`_.
 
-These wait for whole runs:
+Still open:
 
-* The engine's power and static drop come from its whole run on commit
-  4b898c7, before run 3. Its whole run on run 3 has not finished.
-* The top's power and static drop come from its whole run on commit
-  7641422, before top C and its new grid. The whole run on top C has not
-  started, so neither its DRC and LVS nor its netlist, equivalence and
-  power checks have been run on top C.
-* The top's levels check, the one row left in the sign-off pending list,
-  fails until that run, because the top's last whole run came before the
-  partitions' passing runs.
+* The top's static drop, 7.9% on VDD and 8.1% on VSS against its 2.0%
+  share, with each partition's current drawn at its centre (top C's whole
+  run). It is the one row of the sign-off pending list.
+* The whole runs of this build were made in order from one working tree,
+  not yet by one ``make signoff`` from a clean checkout, and the release
+  runs have not been made.
 
 The misses of the earlier top and engine are met on the current build. Top setup is +6.2 ps and hold +9.1 ps, with no slew,
 capacitance or port register skew miss and every partition view's minimum
