@@ -142,3 +142,37 @@ What is open
   banks' pins there.
 * The SRAMs have no power grid of their own in the views, so the analysis
   draws each SRAM's current from its pin shapes, as it draws a partition's.
+
+The drop check tried again in signoff 1.6d
+-------------------------------------------
+
+The drop check of signoff 1.6d was run on the top's routed layout of the
+build of commit 60c0024 (the same design as the release build), at first
+with ``--only ir`` before any partition's whole run existed:
+
+.. code-block:: text
+
+   PASS  ir  2 of 2 items passed, 328 s
+     drop/VDD: 0.52171 % (at most 2), 3.65 mV at htree_near_u_bank1_delay0 (148.23, 77.49)
+     drop/VSS: 0.73357 % (at most 2), 5.13 mV at u_mesh0.u_request.skid_data[255]$_DFFE_PP_
+     note: nothing fails under the pending row lupine_iob:ir in signoff 1.6d: remove the row if its fault is mended
+
+That pass judged the top's own cells alone: the analysis's power list gave
+every partition instance 0.0 W (total power 13.7 mW, the top's own), since
+a hardened block's power defaults to its own whole run's and there was
+none. Partition runs of the power check alone (``--only power``) did not
+change that. With the partitions' powers of their own runs written into a
+scratch configuration outside the repository (74.968 mW a bank, 27.957 mW
+the engine, as their power checks gave), the same check read:
+
+.. code-block:: text
+
+   FAIL  ir  0 of 2 items passed, 330 s
+     fail drop/VDD: 4.8074 % (at most 2), 33.7 mV at u_bank3 (633.12, 61.416)
+     fail drop/VSS: 4.8394 % (at most 2), 33.9 mV at u_bank3 (633.312, 61.419)
+
+These are the figures of the earlier version, at the same node, the bank's
+centre row; the partitions' current is still drawn at one row. The tool row
+stays, and the flat drop check still stands in. The pass without the
+partitions' power is no sign-off figure: a drop check run before the
+partitions' whole runs judges the top's cells alone and says nothing of it.
