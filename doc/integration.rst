@@ -601,11 +601,14 @@ These figures rest on estimates:
 Still open:
 
 * The top's own drop check, a fault of the sign-off command (4.81% and
-  4.84% with each partition's current at one row), for which the flat drop
-  check stands in. It is the one row of the sign-off pending list.
-* The engine's release run did not finish (stopped out of memory after
-  886 s), and the top's was not made, since its open row fails it (the
-  release 1.0 record).
+  4.84% with each partition's current at one row, in signoff 1.6d too),
+  for which the flat drop check stands in. It is the one row of the
+  sign-off pending list.
+* The top's release run: SIGNOFF FAIL in signoff 1.6d, with 29
+  checks passed and the drop check's open row failing it, since a
+  release run lets no item stay open. The bank's and the
+  engine's release runs passed in signoff 1.6d on a new build of the same
+  design files (the release 1.0 record).
 
 In the release build the top's setup is +6.4 ps and hold +9.1 ps, with
 no slew, capacitance or port register skew miss and every partition view's

@@ -163,6 +163,103 @@ register setup +2.8 ps at SS, boundary setup +1.4 ps, register hold
 324.5 ps at FF, flat skew 55.3 and 47.4 ps, tap spread 9.1 and 12.8 ps,
 and the scan shift check passed all 34 chains.
 
+Release runs in signoff 1.6d
+----------------------------
+
+On a later day the machine carried signoff 1.6d, and the release runs were
+made again on a new build: ``make all`` from a clean tree at commit 60c0024,
+whose design files are those of 42d3af2 (only records and the README
+changed between them), with an empty build folder (999 s), and then one
+release run at a time, each into the default folder, with the pending list
+of commit 09a0dd4, whose one row is the top's (its reason now names the
+retry of the drop check in 1.6d):
+
+.. code-block:: text
+
+   make all
+   signoff run -j 4 --release signoff/slot_bank.toml
+   signoff run -j 2 --release signoff/issue_engine.toml
+   signoff run -j 4 --release signoff/lupine_iob.toml
+
+Each run's record check compared its figures with ``runs/signoff.csv`` of
+the release build and passed 19 of 19 items, so the new build gave the
+release build's figures.
+
+=============================  ================  ==========  ============================
+Run                            Start to end      Wall time   Verdict
+=============================  ================  ==========  ============================
+Bank, ``--release``, 4 cores   17:11 to 17:45    2,007 s     SIGNOFF PASS, 29 checks
+Engine, ``--release``, 2       17:45 to 18:36    3,091 s     killed out of memory
+cores
+Engine, ``--release``, 2       18:43 to 20:49    7,529 s     SIGNOFF PASS, 29 checks
+cores, with 24 GB of swap
+=============================  ================  ==========  ============================
+
+The engine's release run holds about 34 GB in the sign-off command's own
+process. On two cores its first try was stopped by the kernel's
+out-of-memory killer at 3,091 s, when a 12 GB Yosys process of its own ran
+beside it and the machine's 47 GB were used up:
+
+.. code-block:: text
+
+   PASS  macros       7 of 7 items passed, 2662 s
+   Command terminated by signal 9
+   issue_engine took 3091.24 s, largest 34238824 kB
+   kernel: Out of memory: Killed process 15532 (python3) total-vm:37586020kB, anon-rss:33895376kB
+
+A 24 GB swap file was then added to the machine (not part of the
+repository; ``fallocate``, ``mkswap``, ``swapon``) and the run started
+again unchanged. Its checks ran in another order; the machine's used
+memory peaked at 41.6 GB and the swap file was never used. It passed:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 2952 s
+   PASS  bench        15 of 15 items passed, 3116 s
+   PASS  slack        36 of 36 items passed, 4806 s
+   PASS  mutants      2 of 2 items passed, 6664 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=27.957 period_ns=0.833 setup_slack_ns=0.054377 hold_slack_ns=0.008609 ...
+   SIGNOFF PASS issue_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   issue_engine took 7529.29 s, largest 35336304 kB
+
+Its design's own bench alone caught 86.7% of the mutants over all modules
+(26 of 30) and 95.0% in control logic (19 of 20), against the release
+bars of 85% and 70%.
+
+The bank's release run in 1.6d:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2004 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=74.968 period_ns=0.833 setup_slack_ns=0.011692 hold_slack_ns=0.009085 ...
+   SIGNOFF PASS slot_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   slot_bank took 2007.27 s, largest 6036056 kB
+
+Its own bench alone caught 90.0% (27 of 30) and 100% (20 of 20).
+
+The top's release run in 1.6d, after both partitions' release runs
+(20:49 to 21:35, 2,779 s on 4 cores, largest process 15.8 GB):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 218 s
+   FAIL  ir           0 of 2 items passed, 1129 s
+           fail drop/VDD: 4.8074 % (at most 2), 33.7 mV at u_bank3 (633.12, 61.416) [open: tool: ...]
+           fail drop/VSS: 4.8394 % (at most 2), 33.9 mV at u_bank3 (633.312, 61.419) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 2672 s
+   PASS  mutants      2 of 2 items passed, 2774 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL lupine_iob (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+A release run lets no item stay open, so the pending ``tool:`` row of the
+drop check fails it; every other check passed, the levels check on the
+partitions' release runs among them. Its design's own bench alone caught
+86.7% of the mutants over all modules (26 of 30) and 80.0% in control
+logic (16 of 20), against the release bars of 85% and 70%.
+
 Hand-off
 --------
 
