@@ -19,6 +19,7 @@ all:
 	$(MAKE) synth
 	$(MAKE) layout
 	$(MAKE) early equivalence $(top_checks)
+	$(if $(eco_stages),$(MAKE) $(eco_stages))
 
 .PHONY: all lib layout bench mutants early model ci signoff picture FORCE
 FORCE:
@@ -57,6 +58,7 @@ include tools/synth.mk
 -include tools/pnr.mk
 -include tools/route.mk
 -include tools/top.mk
+-include tools/eco.mk
 
 # The layout flow comes from the router's includes; without them this step does nothing.
 # The partitions are routed and the top is laid out to its assembled GDS as far as those includes go.
@@ -95,6 +97,10 @@ signoff-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
+# The ECO's configurations of release 1.1
+ECO_CONFIGS = issue_engine_eco lupine_iob_eco
+$(foreach config,$(ECO_CONFIGS),$(eval $(call check_rules,$(config))))
+
 BENCH_CHECKS = lock,design,bench,coverage
 bench: $(addprefix bench-,$(LEVELS))
 mutants: $(addprefix mutants-,$(LEVELS))
@@ -104,6 +110,10 @@ early: $(addprefix early-,$(LEVELS))
 picture: build/lupine_iob/assembled.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py --gds $< --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out doc/layout.png \
 		$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x64,--macro-lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+# Release 1.1 stages, from the ECO's include: the ECO'd layouts, their
+# equivalence proofs, timing before and after, and the flat checks
+eco_stages = $(if $(wildcard tools/eco.mk),eco-layout eco-equivalence eco-timing eco-top-checks)
 
 # Protocol models, outside CI
 model:
@@ -132,6 +142,7 @@ ci-flow:
 	$(call ci_step,synthesis,$(MAKE) -j$(CI_JOBS) SYNTH_THREADS=4 synth)
 	$(call ci_step,layout,$(MAKE) -j$(CI_JOBS) $(ci_layout))
 	$(call ci_step,early checks and equivalence,$(MAKE) -j$(CI_JOBS) early equivalence)
+	$(call ci_step,ECO stages and equivalence,$(MAKE) -j$(CI_JOBS) $(if $(wildcard tools/eco.mk),eco-layout eco-equivalence))
 
 .PHONY: ci-checks ci-bank-mutants ci-flow
 
@@ -145,18 +156,35 @@ signoff: all
 	$(MAKE) signoff-issue_engine
 	$(MAKE) signoff-lupine_iob
 	$(if $(flat_ir),$(MAKE) $(flat_ir))
+	$(if $(eco_stages),$(MAKE) signoff-eco)
 
-# Hand-off views of one build, with their manifest, in build/handoff/
+# Release 1.1: the ECO'd engine, then the ECO'd top, whose levels check reads
+# the engine's ECO run, and the flat drop check of the ECO'd build
+signoff-eco: $(eco_stages)
+	$(MAKE) signoff-issue_engine_eco
+	$(MAKE) signoff-lupine_iob_eco
+	$(MAKE) eco-flat-ir
+
+# Hand-off views of one release, with their manifest: release 1.1 (the bank
+# as released, the ECO'd engine and top) in build/handoff, 1.0 in
+# build/handoff-1.0
 HANDOFF = build/handoff
-handoff_inputs = $(foreach partition,$(PARTITIONS),build/$(partition)/final.gds build/$(partition)/abstract/$(partition).lef \
-	$(foreach corner,ss tt ff,build/$(partition)/abstract/$(partition)_$(corner).lib)) \
-	build/lupine_iob/final.gds build/lupine_iob/assembled.gds \
-	$(foreach level,$(LEVELS),build/$(level)/final.v build/$(level)/final.def build/$(level)/final.spef \
-	constraints/$(level).func.sdc constraints/$(level).shift.sdc)
+level_files = $(if $(filter $(1),$(PARTITIONS)),$(2)/final.gds $(2)/abstract/$(1).lef \
+	$(foreach corner,ss tt ff,$(2)/abstract/$(1)_$(corner).lib)) $(2)/final.v $(2)/final.def $(2)/final.spef \
+	constraints/$(1).func.sdc constraints/$(1).shift.sdc
+handoff_1_0_inputs = $(foreach level,$(LEVELS),$(call level_files,$(level),build/$(level))) \
+	build/lupine_iob/final.gds build/lupine_iob/assembled.gds
+handoff_1_1_inputs = $(call level_files,slot_bank,build/slot_bank) \
+	$(foreach level,issue_engine lupine_iob,$(call level_files,$(level),build/eco/$(level))) \
+	build/eco/lupine_iob/final.gds build/eco/lupine_iob/assembled.gds
+handoff_1_1_levels = $(foreach level,issue_engine lupine_iob,--level $(level)=build/eco/$(level):$(level)_eco)
 
 # Collected afresh on every call, since the manifest records the commit and the state of the tree
-handoff: $(handoff_inputs) flow/handoff.py
-	python3 flow/handoff.py --build build --out $(HANDOFF) --layout-threads $(PNR_THREADS)
+handoff: $(handoff_1_1_inputs) flow/handoff.py
+	python3 flow/handoff.py --build build --out $(HANDOFF) --layout-threads $(PNR_THREADS) --release 1.1 $(handoff_1_1_levels)
+
+handoff-1.0: $(handoff_1_0_inputs) flow/handoff.py
+	python3 flow/handoff.py --build build --out $(HANDOFF)-1.0 --layout-threads $(PNR_THREADS) --release 1.0
 
 # Outline, pin and scan chain tables of the integration notes, committed in doc/generated/
 integration_tables = $(addprefix doc/generated/,outline.rst pins.rst scan_chains.rst)
@@ -167,4 +195,4 @@ $(integration_tables) &: $(foreach level,$(LEVELS),build/$(level)/final.def buil
 
 integration-tables: $(integration_tables)
 
-.PHONY: handoff integration-tables
+.PHONY: handoff handoff-1.0 integration-tables signoff-eco

@@ -30,6 +30,16 @@ ENDINGS = {
 }
 
 
+# Where each level's build lies, and the name of its sign-off run: build/LEVEL and LEVEL, unless a release
+# takes a level from elsewhere (an ECO's folder and configuration)
+LEVEL_DIRS = {}
+SIGNOFF_NAMES = {}
+
+
+def level_dir(build, level):
+    return LEVEL_DIRS.get(level, f"{build}/{level}")
+
+
 def views(build):
     found = []
 
@@ -37,22 +47,23 @@ def views(build):
         found.append({"level": level, "kind": kind, "name": f"{level}/{name}", "source": source, "note": note})
 
     for partition in PARTITIONS:
-        abstract = f"{build}/{partition}/abstract"
-        add(partition, "gds", f"{partition}.gds", f"{build}/{partition}/final.gds", "routed and filled partition")
+        abstract = f"{level_dir(build, partition)}/abstract"
+        add(partition, "gds", f"{partition}.gds", f"{level_dir(build, partition)}/final.gds", "routed and filled partition")
         add(partition, "lef", f"{partition}.lef", f"{abstract}/{partition}.lef",
             "abstract of the routed partition, the one the top was built on")
         for corner in CORNERS:
             add(partition, "liberty", f"{partition}_{corner}.lib", f"{abstract}/{partition}_{corner}.lib",
                 f"timing view at {corner.upper()}, the one the top was built on")
-    add(TOP, "gds", f"{TOP}.gds", f"{build}/{TOP}/final.gds", "the top alone, with the partitions as empty cells")
-    add(TOP, "gds", f"{TOP}_assembled.gds", f"{build}/{TOP}/assembled.gds",
+    top = level_dir(build, TOP)
+    add(TOP, "gds", f"{TOP}.gds", f"{top}/final.gds", "the top alone, with the partitions as empty cells")
+    add(TOP, "gds", f"{TOP}_assembled.gds", f"{top}/assembled.gds",
         "the top with the partitions' GDS merged in")
     for level in LEVELS:
-        add(level, "netlist", f"{level}.v", f"{build}/{level}/final.v",
+        add(level, "netlist", f"{level}.v", f"{level_dir(build, level)}/final.v",
             "final netlist, without filler and tap cells or supply nets")
-        add(level, "def", f"{level}.def", f"{build}/{level}/final.def", "final DEF, routed and filled")
+        add(level, "def", f"{level}.def", f"{level_dir(build, level)}/final.def", "final DEF, routed and filled")
         for corner in CORNERS:
-            add(level, "spef", f"{level}_{corner}.spef", f"{build}/{level}/final.spef",
+            add(level, "spef", f"{level}_{corner}.spef", f"{level_dir(build, level)}/final.spef",
                 f"parasitics for {corner.upper()}: the level's one extraction, identical for every corner")
         for mode in MODES:
             add(level, "sdc", f"{level}.{mode}.sdc", f"constraints/{level}.{mode}.sdc", f"constraints of the {mode} mode")
@@ -63,14 +74,17 @@ def views(build):
 def build_order(build):
     pairs = []
     for partition in PARTITIONS:
-        odb = f"{build}/{partition}/final.odb"
-        pairs.append((f"{build}/{partition}/final.gds", f"{build}/{partition}/final.def"))
-        pairs.append((f"{build}/{partition}/abstract/{partition}.lef", odb))
-        pairs += [(f"{build}/{partition}/abstract/{partition}_{corner}.lib", odb) for corner in CORNERS]
+        folder = level_dir(build, partition)
+        odb = f"{folder}/final.odb"
+        pairs.append((f"{folder}/final.gds", f"{folder}/final.def"))
+        pairs.append((f"{folder}/abstract/{partition}.lef", odb))
+        pairs += [(f"{folder}/abstract/{partition}_{corner}.lib", odb) for corner in CORNERS]
     for level in LEVELS:
-        pairs += [(f"{build}/{level}/final.{suffix}", f"{build}/{level}/final.odb") for suffix in ("def", "v", "spef")]
-    pairs.append((f"{build}/{TOP}/final.gds", f"{build}/{TOP}/final.def"))
-    pairs += [(f"{build}/{TOP}/assembled.gds", f"{build}/{level}/final.gds") for level in LEVELS]
+        folder = level_dir(build, level)
+        pairs += [(f"{folder}/final.{suffix}", f"{folder}/final.odb") for suffix in ("def", "v", "spef")]
+    top = level_dir(build, TOP)
+    pairs.append((f"{top}/final.gds", f"{top}/final.def"))
+    pairs += [(f"{top}/assembled.gds", f"{level_dir(build, level)}/final.gds") for level in LEVELS]
     return pairs
 
 
@@ -132,7 +146,7 @@ def check(found, build, threads):
 
     # Every final stage ran on the pinned thread count
     for level in LEVELS:
-        stamp = f"{build}/{level}/final.sha"
+        stamp = f"{level_dir(build, level)}/final.sha"
         if not os.path.isfile(stamp):
             problems.append(f"{stamp} is missing, so the inputs of the {level} build are unknown")
             continue
@@ -141,7 +155,7 @@ def check(found, build, threads):
             problems.append(f"{stamp} was stamped with {stamped} layout threads, and the pinned count is {threads}")
 
     # The partition views must be those that the top's final stage was stamped with
-    stamp = f"{build}/{TOP}/final.sha"
+    stamp = f"{level_dir(build, TOP)}/final.sha"
     if not os.path.isfile(stamp):
         return problems
     entries, _ = read_stamp(stamp)
@@ -158,12 +172,13 @@ def check(found, build, threads):
 
 def level_record(build, level, hashes):
     record = {"level": level}
-    stamp = f"{build}/{level}/final.sha"
+    folder = level_dir(build, level)
+    stamp = f"{folder}/final.sha"
     _, record["stamp_threads"] = read_stamp(stamp)
 
     # Sources named in the synthesis and layout stamps that differ from the checkout now
     changed = set()
-    for path in sorted(glob.glob(f"{build}/{level}/*.sha") + glob.glob(f"{build}/{level}/synth/*.sha")):
+    for path in sorted(glob.glob(f"{folder}/*.sha") + glob.glob(f"{folder}/synth/*.sha")):
         entries, _ = read_stamp(path)
         for source, recorded in entries.items():
             if source.startswith("build/"):
@@ -173,7 +188,7 @@ def level_record(build, level, hashes):
     record["sources_changed_since_build"] = sorted(changed)
 
     # The last sign-off run of the level, and whether it judged these files
-    report = f"{build}/signoff/{level}/report.json"
+    report = f"{build}/signoff/{SIGNOFF_NAMES.get(level, level)}/report.json"
     try:
         with open(report) as text:
             signoff = json.load(text)
@@ -216,7 +231,7 @@ def notes():
         " (final.spef). Its SS, TT and FF files are that one extraction under three names, with one sha256;"
         " corner differences come from the Liberty views alone.",
         "Partition abstracts: the LEF and the SS, TT and FF Liberty views of each partition are the ones that the"
-        " top's final stage was built on, checked against the sha256 in that stage's stamp (build/lupine_iob/final.sha).",
+        " top's final stage was built on, checked against the sha256 in that stage's stamp (final.sha in the top's folder).",
         "Timing views: each Liberty view was written in its own session from the partition's functional SDC without"
         " its driving-cell line. The SRAM macros inside have a typical view only, derated by 10% both ways.",
         "SDC: every mode's SDC sources /opt/signoff/sdc.tcl for at_mean_arrival, which puts each port budget on the"
@@ -230,7 +245,7 @@ def write_manifest(staging, found, record):
         json.dump({**record, "notes": notes(), "files": found}, out, indent=1)
         out.write("\n")
 
-    lines = ["Lupine-IOB hand-off views", ""]
+    lines = [f"Lupine-IOB hand-off views, release {record['release']}", ""]
     lines.append(f"Collected    {record['collected_utc']} from {record['build']}")
     lines.append(f"Git commit   {record['commit']}")
     dirty = record["dirty_paths"]
@@ -271,7 +286,17 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--layout-threads", required=True, help="the pinned layout thread count")
+    parser.add_argument("--release", required=True, help="the release that the views make up")
+    parser.add_argument("--level", action="append", default=[], metavar="LEVEL=FOLDER:RUN",
+                        help="a level built outside build/LEVEL, and the name of its sign-off run")
     args = parser.parse_args()
+    for entry in args.level:
+        level, _, place = entry.partition("=")
+        folder, _, run = place.partition(":")
+        if level not in LEVELS or not folder or not run:
+            parser.error(f"--level {entry}: give LEVEL=FOLDER:RUN for one of {', '.join(LEVELS)}")
+        LEVEL_DIRS[level] = folder
+        SIGNOFF_NAMES[level] = run
 
     found = views(args.build)
     problems = check(found, args.build, args.layout_threads)
@@ -291,7 +316,9 @@ def main():
     hashes = collect(found, staging)
     record = {
         "design": TOP,
+        "release": args.release,
         "build": args.build,
+        "level_folders": {level: level_dir(args.build, level) for level in LEVELS},
         "collected_utc": datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M"),
         "commit": commit,
         "dirty_paths": dirty,
