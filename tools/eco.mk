@@ -202,3 +202,25 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_timing_rules,$(level))))
 eco-timing: $(foreach level,$(ECO_LEVELS),$(ECO)/$(level)/reports/eco_timing_release.txt $(ECO)/$(level)/reports/eco_timing_eco.txt)
 
 .PHONY: eco-timing
+
+# Four-state reset check of the ECO'd build's final netlists, with the
+# patched bench, and the kit's cell models as the scan check takes them
+ECO_XCHECK = $(ECO)/xcheck
+eco_xcheck_netlists = build/slot_bank/final.v $(ECO)/issue_engine/final.v $(ECO)/lupine_iob/final.v
+
+$(ECO_XCHECK)/cells.v: $(scan_cell_models)
+	mkdir -p $(ECO_XCHECK)
+	for model in $^; do cat $$model; \
+		sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model; \
+		sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model; done > $@
+
+$(ECO_XCHECK)/files.f: $(eco_xcheck_netlists) $(ECO_XCHECK)/cells.v
+	printf '%s\n' $(CURDIR)/$(ECO_XCHECK)/cells.v $(realpath $(wildcard rtl/macros/*.v)) $(abspath $(eco_xcheck_netlists)) > $@
+
+$(ECO_XCHECK)/pass: $(ECO_XCHECK)/files.f $(ECO_SRC)/done tests/xcheck/run
+	tests/xcheck/run --files $(CURDIR)/$(ECO_XCHECK)/files.f $(CURDIR)/$(ECO_SRC)/tests/xcheck/xcheck_tb.sv
+	touch $@
+
+eco-xcheck: $(ECO_XCHECK)/pass
+
+.PHONY: eco-xcheck
