@@ -42,14 +42,14 @@ I R / 8, 13.8 mV:
 Solver                            One block    Ten slices
 ================================  ===========  ===========
 OpenROAD (the sign-off analysis)  27.5 mV      13.8 mV
-laypnr's analysis                 13.7 mV      13.7 mV
+The layout tool's analysis        13.7 mV      13.7 mV
 ================================  ===========  ===========
 
 The analysis that the sign-off command runs draws a block's whole current
 at the middle of its pin shapes, so the same block reads twice the drop
 when it is one instance. In the top, where a bank's 107 mA all leave at
 one row of 21 thin straps, the figure is the drop of that row rather than
-of the grid. The laypnr analysis spreads a block's current over its pin
+of the grid. The layout tool's analysis spreads a block's current over its pin
 shapes. This is a fault of the sign-off check's model of a hardened
 partition, and the pending list carries it as a ``tool:`` row.
 
@@ -126,8 +126,8 @@ and 8.06% on top C: still each bank's current drawn at one row, now into a
 grid with three times the M9.
 
 The sign-off command's own solver, run on the flat DEF of the second row,
-read 2.02% worst where laypnr's read 2.78%. The check keeps laypnr's
-figure, the higher.
+read 2.02% worst where the layout tool's read 2.78%. The check keeps the
+layout tool's figure, the higher.
 
 The top's flow timing is unchanged by the straps: the final stage reads
 +2.9 ps of setup and +10.5 ps of hold, and the flat check gives register
