@@ -16,7 +16,7 @@ gds = "build/eco/issue_engine/final.gds"
 start = "build/issue_engine/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree", "netlist", "logic"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_1_invx2", "spare_6_bufx4", "spare_9_ao22x1", "_093917_", "u_queues.tick"]
+except = ["spare_1_invx2", "spare_9_bufx4", "spare_9_ao22x1", "_093917_", "u_queues.tick"]
 reason = "the change itself: the spare INVx2, BUFx4 and AO22x1 leave their clusters' ties to carry period != 0 to the tick's reset AND (_093917_), whose A pin moves to them, so the tick register's logic is the patched RTL's"
 
 [[mode]]
