@@ -164,13 +164,14 @@ define read zero, and ``reg_rdata`` is zero for a write.
 ==========================  ======  ==========  ===========================================
 Address                     Access  Reset       Register
 ==========================  ======  ==========  ===========================================
-``0x0000``                  RO      0x4C490001  ``ID``
+``0x0000``                  RO      0x4C490002  ``ID``: release 1.1. Release 1.0
+                                                reads 0x4C490001
 ``0x0004``                  RW      0           ``WINDOW``: address bits ``[51:20]`` of the
                                                 portal window
 ``0x0008``                  RW      0x0404      ``RETRY``: ``[3:0]`` retry limit,
                                                 ``[15:8]`` backoff in units of 8 cycles
 ``0x000C``                  RW      0x0100      ``BATCH``: ``[15:0]`` batch age period in
-                                                cycles (0 acts as 1)
+                                                cycles. 0 turns the batch age off
 ``0x0010``                  WO      none        ``QCTL_ALL``: a write sets every queue's
                                                 ``QCTL`` to its data. Reads zero
 ``0x0014``                  RW      0           ``CTX_HIGH``: context bits ``[63:32]`` for
@@ -207,16 +208,40 @@ When a retry arrives with the count already at or above the retry limit,
 the store ends with result 1. A limit of 0 therefore allows one attempt,
 and a limit lowered while a store waits applies at its next retry.
 
-The bridge counts accepted writes per queue. A doorbell for queue q is due
-when its count reaches the queue's batch threshold, or when the count is
-above zero and between two and three batch age periods have passed since
-the count left zero. Doorbells go out in beats that no write is ready to
-use. A doorbell that is still waiting between four and five age periods
-after its count left zero, or whose count has reached 128, is sent ahead
-of the next write, at most once in every five beats, so doorbells cannot
-be held off by a full port. A doorbell covers the writes counted up to the
-cycle in which it is sent. Later accepts start the next batch, whose age
-counts from that cycle.
+The bridge counts accepted writes per queue and keeps a batch age for each
+queue. The age counts ticks of the age period, which come every ``BATCH``
+cycles and are common to all queues. It starts at 0 when the count leaves
+zero and stops at 7. A doorbell for queue q is due when its count reaches
+the queue's batch threshold or 16, or when its age reaches 3, which is
+between two and three age periods after the count left zero. Doorbells go
+out in beats that no write is ready to use. A doorbell becomes urgent at
+age 5, between four and five age periods after its count left zero, or
+when its count reaches 128. An urgent doorbell is sent ahead of the next
+write, at most once in every five beats, so doorbells cannot be held off
+by a full port. A doorbell covers the writes counted up to the cycle in
+which it is sent. Later accepts start the next batch, whose age counts
+from that cycle.
+
+A write of 0 to ``BATCH`` turns the batch age off. No tick comes, and every
+age keeps its value instead of being cleared. A queue whose age had
+already reached 3 stays due, and one that had reached 5 stays urgent,
+until its doorbell is sent. At the fabric port the due doorbell goes out in
+the next free beat and the urgent one ahead of writes, as with the age on.
+The queue's next batch then gets no age. A queue whose age is below 3
+keeps that age. While the age is off, such a queue, like every queue whose
+count leaves zero, is due only at its threshold or a count of 16 and urgent
+only at a count of 128. A ``reg_clk`` reset keeps ``BATCH`` at 0, and a
+``clk`` reset sets it to 0x0100 and clears every age along with the counts.
+
+A later nonzero write of N turns the age on again, and the ages go on from
+their held values. The first tick comes at once, two cycles after the new
+value reaches the issue engine, and the next ones every N cycles. On a
+quiet port, with ``clk`` at 1.2 GHz and ``reg_clk`` at 250 MHz, a queue
+whose age was held at 2 therefore sends its doorbell between 8 cycles
+before and 4 cycles after the write's ``reg_ack`` is seen high on ``clk``.
+One held at 1 sends it exactly N cycles after that, and one whose count
+left zero while the age was off exactly 2N cycles after it. A change
+from one nonzero period to another gives its next tick within N cycles.
 
 A write to a disabled queue is not sent to the fabric; its store ends with
 result 2. A store outside the window is not sent either, and ends with
@@ -276,6 +301,9 @@ in flight                                           lookup; software disables th
                                                     new value; earlier ones against either
 A doorbell and a write of one queue                 The doorbell counts only writes accepted
                                                     before it is sent
+``BATCH`` written to 0 near an age tick             Whether that tick still counts is free
+                                                    within the time the write takes to reach
+                                                    the issue engine
 ==================================================  ===========================================
 
 Test ports

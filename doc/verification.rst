@@ -80,8 +80,9 @@ Credits                                     No beat without a credit, no beat wh
                                             low (Fabric port)
 Doorbells                                   Tag, address, data and count. A doorbell covers no more
                                             writes than were accepted before it, leaves out no accept
-                                            taken 24 cycles before it, and goes out before two age
-                                            periods only at its threshold (Retries and doorbells)
+                                            taken 24 cycles before it, and goes out below its
+                                            threshold only once its age can have reached 3
+                                            (Retries and doorbells)
 Doorbell bound                              Every accepted write is covered within 5 age periods plus
                                             5 beats for each queue in use, plus 64 cycles (Retries
                                             and doorbells)
@@ -126,9 +127,16 @@ Some rules leave room, and the bench reads them as follows.
 * On a quiet port a due doorbell takes the next free beat. Where a run
   says so, the bench then requires a doorbell within 32 cycles of the
   accept that brought its queue to the threshold, and a doorbell that falls
-  due by age within three age periods and 32 cycles of the accept that
-  started the count. The 32 cycles are the bench's allowance for the
-  completion, count, search and context read pipeline.
+  due by age within 32 cycles of the point where its age must have reached
+  3. The 32 cycles are the bench's allowance for the completion, count,
+  search and context read pipeline.
+* The reference model keeps each ``BATCH`` value with the cycle in which
+  its access started, and takes a write to reach the age ticks within 48
+  cycles of that. From this it bounds the ticks that a batch can have seen:
+  none while ``BATCH`` is 0, one at once when it turns nonzero again, and
+  one per period otherwise, with one more for each change because the
+  phase of the ticks is not seen at the ports. With a constant period the
+  bounds give the familiar two to three periods for a due doorbell.
 * On a port that writes keep full, urgent doorbells go ahead of writes one
   in five beats. Ages count ticks of one common counter, so once a doorbell
   has gone ahead of writes, every waiting queue whose accept came no later
@@ -213,6 +221,24 @@ Run                  What it does                                               
                      77 that waits at the head, within 714 cycles. Then eight queues
                      accepted together, whose urgent doorbells must be at least five
                      beats and at most 6 cycles apart.
+``batch_off``        Runs inside ``doorbell``, after its own cases. ``BATCH`` written
+                     to 0 two and a half periods of 128 after a restart of the ticks,
+                     with queue 5 at age 2 and queue 55 at age 1. No doorbell of
+                     either may come while it is 0, nor a third write of queue 105 at
+                     threshold 2, whose first two get theirs. A write of 128 then
+                     gives queue 5's doorbell in the window around its ``reg_ack``
+                     that the interface specification gives (Retries and doorbells),
+                     and queue 55's and 105's exactly one and two periods later. Then
+                     32 queues turn urgent and queue 155 due on one tick behind writes
+                     that take every beat, and 0 is written while most urgent
+                     doorbells still wait: they keep going ahead of writes, and queue
+                     155 waits for a free beat. Last, a ``reg_clk`` reset and a
+                     ``clk`` reset with ``BATCH`` at 0, each followed at once by an
+                     ``ID`` read.
+``revision``         Runs inside ``registers``, after its own cases. ``ID`` and
+                     ``BATCH`` read as the first accesses after power-on, after a
+                     ``reg_clk`` reset and during a ``clk`` reset, and a write to
+                     ``ID`` that is ignored.
 ===================  ===================================================================  ==================
 
 ``+test=random`` runs the random-queue traffic on its own, after its own
@@ -304,6 +330,29 @@ nine runs with seeds 2, 3 and 4. The twelve runs alone cover every line
 and branch of the bank's and the engine's RTL, and every line and 99.7% of
 the branches of the top's (the sign-off command's coverage check at each
 level, less its extra bench).
+
+Release 1.1 adds the cases ``batch_off`` and ``revision``. The sign-off
+command takes twelve runs of a bench at most, so they run at the end of
+``doorbell`` and of ``registers``, and ``+test=batch_off`` or
+``+test=revision`` runs one alone. In the simulator with seed 1, both
+extended runs fail on the release 1.0 RTL with the 1.1 bench and pass on
+the 1.1 RTL. On the 1.0 RTL the first failure of ``doorbell`` is in its
+first batch-off case (a doorbell of queue 5 or 55 before their ages could
+reach 3, with ``BATCH`` at 0), and that of ``registers`` is its first
+``ID`` read (0x4C490001 where 0x4C490002 is due). The bench check of the engine's
+ECO configuration then ran all twelve runs and the unit bench in
+Verilator on the 1.1 RTL, and passed them in 40 s of runs.
+
+=================  ======================  ===========  =============
+Run                Release 1.0 RTL         Release 1.1  Wall time (s)
+=================  ======================  ===========  =============
+``doorbell``       fail, batch-off case    pass         6.5
+``registers``      fail, ``ID`` value      pass         3.6
+``batch_off``      fail, 12 errors         pass         4.9
+``revision``       fail, 5 errors          pass         0.7
+=================  ======================  ===========  =============
+
+The wall times are the simulator's, with other runs on the machine.
 
 Once every slot of a bank is held, the mesh port may take one more store,
 which waits in the mesh adapter's two-entry buffer (interface
