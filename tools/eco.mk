@@ -62,7 +62,7 @@ $(ECO)/$(1)/%/pass: $(ECO)/$(1)/final.v $(ECO)/$(1)/synth/synth.v
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
 	} > $(ECO)/$(1)/$$*/job.yaml
-	cd "$$$$(readlink -f $(ECO)/$(1)/$$*)" && { eqcheck --config job.yaml > run.log 2>&1; echo $$$$? > exit; }
+	cd "$$$$(readlink -f $(ECO)/$(1)/$$*)" && if eqcheck --config job.yaml > run.log 2>&1; then echo 0 > exit; else echo $$$$? > exit; fi
 	grep -h 'Verdict' $(ECO)/$(1)/$$*/run.log | tail -1
 	touch $$@
 
