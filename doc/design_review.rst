@@ -6,8 +6,9 @@ concrete cases through it, and the plan and the interface specification
 were fixed before design work started. Rows R1 to R10 are that review's
 findings. Rows D1 to D3 were found by reading the fixed plan again, rows
 S1 to S9 while the specification was written and its budgets recomputed,
-and rows C1 to C6 are faults that the plan should have caught and that
-the closure builds found (the runs records named in each row).
+rows C1 to C6 are faults that the plan should have caught and that
+the closure builds found (the runs records named in each row), and rows
+E1 to E3 came from the review of release 1.0.
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the run that covers it with its result.
 
@@ -336,3 +337,25 @@ The sign-off command's whole run of the assembled top has not run yet.
        its own cells and at each partition copy.
      - ``make flat-ir``: 2.38% worst, the top's part 1.95% (the run record
        of the top's static drop).
+   * - E1
+     - A run record named the layout tool outside ``tools/``, in three
+       places.
+     - low
+     - The record of the top's static drop speaks of the layout tool.
+     - A search of every file outside ``tools/`` for the four tools' names
+       finds none.
+   * - E2
+     - The engine's release run was killed out of memory once, and passed
+       only with a swap file that no committed file makes.
+     - medium
+     - The engine's release run is made at a thread count that fits, with
+       its peak measured by ``runs/memory/peak.py``, and the README and
+       the release record give the command.
+     - The engine's release run of release 1.1 (the release 1.1 record).
+   * - E3
+     - The README gave ``make signoff`` and 9,426 s, while the release
+       build ran ``make -j3 signoff``. A plain ``make signoff`` from a
+       clean checkout of 0fb3bb7 took 15,277 s with the same verdicts.
+     - low
+     - The README gives the command with its job count, and both times.
+     - README, Building and testing.

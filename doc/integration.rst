@@ -580,8 +580,39 @@ ECO is made like this:
 
 A spare flop's clock pin is tied low. An ECO that uses one connects it to
 the nearest leaf of the clock tree, which the ``[frozen]`` clock tree item
-counts as a change, so the flop goes under the exceptions too. No ECO has
-been made on Lupine-IOB yet.
+counts as a change, so the flop goes under the exceptions too.
+
+Release 1.1 is the first ECO (the release 1.1 record in ``runs/``). ``BATCH``
+at 0 now turns the batch age off, and ``ID`` reads 0x4C490002. It took
+four of the 704 spares and moved three pins of placed cells:
+
+==================  ======  =====  ===========================================
+Level               Spares  Pins   What
+                            moved
+==================  ======  =====  ===========================================
+``issue_engine``    3       1      An INVx2 (cluster 1, by the period
+                                   decrement at the west edge) gives
+                                   ``period != 0``, a BUFx4 and an AO22x1
+                                   (cluster 9, by the tick) carry it into the
+                                   tick register's reset AND
+``lupine_iob``      1       2      ``config_read[0]``'s OA211 drops ``hit_id``
+                                   by a pin moved onto its B net, and an
+                                   AO22x1 (cluster 15) adds it to
+                                   ``config_read[1]``
+==================  ======  =====  ===========================================
+
+No cell was added, removed, moved or resized. The router took 17 nets of
+the engine again on M1 to M5 and 5 of the top on M1 to M7. The engine's
+tick path is now its worst at SS, with 27.9 ps of setup slack where it had
+186.2 ps, and the engine's worst setup slack went from 36.5 ps to 27.9 ps
+at SS in the ECO's timing sessions. Every other worst slack of the engine
+and the top is unchanged to 0.3 ps. The flat check of the ECO'd build
+passes with the release build's figures, but for the boundary setup of the
+engine's outputs, which reads +40.9 ps against +1.4 ps because the port
+budgets' reference register moved, not the paths (the release 1.1 record). The engine's LEF abstract is
+unchanged, and its Liberty views differ in the last digits, so a chip
+built on 1.0 takes the 1.1 views without a change of its floorplan. The
+spares left are 700 cells.
 
 Estimates and open items
 ------------------------
