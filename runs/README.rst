@@ -100,6 +100,10 @@ Run                                         Level         Stage      WNS (ps)  T
 `closure_builds`_ top C                     lupine_iob    sign-off   +6.2      0         +9.1               0     
 `lupine_iob_static_drop`_ three M9 straps   lupine_iob    final      +2.9      0         +10.5              0
 `release_1_0`_ top D                        lupine_iob    sign-off   +6.4      0         +9.1               0     
+`release_1_1`_ engine ECO                   issue_engine  eco        +27.9     0         +9.9               0     12966
+`release_1_1`_ engine ECO whole run         issue_engine  sign-off   +36.8     0         +8.6               0     12966
+`release_1_1`_ top ECO                      lupine_iob    eco        +2.8      0         +10.5              0
+`release_1_1`_ top ECO whole run            lupine_iob    sign-off   +6.4      0         +9.1               0
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst
@@ -118,3 +122,4 @@ Run                                         Level         Stage      WNS (ps)  T
 .. _lupine_iob_closure: lupine_iob_closure.rst
 .. _lupine_iob_static_drop: lupine_iob_static_drop.rst
 .. _release_1_0: release_1_0.rst
+.. _release_1_1: release_1_1.rst

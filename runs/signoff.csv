@@ -16,6 +16,23 @@ issue_engine,setup_slack_ns,0.054377
 issue_engine,synth_cells,57877
 issue_engine,timed_endpoints,85642
 issue_engine,wire_length_um,562938
+issue_engine_eco,bench_dependent_write_cycles,13
+issue_engine_eco,bench_device_round_trip_cycles,999
+issue_engine_eco,bench_fabric_writes_per_kcycle,420
+issue_engine_eco,bench_power_window_end_ns,21312
+issue_engine_eco,bench_power_window_start_ns,19646
+issue_engine_eco,cell_area_um2,12965.5
+issue_engine_eco,core_area_um2,19019.8
+issue_engine_eco,die_area_um2,19322.6
+issue_engine_eco,excepted_endpoints,0
+issue_engine_eco,exceptions,4
+issue_engine_eco,hold_slack_ns,0.008609
+issue_engine_eco,period_ns,0.833
+issue_engine_eco,power_mw,27.9571
+issue_engine_eco,setup_slack_ns,0.036817
+issue_engine_eco,synth_cells,57733
+issue_engine_eco,timed_endpoints,85642
+issue_engine_eco,wire_length_um,563098
 lupine_iob,bench_dependent_write_cycles,13
 lupine_iob,bench_device_round_trip_cycles,999
 lupine_iob,bench_fabric_writes_per_kcycle,420
@@ -34,6 +51,24 @@ lupine_iob,setup_slack_ns,0.006388
 lupine_iob,synth_cells,14633
 lupine_iob,timed_endpoints,27425
 lupine_iob,wire_length_um,342180
+lupine_iob_eco,bench_dependent_write_cycles,13
+lupine_iob_eco,bench_device_round_trip_cycles,999
+lupine_iob_eco,bench_fabric_writes_per_kcycle,420
+lupine_iob_eco,bench_power_window_end_ns,21312
+lupine_iob_eco,bench_power_window_start_ns,19646
+lupine_iob_eco,cell_area_um2,3962.13
+lupine_iob_eco,core_area_um2,89589.6
+lupine_iob_eco,die_area_um2,89589.6
+lupine_iob_eco,excepted_endpoints,438
+lupine_iob_eco,exceptions,18
+lupine_iob_eco,hold_slack_ns,0.009134
+lupine_iob_eco,max_delays_ns,10.833
+lupine_iob_eco,period_ns,0.833
+lupine_iob_eco,power_mw,341.497
+lupine_iob_eco,setup_slack_ns,0.006393
+lupine_iob_eco,synth_cells,14651
+lupine_iob_eco,timed_endpoints,27425
+lupine_iob_eco,wire_length_um,342211
 slot_bank,bench_dependent_write_cycles,13
 slot_bank,bench_device_round_trip_cycles,999
 slot_bank,bench_fabric_writes_per_kcycle,420
