@@ -256,8 +256,14 @@ other registers. Stores cut by the reset get no status. A second beat that
 arrives after the reset, when a first beat is expected, is dropped and
 counted in ``CNT_TAIL_DROPPED``. From the second ``clk`` edge after
 ``rst_n`` falls until the logic behind each port has left reset, the mesh
-ports hold request ready and response valid low, ``fab_link`` is low, and
-the register port holds ``reg_ack`` low.
+ports hold request ready and response valid low, and ``fab_link`` is low.
+The register port holds ``reg_ack`` low from the second ``reg_clk`` edge
+after ``rst_n`` falls, since either reset reaches ``reg_ack`` through a
+synchronizer that it clears at once and then a reset register on
+``reg_clk``. From power-up, ``reg_ack`` is unknown until that second
+``reg_clk`` edge. Releases 1.0 and 1.1 behave so; until this correction,
+which came after release 1.1, this section gave the second ``clk`` edge
+for ``reg_ack`` as well.
 
 The context SRAM keeps its contents through a ``clk`` reset. The reset
 also restarts the ``clk`` side of the register crossing, so a register
@@ -269,7 +275,8 @@ after a ``clk`` reset.
 A ``reg_clk`` reset alone abandons the access in flight, and keeps every
 register. An access that the ``clk`` side had already taken is completed
 there, and one that it had not taken is lost; which of the two happens is
-free. ``reg_ack`` is low while the ``reg_clk`` domain is in reset. The
+free. ``reg_ack`` is low from the second ``reg_clk`` edge after
+``reg_rst_n`` falls until the ``reg_clk`` domain has left reset. The
 first access after that reset waits until the ``clk`` side has finished
 the old access, and is then done exactly once, with its own data.
 

@@ -540,6 +540,26 @@ fails there, which it does (``rsp_valid`` unknown from cycle 9). The script
 reaches the simulator through a hook in ``tools/``, and fails when the hook
 is missing.
 
+With ``--files`` it runs the same bench on the final netlists with the
+kit's cell models (``make eco-xcheck``: the released bank's and the
+ECO'd engine's and top's). There it fails, on the released netlists too:
+``reg_ack`` is unknown at ``clk`` cycle 9 (7.08 ns) and known from cycle
+10. A run of the netlists with a monitor on the reset flops (a copy of the
+bench, not kept) showed why. The ``reg_clk`` reset synchronizer's output
+flop is cleared at time zero by its asynchronous reset, the register front
+end's reset register at the first ``reg_clk`` edge (3.37 ns), and
+``reg_ack`` at the second (7.37 ns). The eight ``clk`` cycles that the
+check allows are shorter than the two ``reg_clk`` edges that the design
+needs, and that the top-level bench allows (above). The RTL run meets the
+eight cycles only through four-state optimism: with its reset unknown at
+the first ``reg_clk`` edge, the front end's ``if (!rst_n)`` takes its
+else branch, the unknown state matches no case item, and the default
+branch clears ``reg_ack`` one edge early. The netlist run is therefore the
+one that shows reset reach, and the RTL run can pass an output whose reset
+comes late; that is a weakness of the check. The interface specification
+(Resets) now gives the second ``reg_clk`` edge for ``reg_ack``. The check
+is kept as it is, and its netlist run stays a listed miss.
+
 What the bench does not check
 -----------------------------
 

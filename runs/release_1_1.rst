@@ -296,8 +296,32 @@ reset to reach the outputs, and known from cycle 10. The release's own
 final netlists fail the same way with the 1.0 bench, so the ECO did not
 bring it. The RTL meets the eight cycles. With twelve cycles allowed, on a
 copy of the bench that is not kept, the ECO'd netlists pass every other
-item of the check, the ``ID`` read of 0x4C490002 among them. The cause is
-not diagnosed, and the miss stays listed (README, Release 1.1).
+item of the check, the ``ID`` read of 0x4C490002 among them. The miss
+stays listed (README, Release 1.1).
+
+Its cause, from a later run of the ECO'd netlists with a monitor on the
+reset flops (a copy of the bench, not kept; 2 s, 0.7 GB):
+
+.. code-block:: text
+
+   0 reg_clk=0 stableQN=1 frontQN=x ackQN=x ack=x
+   3370 reg_clk=1 stableQN=1 frontQN=1 ackQN=x ack=x
+   XCHECK FAIL: cycle 9: ready 0000 rsp_valid 0000 fab_req_valid 0 fab_link 0 reg_ack x
+   7370 reg_clk=1 stableQN=1 frontQN=1 ackQN=1 ack=0
+
+The ``reg_clk`` reset synchronizer's output is cleared at time zero, the
+register front end's reset register (``front_rst_n``) at the first
+``reg_clk`` edge, and ``reg_ack`` at the second, 7.37 ns in, between
+``clk`` cycles 9 and 10. The same run of the RTL clears ``reg_ack`` at the
+first ``reg_clk`` edge, while ``front_rst_n`` is still unknown: the
+unknown reset takes the else branch of ``if (!rst_n)``, the unknown state
+matches no case item, and the default branch clears ``reg_ack``. So the
+netlist shows the hardware's reach, two ``reg_clk`` edges, which the
+top-level bench allows, and the check's window of eight ``clk`` cycles is
+too short for ``reg_ack``. The interface specification said the second
+``clk`` edge after ``rst_n`` falls for ``reg_ack`` too, which releases 1.0
+and 1.1 never met; its Resets section now gives the second ``reg_clk``
+edge. The check is unchanged and still fails on the netlists.
 
 What failed on the way
 ----------------------
