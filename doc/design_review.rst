@@ -351,7 +351,10 @@ The sign-off command's whole run of the assembled top has not run yet.
      - The engine's release run is made at a thread count that fits, with
        its peak measured by ``runs/memory/peak.py``, and the README and
        the release record give the command.
-     - The engine's release run of release 1.1 (the release 1.1 record).
+     - The engine's release run of release 1.1 on 1 core: SIGNOFF PASS in
+       11,334 s, 44.0 GB at its peak on the 47.2 GB machine, with the
+       swap file off for its first 3,770 s and 92 kB of swap taken after
+       (the release 1.1 record).
    * - E3
      - The README gave ``make signoff`` and 9,426 s, while the release
        build ran ``make -j3 signoff``. A plain ``make signoff`` from a

@@ -640,7 +640,10 @@ Still open:
   checks passed and the drop check's open row failing it, since a
   release run lets no item stay open. The bank's and the
   engine's release runs passed in signoff 1.6d on a new build of the same
-  design files (the release 1.0 record).
+  design files (the release 1.0 record). In release 1.1 the ECO'd
+  engine's release run passed (30 checks, on 1 core), and the ECO'd top's
+  failed on the same open row alone, with 30 checks passed (the release
+  1.1 record).
 
 In the release build the top's setup is +6.4 ps and hold +9.1 ps, with
 no slew, capacitance or port register skew miss and every partition view's

@@ -104,6 +104,8 @@ Run                                         Level         Stage      WNS (ps)  T
 `release_1_1`_ engine ECO whole run         issue_engine  sign-off   +36.8     0         +8.6               0     12966
 `release_1_1`_ top ECO                      lupine_iob    eco        +2.8      0         +10.5              0
 `release_1_1`_ top ECO whole run            lupine_iob    sign-off   +6.4      0         +9.1               0
+`release_1_1`_ engine ECO release run       issue_engine  sign-off   +36.8     0         +8.6               0     12966
+`release_1_1`_ top ECO release run          lupine_iob    sign-off   +6.4      0         +9.1               0
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst

@@ -121,6 +121,12 @@ above the engine's own ECO margin of 15 ps and the specification's
 partition margin of 5 ps. The top's timing sees the ECO'd engine through
 its Liberty views, which differ from 1.0's in the last digits.
 
+The ECO'd engine's views are written one corner a session
+(``flow/views.tcl``, from the SDC without a driving cell), as the release's
+are, so the fast view does not take the slow clock-to-output. Their first
+clock-to-output arc starts at 435.7 ps at SS, 314.9 ps at TT and 246.0 ps
+at FF (read from the three files of this build).
+
 Sign-off
 --------
 
@@ -232,15 +238,63 @@ is the version collected.
 The release runs
 ~~~~~~~~~~~~~~~~
 
-No release run of release 1.1 was made. The engine's takes about two hours
-on 2 cores, and the top's about 47 minutes, after the whole runs, one at a
-time, and the time went to the bank's and the top's second whole runs. The
-top's would fail on its open drop check row in any case, since a release
-run lets no item stay open. Its release bars stand in its whole run: its
-own bench alone caught 26 of 30 mutants over all modules and 16 of 20 in
-control logic, against 26 and 14, with lines 100% and branches 99.7%. The
-engine's own bench alone caught 26 of 30 and 19 of 20 in its whole run,
-with lines and branches 100%.
+The release runs were made in a later session on the same build (its GDS,
+DEF and netlists unchanged since the whole runs), one at a time, each into
+a folder of its own so that the whole runs' reports stay where the top's
+levels check and ``make handoff`` read them:
+
+.. code-block:: text
+
+   python3 runs/memory/peak.py --log ... -- \
+       signoff run -j 1 --release --out build/signoff/issue_engine_eco.release signoff/issue_engine_eco.toml
+   python3 runs/memory/peak.py --log ... -- \
+       signoff run -j 4 --release --out build/signoff/lupine_iob_eco.release signoff/lupine_iob_eco.toml
+
+The engine's run was started on 1 core with the machine's swap file turned
+off, to see whether it fits the 47.2 GB machine without swap (design
+review finding 2; its 2-core run of 1.0 was killed out of memory without
+swap). At 3,123 s it held 44.0 GB over all its processes: 33.7 GB in the
+sign-off command's own process and 11.7 GB in a Yosys process of its
+mutant check, with 4.2 GB of the machine left. At 3,770 s the swap file
+was turned on again with the kernel's swappiness at 1, so that it would be
+used only where memory ran out, to keep the run from being killed. From
+then on the run took 92 kB of swap at most, and its memory stayed at or
+below 44.0 GB, so it would have run the same without swap, with about 3 GB
+of the machine left at its peak:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 11254 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS issue_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   memory: 11334 s, exit 0, peak 44.0 GB in all, largest process 34.2 GB, swap taken 0.0 GB, machine 47.2 GB
+
+It took 11,334 s (3 hours 9 minutes) on 1 core, against 7,529 s for
+1.0's on 2 cores with swap. Its record check matched the whole run's
+figures (19 of 19). Its own bench alone caught 26 of 30 mutants over all
+modules (86.7%) and 19 of 20 in control logic (95.0%), against the release
+bars of 85% and 70%, with lines and branches at 100%. The survivors are
+1.0's (engine 1, 4, 12, 25 and 97; the verification document, Mutants).
+
+A 1-core run is what fits this machine without swap, with 3 GB spare at
+its peak; no 2-core run has been tried without swap since 1.0's was killed.
+
+The top's release run, on 4 cores after the engine's, ended SIGNOFF FAIL
+with 30 checks passed, its levels and frozen checks among them, and only
+the drop check failing on its open ``tool:`` row, which a release run
+does not let stand (3,029 s, peak 38.8 GB, no swap):
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1145 s
+           fail drop/VDD: 4.8074 % (at most 2), 33.7 mV at u_bank3 (633.12, 61.416) [open: tool: ...]
+           fail drop/VSS: 4.8394 % (at most 2), 33.9 mV at u_bank3 (633.312, 61.419) [open: tool: ...]
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL lupine_iob_eco (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+Its setup (+6.4 ps), hold (+9.1 ps) and power (341.5 mW) are the whole
+run's. Its bench at the top caught 26 of 30 mutants (86.7%) and 16 of 20
+in control logic (80.0%), with lines 100% and branches 99.7%.
 
 The flat check of the ECO'd build
 ---------------------------------
