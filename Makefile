@@ -97,8 +97,8 @@ signoff-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
-# The ECO's configurations of release 1.1
-ECO_CONFIGS = issue_engine_eco lupine_iob_eco
+# An ECO's own configurations, one for each level that has a recipe in eco/
+ECO_CONFIGS = $(addsuffix _eco,$(ECO_LEVELS))
 $(foreach config,$(ECO_CONFIGS),$(eval $(call check_rules,$(config))))
 
 BENCH_CHECKS = lock,design,bench,coverage
@@ -111,9 +111,9 @@ picture: build/lupine_iob/assembled.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py --gds $< --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out doc/layout.png \
 		$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x64,--macro-lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-# Release 1.1 stages, from the ECO's include: the ECO'd layouts, their
-# equivalence proofs, timing before and after, and the flat checks
-eco_stages = $(if $(wildcard tools/eco.mk),eco-layout eco-equivalence eco-timing eco-top-checks)
+# ECO stages, from the ECO's include, where eco/ holds a recipe: the ECO'd
+# layouts, their equivalence proofs, timing before and after, and the flat checks
+eco_stages = $(if $(ECO_LEVELS),eco-layout eco-equivalence eco-timing eco-top-checks)
 
 # Protocol models, outside CI
 model:
@@ -142,7 +142,7 @@ ci-flow:
 	$(call ci_step,synthesis,$(MAKE) -j$(CI_JOBS) SYNTH_THREADS=4 synth)
 	$(call ci_step,layout,$(MAKE) -j$(CI_JOBS) $(ci_layout))
 	$(call ci_step,early checks and equivalence,$(MAKE) -j$(CI_JOBS) early equivalence)
-	$(call ci_step,ECO stages and equivalence,$(MAKE) -j$(CI_JOBS) $(if $(wildcard tools/eco.mk),eco-layout eco-equivalence))
+	$(if $(eco_stages),$(call ci_step,ECO stages and equivalence,$(MAKE) -j$(CI_JOBS) eco-layout eco-equivalence))
 
 .PHONY: ci-checks ci-bank-mutants ci-flow
 
@@ -158,33 +158,24 @@ signoff: all
 	$(if $(flat_ir),$(MAKE) $(flat_ir))
 	$(if $(eco_stages),$(MAKE) signoff-eco)
 
-# Release 1.1: the ECO'd engine, then the ECO'd top, whose levels check reads
-# the engine's ECO run, and the flat drop check of the ECO'd build
+# An ECO's whole runs: partitions first, since the top's levels check reads
+# their runs, then the flat drop check of the ECO'd build
 signoff-eco: $(eco_stages)
-	$(MAKE) signoff-issue_engine_eco
-	$(MAKE) signoff-lupine_iob_eco
+	$(foreach level,$(filter $(ECO_LEVELS),$(LEVELS)),$(MAKE) signoff-$(level)_eco;)
 	$(MAKE) eco-flat-ir
 
-# Hand-off views of one release, with their manifest: release 1.1 (the bank
-# as released, the ECO'd engine and top) in build/handoff, 1.0 in
-# build/handoff-1.0
+# Hand-off views of the release, with their manifest, in build/handoff
 HANDOFF = build/handoff
+RELEASE = 1.2
 level_files = $(if $(filter $(1),$(PARTITIONS)),$(2)/final.gds $(2)/abstract/$(1).lef \
 	$(foreach corner,ss tt ff,$(2)/abstract/$(1)_$(corner).lib)) $(2)/final.v $(2)/final.def $(2)/final.spef \
 	constraints/$(1).func.sdc constraints/$(1).shift.sdc
-handoff_1_0_inputs = $(foreach level,$(LEVELS),$(call level_files,$(level),build/$(level))) \
+handoff_inputs = $(foreach level,$(LEVELS),$(call level_files,$(level),build/$(level))) \
 	build/lupine_iob/final.gds build/lupine_iob/assembled.gds
-handoff_1_1_inputs = $(call level_files,slot_bank,build/slot_bank) \
-	$(foreach level,issue_engine lupine_iob,$(call level_files,$(level),build/eco/$(level))) \
-	build/eco/lupine_iob/final.gds build/eco/lupine_iob/assembled.gds
-handoff_1_1_levels = $(foreach level,issue_engine lupine_iob,--level $(level)=build/eco/$(level):$(level)_eco)
 
 # Collected afresh on every call, since the manifest records the commit and the state of the tree
-handoff: $(handoff_1_1_inputs) flow/handoff.py
-	python3 flow/handoff.py --build build --out $(HANDOFF) --layout-threads $(PNR_THREADS) --release 1.1 $(handoff_1_1_levels)
-
-handoff-1.0: $(handoff_1_0_inputs) flow/handoff.py
-	python3 flow/handoff.py --build build --out $(HANDOFF)-1.0 --layout-threads $(PNR_THREADS) --release 1.0
+handoff: $(handoff_inputs) flow/handoff.py
+	python3 flow/handoff.py --build build --out $(HANDOFF) --layout-threads $(PNR_THREADS) --release $(RELEASE)
 
 # Outline, pin and scan chain tables of the integration notes, committed in doc/generated/
 integration_tables = $(addprefix doc/generated/,outline.rst pins.rst scan_chains.rst)
@@ -195,4 +186,4 @@ $(integration_tables) &: $(foreach level,$(LEVELS),build/$(level)/final.def buil
 
 integration-tables: $(integration_tables)
 
-.PHONY: handoff handoff-1.0 integration-tables signoff-eco
+.PHONY: handoff integration-tables signoff-eco

@@ -28,7 +28,10 @@ package lupine_ref_pkg;
   localparam bit [15:0] REG_QCTL_BASE        = 16'h0400;
   localparam bit [15:0] REG_CTX_BASE         = 16'h0800;
 
-  localparam bit [31:0] ID_VALUE = 32'h4C49_0001;
+  localparam bit [31:0] ID_VALUE = 32'h4C49_0002;
+
+  // Cycles from the start of a BATCH access to the first age tick that it can give
+  localparam int AGE_SLACK = 48;
 
   function automatic bit [15:0] qctl_address(int queue_index);
     return REG_QCTL_BASE + 16'(queue_index * 4);
@@ -67,6 +70,10 @@ package lupine_ref_pkg;
     bit [31:0] cnt_tail_dropped;
     bit [31:0] cnt_rejected;
 
+    // BATCH values at the engine, with the cycle from which each counts
+    int        batch_cycle [$];
+    bit [15:0] batch_value [$];
+
     // Doorbell batches: accept cycles not yet covered, per queue
     int accept_cycle [256][$];
     int     accepts_total [256];
@@ -87,6 +94,8 @@ package lupine_ref_pkg;
       window = 0;
       retry = 32'h0404;
       batch = 32'h0100;
+      batch_cycle = '{-(1 << 30)};
+      batch_value = '{16'h0100};
       ctx_high = 0;
       for (int q = 0; q < 256; q++) begin
         qctl[q] = 0;
@@ -180,8 +189,67 @@ package lupine_ref_pkg;
       return 8 * int'(retry[15:8]);
     endfunction
 
+    // Age period in cycles; 0 while the batch age is off
     function int age_period();
-      return (batch[15:0] == 0) ? 1 : int'(batch[15:0]);
+      return int'(batch[15:0]);
+    endfunction
+
+    // A BATCH write is noted when its access starts
+    function void batch_taken(int cycle);
+      batch_cycle.push_back(cycle);
+      batch_value.push_back(batch[15:0]);
+    endfunction
+
+    // Range of age ticks between two cycles. A period of 0 gives no tick, and a nonzero write after 0 gives
+    // one tick at once and then one every period. The phase of the ticks is not known here, so the range
+    // allows one more tick for each period and each change of the period.
+    function void age_ticks(int first, int last, output int least, output int most);
+      int period;
+      int start;
+      int stop;
+      least = 0;
+      most = 0;
+      for (int i = 0; i < batch_cycle.size(); i++) begin
+        period = int'(batch_value[i]);
+        if (period == 0)
+          continue;
+
+        // Longest span of the period
+        start = (batch_cycle[i] > first) ? batch_cycle[i] : first;
+        stop = last;
+        if (i + 1 < batch_cycle.size() && batch_cycle[i + 1] + AGE_SLACK < last)
+          stop = batch_cycle[i + 1] + AGE_SLACK;
+        if (stop >= start) begin
+          most += (stop - start) / period + 1;
+          if (i > 0 && batch_cycle[i] + AGE_SLACK >= first)
+            most++;
+        end
+
+        // Shortest span, with the tick at once after a period of 0
+        start = (i > 0 && batch_cycle[i] + AGE_SLACK > first) ? batch_cycle[i] + AGE_SLACK : first;
+        stop = last;
+        if (i + 1 < batch_cycle.size() && batch_cycle[i + 1] < last)
+          stop = batch_cycle[i + 1];
+        if (stop >= start) begin
+          least += (stop - start) / period;
+          if (i > 0 && batch_value[i - 1] == 0 && batch_cycle[i] >= first)
+            least++;
+        end
+      end
+    endfunction
+
+    function int age_ticks_least(int first, int last);
+      int least;
+      int most;
+      age_ticks(first, last, least, most);
+      return least;
+    endfunction
+
+    function int age_ticks_most(int first, int last);
+      int least;
+      int most;
+      age_ticks(first, last, least, most);
+      return most;
     endfunction
 
     function int threshold(int queue_index);
@@ -270,8 +338,8 @@ package lupine_ref_pkg;
         return $sformatf("doorbell of queue %0d covers %0d writes, only %0d accepted since its last doorbell",
                          queue_index, count, accept_cycle[queue_index].size());
       first = accept_cycle[queue_index][0];
-      if (count < threshold(queue_index) && cycle - first < 2 * age_period())
-        message = $sformatf("doorbell of queue %0d with %0d writes (threshold %0d) sent %0d cycles after the batch began, before two age periods of %0d",
+      if (count < threshold(queue_index) && age_ticks_most(first, cycle) < 3)
+        message = $sformatf("doorbell of queue %0d with %0d writes (threshold %0d) sent %0d cycles after the batch began, before its age can be 3 (BATCH %0d)",
                             queue_index, count, threshold(queue_index), cycle - first, age_period());
       for (int i = 0; i < count; i++)
         void'(accept_cycle[queue_index].pop_front());

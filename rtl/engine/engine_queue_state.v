@@ -35,7 +35,8 @@ module engine_queue_state (
     output reg  [255:0] urgent
 );
 
-    // Age period ticks
+    // Age period ticks. A period of 0 turns the batch age off: no tick
+    // comes, so every age holds its value until the queue's doorbell clears it.
     reg [15:0] period;
     reg [15:0] period_last;
     reg [15:0] period_count;
@@ -52,7 +53,7 @@ module engine_queue_state (
             tick <= 1'b0;
         end else if (period_count >= period_last) begin
             period_count <= 16'd0;
-            tick <= 1'b1;
+            tick <= period != 16'd0;
         end else begin
             period_count <= period_count + 16'd1;
             tick <= 1'b0;

@@ -40,7 +40,7 @@ module csr (
     input  wire        evt_reject
 );
 
-    localparam [31:0] ID_VALUE = 32'h4C490001;
+    localparam [31:0] ID_VALUE = 32'h4C490002;
 
     localparam [1:0] SEL_CONTEXT  = 2'd0;
     localparam [1:0] SEL_QCTL     = 2'd1;

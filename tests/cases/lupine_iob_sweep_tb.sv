@@ -767,7 +767,7 @@ module lupine_iob_sweep_tb;
     slow_clock(1);
     reg_write(qctl_address(93), 32'h0000_00F1);
     reg_expect(qctl_address(93), 32'h0000_00F1);
-    reg_expect(REG_ID, 32'h4C49_0001);
+    reg_expect(REG_ID, 32'h4C49_0002);
     reg_expect(REG_RETRY, 32'h0000_0404);
     reg_expect(REG_BATCH, 32'h0000_0100);
     for (int b = 0; b < 32; b++) begin

@@ -313,7 +313,7 @@ module reg_crossing_tb;
         rst_n <= 1'b1;
         reg_rst_n <= 1'b1;
         first_access(1'b0, 16'h0000, 32'd0, value);
-        if (value !== 32'h4C490001) fail("first access after reset did not read ID");
+        if (value !== 32'h4C490002) fail("first access after reset did not read ID");
 
         // Register map
         check_read(16'h0004, 32'd0);
@@ -370,7 +370,7 @@ module reg_crossing_tb;
         ctx_delay = 4;
         abandon(1'b0, 16'h0888, 32'd0, 2'd2);
         first_access(1'b0, 16'h0000, 32'd0, value);
-        if (value !== 32'h4C490001) fail($sformatf("read after reset in ack gave 0x%08x", value));
+        if (value !== 32'h4C490002) fail($sformatf("read after reset in ack gave 0x%08x", value));
 
         // reg_clk reset before the clk side can have seen the request
         ctx_writes[33] = 0;
@@ -459,7 +459,7 @@ module reg_crossing_tb;
         for (int i = 0; i < 4; i++) begin
             write_reg(16'h0014, 32'h2000 + i);
             check_read(16'h0014, 32'h2000 + i);
-            check_read(16'h0000, 32'h4C490001);
+            check_read(16'h0000, 32'h4C490002);
         end
         clk_half = 416;
 

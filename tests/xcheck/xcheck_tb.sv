@@ -170,7 +170,7 @@ module xcheck_tb;
       @(posedge reg_clk);
       waited++;
     end
-    if (reg_rdata !== 32'h4C49_0001) begin
+    if (reg_rdata !== 32'h4C49_0002) begin
       errors++;
       $display("XCHECK FAIL: ID reads %h", reg_rdata);
     end
