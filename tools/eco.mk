@@ -1,19 +1,27 @@
-# Release 1.1: the metal-only functional ECO of the engine and the top, with gatesyn, laypnr and eqcheck, included by the Makefile after top.mk
+# Metal-only functional ECO of any level on its final database, with gatesyn, laypnr and eqcheck, included by the Makefile after top.mk
+#
+# An ECO is a recipe eco/LEVEL.eco for each changed level, and the RTL and
+# testbench change as eco/rtl.patch and eco/tb.patch. Without a recipe this
+# include adds no stage. A recipe's lines "# endpoint PIN" name the pins
+# whose slack eco-timing reports before and after.
 
 ECO = build/eco
 ECO_SRC = $(ECO)/src
-ECO_LEVELS = issue_engine lupine_iob
+ECO_LEVELS = $(patsubst eco/%.eco,%,$(wildcard eco/*.eco))
+ECO_PARTITIONS = $(filter $(PARTITIONS),$(ECO_LEVELS))
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/tb.patch)
 eco_tree = $(sort $(shell find rtl tb model tests -type f))
+eco_sources = $(addprefix $(ECO_SRC)/,$(call synth_sources,$(1)))
+eco_dir = $(if $(filter $(1),$(ECO_LEVELS)),$(ECO)/$(1),build/$(1))
 
 # Patched copy of the sources
 $(ECO_SRC)/inputs.sha: FORCE
-	$(call stamp,$(eco_tree) eco/rtl.patch eco/tb.patch,)
+	$(call stamp,$(eco_tree) $(ECO_PATCHES),)
 
 $(ECO_SRC)/done: $(ECO_SRC)/inputs.sha
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
 	cp -r rtl tb model tests $(ECO_SRC)/
-	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/rtl.patch
-	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/tb.patch
+	for change in $(ECO_PATCHES); do (cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/$$change); done
 	touch $@
 
 eco-src: $(ECO_SRC)/done
@@ -22,12 +30,12 @@ eco-src: $(ECO_SRC)/done
 # the ECO's logic is taken from and proved against
 define eco_synth_rules
 $(ECO)/$(1)/synth/inputs.sha: FORCE $(ECO_SRC)/done $(LIB_DIR)/inputs.sha
-	$$(call stamp,$$(call synth_sources,$(1)_eco) constraints/$(1).func.sdc tools/synth.tcl $(LIB_DIR)/inputs.sha,$(1) $$(SYNTH_VT) $(blackboxes_$(1)))
+	$$(call stamp,$$(call eco_sources,$(1)) constraints/$(1).func.sdc tools/synth.tcl $(LIB_DIR)/inputs.sha,$(1) $$(SYNTH_VT) $(blackboxes_$(1)))
 
 $(ECO)/$(1)/synth/synth.v: $(ECO)/$(1)/synth/inputs.sha $(LIB_DIR)/done
 	rm -rf $(ECO)/$(1)/synth/stages $$@
 	SYNTH_LEVEL=$(1) SYNTH_TOP=$$(call top_of,$(1)) SYNTH_OUT=$(ECO)/$(1)/synth \
-	SYNTH_SOURCES="$$(call synth_sources,$(1)_eco)" SYNTH_BLACKBOXES="$(blackboxes_$(1))" \
+	SYNTH_SOURCES="$$(call eco_sources,$(1))" SYNTH_BLACKBOXES="$(blackboxes_$(1))" \
 	SYNTH_SDC=constraints/$(1).func.sdc SYNTH_VT="$$(SYNTH_VT)" SYNTH_THREADS=$$(SYNTH_THREADS) LIB_DIR=$(LIB_DIR) \
 	gatesyn tools/synth.tcl > $(ECO)/$(1)/synth/synth.log 2>&1 || { grep -E '^ERROR' $(ECO)/$(1)/synth/synth.log; exit 1; }
 	grep -E '^SYNTH|FLOW-04[0-2]' $(ECO)/$(1)/synth/synth.log
@@ -41,7 +49,7 @@ $(ECO)/$(1)/%/pass: $(ECO)/$(1)/final.v $(ECO)/$(1)/synth/synth.v
 	cp -rl $(ECO)/$(1)/synth/stages $(ECO)/$(1)/$$*/in/stages
 	gatesyn ref --top $$(call top_of,$(1)) $$(addprefix --lib ,$$(cell_libs) $$(macro_libs)) \
 		$$(addprefix --blackbox ,$(blackboxes_$(1))) --findings $(ECO)/$(1)/$$*/findings.txt \
-		--remove-port scan_out -o $(ECO)/$(1)/$$*/in/ref.v $$(call synth_sources,$(1)_eco) > $(ECO)/$(1)/$$*/ref.log 2>&1
+		--remove-port scan_out -o $(ECO)/$(1)/$$*/in/ref.v $$(call eco_sources,$(1)) > $(ECO)/$(1)/$$*/ref.log 2>&1
 	perl -0pe 's{^(module \w+ \()(.*?)\);}{my ($$$$head, $$$$ports) = ($$$$1, $$$$2); $$$$ports =~ s/,?\s*\bscan_out\b//; $$$$ports =~ s/^\s*,//; "$$$$head$$$$ports);"}mse; s/^(\s*)output(.*) scan_out;/$$$$1wire$$$$2 scan_out;/m' \
 		$$(if $$(filter eqcheck_release,$$*),build/$(1)/final.v,$(ECO)/$(1)/final.v) > $(ECO)/$(1)/$$*/in/netlist.v
 	{ echo "input_paths:"; \
@@ -79,10 +87,12 @@ endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_synth_rules,$(level))))
 
 # ECO stage on the release's final database
-# A level's ECO reads the partition views that it is timed with.
+# A level's ECO reads the partition views that it is timed with: an ECO'd
+# partition's own, else the release's.
+eco_views_slot_bank =
 eco_views_issue_engine =
-eco_views_lupine_iob = slot_bank build/slot_bank/abstract issue_engine $(ECO)/issue_engine/abstract
-eco_view_files_lupine_iob = build/slot_bank/abstract/slot_bank.lef $(ECO)/issue_engine/abstract/issue_engine.lef
+eco_views_lupine_iob = $(foreach partition,$(PARTITIONS),$(partition) $(call eco_dir,$(partition))/abstract)
+eco_view_files_lupine_iob = $(foreach partition,$(PARTITIONS),$(call eco_dir,$(partition))/abstract/$(partition).lef)
 eco_flow = flow/eco_spares.tcl flow/stage_reports.tcl flow/common/reports.tcl
 
 define eco_layout_rules
@@ -114,40 +124,48 @@ endef
 
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_layout_rules,$(level))))
 
-# The engine's GDS and views, each corner's Liberty in its own session
-$(ECO)/issue_engine/final.gds: $(ECO)/issue_engine/final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $< --lyt $(PNR_PLATFORM)/KLayout/asap7.lyt \
-		$(addprefix --lef ,$(route_lefs)) $(addprefix --cells ,$(route_cell_gds)) \
-		--allow-empty 'fake.*' --out $@ > $(ECO)/issue_engine/logs/gds.log 2>&1 || { cat $(ECO)/issue_engine/logs/gds.log; exit 1; }
-	tail -1 $(ECO)/issue_engine/logs/gds.log
+# An ECO'd partition's GDS and views, each corner's Liberty in its own session
+define eco_partition_rules
+$(ECO)/$(1)/final.gds: $(ECO)/$(1)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $$< --lyt $(PNR_PLATFORM)/KLayout/asap7.lyt \
+		$$(addprefix --lef ,$$(route_lefs)) $$(addprefix --cells ,$$(route_cell_gds)) \
+		--allow-empty 'fake.*' --out $$@ > $(ECO)/$(1)/logs/gds.log 2>&1 || { cat $(ECO)/$(1)/logs/gds.log; exit 1; }
+	tail -1 $(ECO)/$(1)/logs/gds.log
 
-eco_views_env = DESIGN=issue_engine RESULTS_DIR=$(ECO)/issue_engine BUILD_DIR=build PLATFORM_DIR=$(PNR_PLATFORM) \
-	THREADS=$(PNR_THREADS) LIB_DIR=$(LIB_DIR) SDC=build/issue_engine/abstract/issue_engine.sdc \
-	PARTITIONS="" REPAIR_OPTIONS_HOOK=tools/repair_options.tcl START_DB=$(ECO)/issue_engine/final.odb
-
-$(ECO)/issue_engine/abstract/issue_engine.lef: $(ECO)/issue_engine/final.odb build/issue_engine/abstract/issue_engine.sdc flow/views.tcl flow/corners.tcl
+$(ECO)/$(1)/abstract/$(1).lef: $(ECO)/$(1)/final.odb build/$(1)/abstract/$(1).sdc flow/views.tcl flow/corners.tcl
 	for corner in SS TT FF; do \
-		$(eco_views_env) CORNERS=$$corner laypnr -exit flow/views.tcl > $(ECO)/issue_engine/logs/views_$$corner.log 2>&1 \
-			|| { tail -20 $(ECO)/issue_engine/logs/views_$$corner.log; exit 1; }; \
-		if grep -E '^(Error|\[ERROR)' $(ECO)/issue_engine/logs/views_$$corner.log; then exit 1; fi; \
+		DESIGN=$(1) RESULTS_DIR=$(ECO)/$(1) BUILD_DIR=build PLATFORM_DIR=$(PNR_PLATFORM) \
+		THREADS=$(PNR_THREADS) LIB_DIR=$(LIB_DIR) SDC=build/$(1)/abstract/$(1).sdc \
+		PARTITIONS="" REPAIR_OPTIONS_HOOK=tools/repair_options.tcl START_DB=$(ECO)/$(1)/final.odb \
+		CORNERS=$$$$corner laypnr -exit flow/views.tcl > $(ECO)/$(1)/logs/views_$$$$corner.log 2>&1 \
+			|| { tail -20 $(ECO)/$(1)/logs/views_$$$$corner.log; exit 1; }; \
+		if grep -E '^(Error|\[ERROR)' $(ECO)/$(1)/logs/views_$$$$corner.log; then exit 1; fi; \
 	done
 
-$(ECO)/issue_engine/abstract/issue_engine_%.lib: $(ECO)/issue_engine/abstract/issue_engine.lef ;
+$(ECO)/$(1)/abstract/$(1)_%.lib: $(ECO)/$(1)/abstract/$(1).lef ;
+endef
 
-# The top's GDS, and the assembled top with the ECO'd engine
-eco_top_gds_lefs = $(filter-out %/issue_engine.lef,$(top_gds_lefs)) $(ECO)/issue_engine/abstract/issue_engine.lef
+$(foreach partition,$(ECO_PARTITIONS),$(eval $(call eco_partition_rules,$(partition))))
+
+# The top's GDS, and the assembled top with each partition's ECO'd or released GDS
+eco_top_gds_lefs = $(filter-out $(foreach partition,$(PARTITIONS),%/$(partition).lef),$(top_gds_lefs)) \
+	$(foreach partition,$(PARTITIONS),$(call eco_dir,$(partition))/abstract/$(partition).lef)
+eco_partition_gds = $(foreach partition,$(PARTITIONS),$(call eco_dir,$(partition))/final.gds)
 
 $(ECO)/lupine_iob/final.gds: $(ECO)/lupine_iob/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --lyt $(PNR_PLATFORM)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(eco_top_gds_lefs)) $(addprefix --cells ,$(top_cell_gds)) \
 		--allow-empty 'fake.*|slot_bank|issue_engine' --out $@ > $(ECO)/lupine_iob/logs/gds.log 2>&1 || { cat $(ECO)/lupine_iob/logs/gds.log; exit 1; }
 
-$(ECO)/lupine_iob/assembled.gds: $(ECO)/lupine_iob/final.gds flow/lupine_iob/gds.py build/slot_bank/final.gds $(ECO)/issue_engine/final.gds
-	$(PYTHON_EXE) flow/lupine_iob/gds.py --top $< --partition slot_bank=build/slot_bank/final.gds \
-		--partition issue_engine=$(ECO)/issue_engine/final.gds --out $@ > $(ECO)/lupine_iob/logs/merge.log 2>&1 || { cat $(ECO)/lupine_iob/logs/merge.log; exit 1; }
+$(ECO)/lupine_iob/assembled.gds: $(ECO)/lupine_iob/final.gds flow/lupine_iob/gds.py $(eco_partition_gds)
+	$(PYTHON_EXE) flow/lupine_iob/gds.py --top $< \
+		$(foreach partition,$(PARTITIONS),--partition $(partition)=$(call eco_dir,$(partition))/final.gds) \
+		--out $@ > $(ECO)/lupine_iob/logs/merge.log 2>&1 || { cat $(ECO)/lupine_iob/logs/merge.log; exit 1; }
 	cat $(ECO)/lupine_iob/logs/merge.log
 
-eco-layout: $(ECO)/issue_engine/final.gds $(ECO)/issue_engine/abstract/issue_engine.lef $(ECO)/lupine_iob/assembled.gds \
+eco_top = $(if $(filter lupine_iob,$(ECO_LEVELS)),$(ECO)/lupine_iob/assembled.gds)
+
+eco-layout: $(foreach partition,$(ECO_PARTITIONS),$(ECO)/$(partition)/final.gds $(ECO)/$(partition)/abstract/$(partition).lef) $(eco_top) \
 	$(foreach level,$(ECO_LEVELS),$(ECO)/$(level)/reports/eco_record.txt $(ECO)/$(level)/reports/scan_chains.rpt)
 
 eco-equivalence: $(addprefix eco-eqcheck-,$(ECO_LEVELS))
@@ -163,12 +181,8 @@ $(ECO_TREE)/links: FORCE
 	mkdir -p $(ECO_TREE)/build/signoff
 	for name in $(eco_tree_links); do ln -sfn $(CURDIR)/$$name $(ECO_TREE)/$$name; done
 	ln -sfn $(CURDIR)/$(LIB_DIR) $(ECO_TREE)/build/lib
-	ln -sfn $(CURDIR)/build/slot_bank $(ECO_TREE)/build/slot_bank
-	ln -sfn $(CURDIR)/$(ECO)/issue_engine $(ECO_TREE)/build/issue_engine
-	ln -sfn $(CURDIR)/$(ECO)/lupine_iob $(ECO_TREE)/build/lupine_iob
-	ln -sfn $(CURDIR)/build/signoff/slot_bank $(ECO_TREE)/build/signoff/slot_bank
-	ln -sfn $(CURDIR)/build/signoff/issue_engine_eco $(ECO_TREE)/build/signoff/issue_engine
-	ln -sfn $(CURDIR)/build/signoff/lupine_iob_eco $(ECO_TREE)/build/signoff/lupine_iob
+	$(foreach level,$(LEVELS),ln -sfn $(CURDIR)/$(call eco_dir,$(level)) $(ECO_TREE)/build/$(level);)
+	$(foreach level,$(LEVELS),ln -sfn $(CURDIR)/build/signoff/$(level)$(if $(filter $(level),$(ECO_LEVELS)),_eco) $(ECO_TREE)/build/signoff/$(level);)
 
 eco_tree_make = $(MAKE) -C $(ECO_TREE) $(foreach level,$(LEVELS),-o build/$(level)/final.odb)
 
@@ -182,9 +196,8 @@ eco-flat-ir: eco-layout $(ECO_TREE)/links
 
 # Timing before and after at every corner, with the slack at the ECO's
 # endpoints, each build read in its own session
-eco_endpoints_issue_engine = u_queues.tick$$_SDFF_PP0_/D
-eco_endpoints_lupine_iob = u_csr.config_read\[0\]$$_DFFE_PP_/D u_csr.config_read\[1\]$$_DFFE_PP_/D
-eco_release_views_lupine_iob = slot_bank build/slot_bank/abstract issue_engine build/issue_engine/abstract
+eco_endpoints = $(shell sed -n 's/^\# endpoint //p' eco/$(1).eco)
+eco_release_views_lupine_iob = $(foreach partition,$(PARTITIONS),$(partition) build/$(partition)/abstract)
 
 define eco_timing_rules
 $(ECO)/$(1)/reports/eco_timing_%.txt: $(ECO)/$(1)/final.odb flow/eco_timing.tcl
@@ -192,7 +205,7 @@ $(ECO)/$(1)/reports/eco_timing_%.txt: $(ECO)/$(1)/final.odb flow/eco_timing.tcl
 	TIMING_DB=$$(if $$(filter release,$$*),build/$(1),$(ECO)/$(1))/final.odb \
 	TIMING_SPEF=$$(if $$(filter release,$$*),build/$(1),$(ECO)/$(1))/final.spef \
 	PARTITION_VIEWS="$$(if $$(filter release,$$*),$(eco_release_views_$(1)),$(eco_views_$(1)))" \
-	TIMING_ENDPOINTS='$$(eco_endpoints_$(1))' TIMING_REPORT=$$@ \
+	TIMING_ENDPOINTS='$$(call eco_endpoints,$(1))' TIMING_REPORT=$$@ \
 	laypnr -exit flow/eco_timing.tcl > $(ECO)/$(1)/logs/timing_$$*.log 2>&1 || { tail -5 $(ECO)/$(1)/logs/timing_$$*.log; exit 1; }
 	cat $$@
 endef
@@ -204,9 +217,9 @@ eco-timing: $(foreach level,$(ECO_LEVELS),$(ECO)/$(level)/reports/eco_timing_rel
 .PHONY: eco-timing
 
 # Four-state reset check of the ECO'd build's final netlists, with the
-# patched bench, and the kit's cell models as the scan check takes them
+# patched check, and the kit's cell models as the scan check takes them
 ECO_XCHECK = $(ECO)/xcheck
-eco_xcheck_netlists = build/slot_bank/final.v $(ECO)/issue_engine/final.v $(ECO)/lupine_iob/final.v
+eco_xcheck_netlists = $(foreach level,$(LEVELS),$(call eco_dir,$(level))/final.v)
 
 $(ECO_XCHECK)/cells.v: $(scan_cell_models)
 	mkdir -p $(ECO_XCHECK)
