@@ -56,7 +56,10 @@ def main():
         print(f"gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}", file=sys.stderr)
         return 1
 
-    layout.write(args.out)
+    # No write time in the file, so that equal inputs give equal bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     shapes = sum(1 for _ in top.begin_shapes_rec(layout.layer(20, 0)))
     print(f"gds: wrote {args.out}: top cell {top.name}, {len(used)} cells, {top.child_instances()} instances, "
           f"{shapes} M2 shapes")

@@ -86,7 +86,10 @@ def main():
             instance.transform(db.DCplxTrans(shift))
             print(f"gds: {layout.cell(instance.cell_index).name} {trans} moved by {shift} to its DEF place")
 
-    layout.write(args.out)
+    # No write time in the file, so that equal inputs give equal bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: wrote {args.out} with top cell {top.name}")
     return 0
 
