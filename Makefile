@@ -21,7 +21,7 @@ all:
 	$(MAKE) early equivalence $(top_checks)
 	$(if $(eco_stages),$(MAKE) $(eco_stages))
 
-.PHONY: all lib layout bench mutants early model ci signoff picture FORCE
+.PHONY: all lib layout bench mutants early model ci signoff picture power-breakdown FORCE
 FORCE:
 
 # Content stamps
@@ -114,6 +114,17 @@ picture: build/lupine_iob/assembled.gds flow/layout_picture.py
 # ECO stages, from the ECO's include, where eco/ holds a recipe: the ECO'd
 # layouts, their equivalence proofs, timing before and after, and the flat checks
 eco_stages = $(if $(ECO_LEVELS),eco-layout eco-equivalence eco-timing eco-top-checks)
+
+# Power by group and by unit, from each level's whole run and its netlist
+POWER = build/power
+power_run_args_slot_bank = build/signoff/slot_bank build/slot_bank/final.v signoff/slot_bank.limits.toml
+power_run_args_issue_engine = build/signoff/issue_engine build/issue_engine/final.v signoff/issue_engine.limits.toml
+power_run_args_lupine_iob = build/signoff/lupine_iob build/lupine_iob/final.v signoff/lupine_iob.limits.toml \
+	$(foreach partition,$(PARTITIONS),--partition $(partition)=build/signoff/$(partition))
+
+power-breakdown:
+	mkdir -p $(POWER)
+	$(foreach level,$(LEVELS),python3 checks/power_breakdown.py $(power_run_args_$(level)) --out $(POWER)/$(level).rst;)
 
 # Protocol models, outside CI
 model:
