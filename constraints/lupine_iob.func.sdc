@@ -75,11 +75,11 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
-# rst_n is asserted at any time and reaches only the clear pins of its two reset synchronizers (on clk and on reg_clk), so it gets a bound of one clk period and no hold check.
+# rst_n is asserted at any time and reaches only the clear pins of its two reset synchronizers (on clk and on reg_clk), so it gets a bound of one clk period and no hold check. The reg_clk synchronizers' outputs also pull reg_ack low at once, through clear-to-output arcs that the timer leaves out; that fall is asynchronous, as the interface specification states.
 set_max_delay -ignore_clock_latency 833 -from [get_ports rst_n]
 # Hold has no meaning for an asynchronous assertion, as above.
 set_false_path -hold -from [get_ports rst_n]
-# reg_rst_n likewise reaches only the clear pins of its own synchronizer on reg_clk.
+# reg_rst_n likewise reaches only the clear pins of its own synchronizer on reg_clk, whose output also pulls reg_ack low at once.
 set_max_delay -ignore_clock_latency 833 -from [get_ports reg_rst_n]
 # Hold has no meaning for an asynchronous assertion, as above.
 set_false_path -hold -from [get_ports reg_rst_n]

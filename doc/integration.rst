@@ -480,8 +480,9 @@ What each reset alone does at the ports is given in the Lupine-IOB
 interface, Resets. In short, from the second ``clk`` edge after ``rst_n``
 falls until the logic behind each port has left reset, the mesh ports hold
 request ready and response valid low and ``fab_link`` is low, and
-``reg_ack`` is low from the second ``reg_clk`` edge after either reset
-falls (unknown before it from power-up). No status is given for stores that the reset cut. When
+``reg_ack`` is low from the moment either reset falls, through the
+``reg_clk`` reset synchronizers, which clear at once and gate it (from
+power-up too). No status is given for stores that the reset cut. When
 ``fab_link`` rises the bridge holds no credit, and the fabric must return
 its full depth. A ``reg_rst_n`` alone abandons the register access in
 flight, keeps every register, and holds ``reg_ack`` low, and the first

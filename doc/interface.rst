@@ -257,28 +257,29 @@ arrives after the reset, when a first beat is expected, is dropped and
 counted in ``CNT_TAIL_DROPPED``. From the second ``clk`` edge after
 ``rst_n`` falls until the logic behind each port has left reset, the mesh
 ports hold request ready and response valid low, and ``fab_link`` is low.
-The register port holds ``reg_ack`` low from the second ``reg_clk`` edge
-after ``rst_n`` falls, since either reset reaches ``reg_ack`` through a
-synchronizer that it clears at once and then a reset register on
-``reg_clk``. From power-up, ``reg_ack`` is unknown until that second
-``reg_clk`` edge. Releases 1.0 and 1.1 behave so; until this correction,
-which came after release 1.1, this section gave the second ``clk`` edge
-for ``reg_ack`` as well.
+The register port holds ``reg_ack`` low from the moment that either reset
+reaches the port's reset synchronizers on ``reg_clk``, which clear at
+once, until the ``reg_clk`` side has left reset and its flush has ended.
+This holds whatever the access in flight: an acknowledge on its way to
+``reg_ack`` is not given, and a ``reg_ack`` already high falls. That fall is
+asynchronous to ``reg_clk``, so a host that samples ``reg_ack`` at the
+moment a reset is asserted can see either value. From power-up,
+``reg_ack`` is low as soon as either reset is low.
 
 The context SRAM keeps its contents through a ``clk`` reset. The reset
 also restarts the ``clk`` side of the register crossing, so a register
-write that the reset cut is done again once it ends if the host still
-holds ``reg_req``. For ``CTX_LO`` that write then uses ``CTX_HIGH`` at
-zero. Software therefore rewrites ``CTX_HIGH``, the contexts and ``QCTL``
-after a ``clk`` reset.
+write that the reset cut, whether or not the ``clk`` side had already done
+it, is done again once the reset ends if the host still holds ``reg_req``.
+For ``CTX_LO`` that write then uses ``CTX_HIGH`` at zero. Software
+therefore rewrites ``CTX_HIGH``, the contexts and ``QCTL`` after a ``clk``
+reset.
 
 A ``reg_clk`` reset alone abandons the access in flight, and keeps every
 register. An access that the ``clk`` side had already taken is completed
 there, and one that it had not taken is lost; which of the two happens is
-free. ``reg_ack`` is low from the second ``reg_clk`` edge after
-``reg_rst_n`` falls until the ``reg_clk`` domain has left reset. The
-first access after that reset waits until the ``clk`` side has finished
-the old access, and is then done exactly once, with its own data.
+free. ``reg_ack`` is low from the moment ``reg_rst_n`` falls, as above.
+The first access after that reset waits until the ``clk`` side has
+finished the old access, and is then done exactly once, with its own data.
 
 Where requests meet
 -------------------

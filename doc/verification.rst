@@ -103,7 +103,10 @@ Some rules leave room, and the bench reads them as follows.
 
 * A ``clk`` reset may take 8 cycles to reach the ports, and a ``reg_clk``
   reset two ``reg_clk`` edges to reach ``reg_ack``. The checks of ready,
-  ``fab_link``, ``reg_ack`` and of statuses in reset start after that.
+  ``fab_link``, ``reg_ack`` and of statuses in reset start after that. For
+  ``reg_ack`` that is looser than the interface, which gives it low from
+  either reset's assertion at once; ``reg_reset_ack_tb`` (under Sweep
+  bench) and the four-state check judge that bound.
 * A store counts as live from its first beat until its final completion at
   the fabric port, unless it may still be rejected. That is a lower bound
   on the slots in use, because a slot is freed only later.
@@ -431,6 +434,16 @@ urgent never took that urgency, and its doorbell waited 854 cycles. The
 staging now takes the urgency from the search, and the run passes at 599
 cycles.
 
+``tests/cases/reg_reset_ack_tb.sv``, the top's second extra bench, cuts
+writes to ``WINDOW`` with ``rst_n`` or ``reg_rst_n`` alone at 16 offsets
+around the ``reg_clk`` edge at which an undisturbed write raised
+``reg_ack``, with the acknowledge in the ``reg_clk`` synchronizer or
+``reg_ack`` already high, and requires ``reg_ack`` to be 0 from 1 ps after
+the assertion until 24 ``reg_clk`` cycles after the release, past the
+flush. It fails 24 of its 32 cut writes on release 1.1's RTL, where an
+acknowledge in the synchronizer's last stage raised ``reg_ack`` 0.5 to
+3.5 ns after the assertion, and passes on the current RTL.
+
 Mutants
 -------
 
@@ -528,37 +541,47 @@ status that is sent       only after its own status, as it would be anyway.
 Four-state check
 ----------------
 
-``tests/xcheck/run`` simulates the top in four states from an unknown start
-with both resets asserted from time zero. From the eighth ``clk`` cycle of
-the reset on, every ready, valid, ``fab_link`` and ``reg_ack`` output must be
-0 or 1, and so must the fields that a high valid qualifies. After the reset
-it reads ``ID`` and sends one store to a disabled queue. Payload inputs are
-unknown whenever their valid is low. The run passes on the current design.
-With ``--bad`` it runs a copy in which the skid buffers of the mesh adapters
+``tests/xcheck/run`` simulates the top in four states from an unknown start.
+Both resets start unknown too and are asserted at 0.1 ns, before the first
+clock edge, since a reset held low from time zero gives the RTL's reset
+synchronizers no falling edge to act on. From the eighth ``clk`` cycle of
+the reset on, every ready, valid, ``fab_link`` and ``reg_ack`` output must
+be 0 or 1, and so must the fields that a high valid qualifies. ``reg_ack``
+is also held to the bound of the interface specification (Resets): 0 from
+1 ps after the assertion of either reset, the step that zero-delay logic
+takes to settle, for as long as that reset is low, judged at both edges of
+both clocks and at every change of ``reg_ack``. After the reset it reads
+``ID`` and sends one store to a disabled queue, and it then cuts four reads
+of ``ID`` with one reset alone, ``reg_rst_n`` twice and ``rst_n`` twice:
+2 ns before the ``reg_clk`` edge at which an undisturbed read just before
+raised ``reg_ack``, when the acknowledge has passed the synchronizer, and
+1 ns after that edge, with ``reg_ack`` high. Payload inputs are unknown
+whenever their valid is low. The run passes on the current RTL. With
+``--bad`` it runs a copy in which the skid buffers of the mesh adapters
 have lost the reset of their valid flop, and it passes only if the check
 fails there, which it does (``rsp_valid`` unknown from cycle 9). The script
 reaches the simulator through a hook in ``tools/``, and fails when the hook
 is missing.
 
-With ``--files`` it runs the same bench on the final netlists with the
-kit's cell models (``make eco-xcheck``: the released bank's and the
-ECO'd engine's and top's). There it fails, on the released netlists too:
-``reg_ack`` is unknown at ``clk`` cycle 9 (7.08 ns) and known from cycle
-10. A run of the netlists with a monitor on the reset flops (a copy of the
-bench, not kept) showed why. The ``reg_clk`` reset synchronizer's output
-flop is cleared at time zero by its asynchronous reset, the register front
-end's reset register at the first ``reg_clk`` edge (3.37 ns), and
-``reg_ack`` at the second (7.37 ns). The eight ``clk`` cycles that the
-check allows are shorter than the two ``reg_clk`` edges that the design
-needs, and that the top-level bench allows (above). The RTL run meets the
-eight cycles only through four-state optimism: with its reset unknown at
-the first ``reg_clk`` edge, the front end's ``if (!rst_n)`` takes its
-else branch, the unknown state matches no case item, and the default
-branch clears ``reg_ack`` one edge early. The netlist run is therefore the
-one that shows reset reach, and the RTL run can pass an output whose reset
-comes late; that is a weakness of the check. The interface specification
-(Resets) now gives the second ``reg_clk`` edge for ``reg_ack``. The check
-is kept as it is, and its netlist run stays a listed miss.
+With ``--files`` it runs the same bench on final netlists with the kit's
+cell models (``make eco-xcheck`` for an ECO'd build). The check fails on
+release 1.1's behaviour, in the RTL (the top of release 1.1 with the rest
+of the current sources) and in release 1.1's final netlists (the released
+bank's and the ECO'd engine's and top's), at power-up and in each of the
+four cut reads; the netlists also miss the eight cycles, at cycle 9. At
+power-up ``reg_ack`` is unknown 1 ps after the assertion and is 0 only at
+the first ``reg_clk`` edge (3.37 ns) in the RTL and at the second
+(7.37 ns) in the netlists, where the front end's reset register clears it.
+In each of the four cut reads it is 1 after the assertion and 0 only 6 or
+7 ns after it. The RTL's earlier edge is four-state optimism: with its
+reset unknown at the first ``reg_clk`` edge, the front end's
+``if (!rst_n)`` takes its else branch, the unknown state matches no case
+item, and the default branch clears its acknowledge. Such optimism acts
+only at a clock edge, so the bound, judged from the assertion, leaves it
+no room for ``reg_ack``; for the other outputs the RTL run can still pass
+a reset that comes late, and the netlist run is the one that shows their
+reset reach. No final netlist of the current RTL exists yet, so the check
+has not run on one.
 
 What the bench does not check
 -----------------------------

@@ -36,6 +36,13 @@ top = "lupine_iob_sweep_tb"
 files = ["tests/cases/lupine_iob_sweep_tb.sv"]
 plusargs = ["+test=queues", "+test=slots", "+test=urgent", "+test=pick", "+test=spare"]
 
+# Register port under a lone rst_n or reg_rst_n: reg_ack low from the
+# assertion, with a write's acknowledge in the reg_clk synchronizer or
+# reg_ack already high
+[[extra_bench]]
+top = "reg_reset_ack_tb"
+files = ["tests/cases/reg_reset_ack_tb.sv"]
+
 # Hardened partitions
 [[macro]]
 name = "slot_bank"

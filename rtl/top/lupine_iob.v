@@ -136,6 +136,7 @@ module lupine_iob (
     wire [63:0]  engine_ctx_rsp_rdata;
 
     // Register crossing nets
+    wire         front_ack;
     wire         cross_req;
     wire         cross_we;
     wire [15:2]  cross_addr;
@@ -815,7 +816,7 @@ module lupine_iob (
         .reg_we          (reg_we),
         .reg_addr        (reg_addr[15:2]),
         .reg_wdata       (reg_wdata),
-        .reg_ack         (reg_ack),
+        .reg_ack         (front_ack),
         .reg_rdata       (reg_rdata),
         .cross_req       (cross_req),
         .cross_we        (cross_we),
@@ -826,6 +827,12 @@ module lupine_iob (
         .flush_req       (flush_req),
         .flush_ack       (flush_ack)
     );
+
+    // reg_ack falls as soon as either reset clears its synchronizer, since
+    // front_rst_n acts an edge later, when the front end can still take an
+    // acknowledge. front_rst_n in the gate keeps it from pulsing at the edge
+    // at which a reset shorter than a cycle releases the synchronizer.
+    assign reg_ack = front_ack & front_rst_n & reg_rst_sync_n & clk_rst_reg_sync_n;
 
     reg_bridge u_reg_bridge (
         .clk          (clk),

@@ -10,8 +10,10 @@ module reg_crossing_tb;
     always #(clk_half) clk = ~clk;
     always #2000 reg_clk = ~reg_clk;
 
-    logic rst_n = 1'b0;
-    logic reg_rst_n = 1'b0;
+    // The resets start unknown and fall at 100 ps, so that the reset
+    // synchronizers see their assertion
+    logic rst_n = 1'bx;
+    logic reg_rst_n = 1'bx;
     logic test_mode = 1'b0;
 
     // Host side of the register port
@@ -58,6 +60,10 @@ module reg_crossing_tb;
         front_rst_n <= reg_rst_sync_n & clk_rst_reg_sync_n;
     end
 
+    wire front_ack;
+
+    assign reg_ack = front_ack & front_rst_n & reg_rst_sync_n & clk_rst_reg_sync_n;
+
     // Units under test
     wire        cross_req;
     wire        cross_we;
@@ -92,7 +98,7 @@ module reg_crossing_tb;
         .reg_we          (reg_we),
         .reg_addr        (reg_addr[15:2]),
         .reg_wdata       (reg_wdata),
-        .reg_ack         (reg_ack),
+        .reg_ack         (front_ack),
         .reg_rdata       (reg_rdata),
         .cross_req       (cross_req),
         .cross_we        (cross_we),
@@ -208,20 +214,24 @@ module reg_crossing_tb;
         $display("ERROR at %0t: %s", $time, message);
     endtask
 
-    // reg_ack must be low from the second reg_clk edge of either reset on,
-    // the time its synchronizer and the registered reset stage take
-    int reg_reset_edges = 0;
-    int clk_reset_edges = 0;
+    // reg_ack must be low from the assertion of either reset, at once (1 ps
+    // after it, for the zero-delay logic to settle), while that reset is low
+    task automatic judge_ack(input string when);
+        if (!reg_rst_n && reg_ack !== 1'b0) begin
+            fail($sformatf("reg_ack %b while reg_rst_n is low%s", reg_ack, when));
+        end
+        if (!rst_n && reg_ack !== 1'b0) begin
+            fail($sformatf("reg_ack %b while rst_n is low%s", reg_ack, when));
+        end
+    endtask
 
-    always @(posedge reg_clk) begin
-        reg_reset_edges <= reg_rst_n ? 0 : reg_reset_edges + 1;
-        clk_reset_edges <= rst_n ? 0 : clk_reset_edges + 1;
-        if ((reg_reset_edges >= 2) && reg_ack) begin
-            fail("reg_ack high while reg_rst_n is low");
-        end
-        if ((clk_reset_edges >= 2) && reg_ack) begin
-            fail("reg_ack high while rst_n is low");
-        end
+    always @(negedge rst_n or negedge reg_rst_n) begin
+        #1;
+        judge_ack(", 1 ps after its assertion");
+    end
+
+    always @(posedge reg_clk or negedge reg_clk or posedge reg_ack) begin
+        judge_ack("");
     end
 
     // The held access must not move while the clk side can copy it
@@ -309,6 +319,9 @@ module reg_crossing_tb;
         end
 
         // Both resets together, then an access in the first cycle after
+        #100;
+        rst_n = 1'b0;
+        reg_rst_n = 1'b0;
         repeat (6) @(posedge reg_clk);
         rst_n <= 1'b1;
         reg_rst_n <= 1'b1;

@@ -3,11 +3,20 @@
 
 module xcheck_tb;
 
-  // Clocks at their specified periods, resets asserted from time zero
+  // Clocks at their specified periods. The resets start unknown, as the
+  // rest does, and are asserted at 0.1 ns, before the first clock edge: a
+  // reset held low from time zero gives the RTL's reset synchronizers no
+  // falling edge to act on, where a netlist's flops clear at once.
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic rst_n = 1'bx;
+  logic reg_rst_n = 1'bx;
+
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  end
 
   always #0.4165 clk = ~clk;
 
@@ -143,8 +152,104 @@ module xcheck_tb;
     end
   end
 
+  // The bound of the interface specification (Resets) for reg_ack: 0 from
+  // the assertion of either reset, at once, for as long as that reset is
+  // low. It is judged 1 ps after each assertion, the step that zero-delay
+  // logic takes to settle, and then at both edges of both clocks and at
+  // every change of reg_ack. Each assertion counts and reports its first
+  // miss, and the time that reg_ack took to reach 0.
+  realtime asserted_at = 0.0;
+  bit ack_missed = 0;
+
+  task automatic judge_ack(string when);
+    if ((rst_n === 1'b0 || reg_rst_n === 1'b0) && reg_ack !== 1'b0) begin
+      if (!ack_missed) begin
+        errors++;
+        $display("XCHECK FAIL: %0.3f ns: reg_ack %b in reset, %0.3f ns after the assertion%s",
+                 $realtime, reg_ack, $realtime - asserted_at, when);
+      end
+      ack_missed = 1;
+    end else if (ack_missed && reg_ack === 1'b0 && (rst_n === 1'b0 || reg_rst_n === 1'b0)) begin
+      $display("XCHECK FAIL: %0.3f ns: reg_ack 0 only %0.3f ns after the assertion", $realtime, $realtime - asserted_at);
+      ack_missed = 0;
+    end
+  endtask
+
+  always @(negedge rst_n or negedge reg_rst_n) begin
+    asserted_at = $realtime;
+    ack_missed = 0;
+    #0.001;
+    judge_ack(", at once");
+  end
+
+  always @(clk or reg_clk or reg_ack) begin
+    judge_ack("");
+  end
+
   task automatic wait_clk(int count);
     repeat (count) @(negedge clk);
+  endtask
+
+  // A register read of ID from just after a rising reg_clk edge; gives the
+  // time from the request to the rising edge at which reg_ack rose
+  task automatic timed_read(output realtime latency);
+    realtime raised;
+    int waited;
+    @(posedge reg_clk);
+    #0.1;
+    reg_we = 1'b0;
+    reg_addr = 16'h0000;
+    reg_req = 1'b1;
+    raised = $realtime;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      #0.1;
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 100);
+    latency = $realtime - 0.1 - raised;
+    if (reg_ack !== 1'b1) begin
+      errors++;
+      $display("XCHECK FAIL: no reg_ack for a read of ID");
+    end
+    reg_req = 1'b0;
+    reg_addr = 'x;
+    reg_we = 1'bx;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < 100) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+  endtask
+
+  // A read of ID cut by one reset alone, asserted at an offset from the
+  // rising reg_clk edge at which an undisturbed read, just before, raised
+  // reg_ack: 2 ns before it, when the acknowledge has passed the reg_clk
+  // synchronizer and the front end takes it at that edge, or 1 ns after it,
+  // with reg_ack high. The host lowers reg_req with the reset, which lasts
+  // three reg_clk cycles.
+  task automatic cut_read(bit clk_side, realtime offset);
+    realtime latency;
+    timed_read(latency);
+    @(posedge reg_clk);
+    #0.1;
+    reg_we = 1'b0;
+    reg_addr = 16'h0000;
+    reg_req = 1'b1;
+    #(latency + offset);
+    if (clk_side)
+      rst_n = 1'b0;
+    else
+      reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_addr = 'x;
+    reg_we = 1'bx;
+    #12.0;
+    if (clk_side)
+      rst_n = 1'b1;
+    else
+      reg_rst_n = 1'b1;
+    repeat (24) @(posedge reg_clk);
   endtask
 
   initial begin
@@ -211,17 +316,26 @@ module xcheck_tb;
     end
     wait_clk(50);
 
+    // Each reset alone, with a read's acknowledge passed through the
+    // synchronizer and with reg_ack high
+    cut_read(1'b0, -2.0);
+    cut_read(1'b0, 1.0);
+    cut_read(1'b1, -2.0);
+    cut_read(1'b1, 1.0);
+    wait_clk(50);
+
     if (errors == 0) begin
-      $display("XCHECK PASS: control outputs known from cycle 8 of the reset to cycle %0d", cycle);
+      $display("XCHECK PASS: control outputs known from cycle 8 of the reset to cycle %0d, and reg_ack 0 from each reset's assertion",
+               cycle);
       $finish;
     end else begin
-      $display("XCHECK FAIL: %0d unknown outputs", errors);
+      $display("XCHECK FAIL: %0d failed checks", errors);
       $fatal(1, "xcheck failed");
     end
   end
 
   initial begin
-    #2us;
+    #4us;
     $display("XCHECK FAIL: time-out");
     $fatal(1, "xcheck time-out");
   end
