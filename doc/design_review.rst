@@ -8,7 +8,8 @@ findings. Rows D1 to D3 were found by reading the fixed plan again, rows
 S1 to S9 while the specification was written and its budgets recomputed,
 rows C1 to C6 are faults that the plan should have caught and that
 the closure builds found (the runs records named in each row), and rows
-E1 to E3 came from the review of release 1.0.
+E1 to E3 came from the review of release 1.0, F1 to F3 from the review of
+release 1.1, and P1 onward from the review of the power plan of release 1.2.
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the run that covers it with its result.
 
@@ -362,3 +363,103 @@ The sign-off command's whole run of the assembled top has not run yet.
      - low
      - The README gives the command with its job count, and both times.
      - README, Building and testing.
+   * - F1
+     - The GDS writer stored its time, so a partition whose GDS was written
+       again no longer matched the top's levels check until its own run
+       was repeated, and two builds from one commit never gave the same
+       bytes.
+     - medium
+     - Every GDS, the assembled top's included, is written without a
+       time.
+     - The bank's GDS written twice from one DEF gives one sha256; the
+       hashes of two whole builds from one commit are compared in the
+       release 1.2 record.
+   * - F2
+     - ``rst_n`` falling while a register write's acknowledge sits in the
+       ``reg_clk`` synchronizer let ``reg_ack`` rise up to 4 ns after the
+       ``clk`` side was in reset, since ``front_rst_n`` is a ``reg_clk``
+       register and ``reg_ack`` cleared only at the second ``reg_clk``
+       edge.
+     - high
+     - ``reg_ack`` is gated by both ``reg_clk`` reset synchronizers, which
+       clear at once, and by ``front_rst_n`` (interface specification,
+       Resets).
+     - ``reg_reset_ack_tb`` (24 of 32 cut writes failed on release 1.1's
+       RTL, none on 1.2's), and the four-state reset check, which now
+       judges ``reg_ack`` low from each reset's assertion.
+   * - F3
+     - Release 1.1's whole runs were made one by one, with no single
+       ``make signoff`` from a clean checkout.
+     - medium
+     - Release 1.2 is signed off by one ``make signoff`` from a clean
+       checkout with an empty build folder.
+     - The release 1.2 record.
+   * - P1
+     - An ICGx1 in front of an SRAM clock pin (25 fF) gives 220 ps of
+       slew at TT and 357 ps at SS, over the 60 ps clock-pin limit and the
+       cell's own 320 ps, and nothing repairs a clock gate.
+     - high
+     - The flow sizes each SRAM gate to ICGx5 in LVT before the tree
+       (52 ps at SS on the gate's pin).
+     - The bank's whole run of release 1.2, clock and electrical checks.
+   * - P2
+     - On a leaf-level buffer of its own, a gate makes its SRAM clock pin
+       about 150 ps late at SS (450 to 466 ps against the registers' mean
+       of 308 ps), so 300 to 484 SRAM input pins fail hold at each corner.
+     - high
+     - Each gate hangs on the leaf buffer's input net with no buffer of
+       its own where that comes closer to the mean, which it does for all
+       17 (313 to 325 ps against 308.6 ps at SS).
+     - The bank's clock tree stage log (one line a pin) and the whole
+       run's hold checks.
+   * - P3
+     - The clock tree scripts take SRAM clock pins by name, so with the
+       gates they would detach the pins from the gate outputs and find no
+       register leaf under them.
+     - medium
+     - A gated SRAM pin stays on its gate, the gate's clock pin leaves
+       the net instead, and arrival is measured at the SRAM pin.
+     - The bank's clock tree stage: 17 pins, 17 of them by their gates.
+   * - P4
+     - With ``scan_en`` held at 1 in shift mode, the timer passes no
+       rising edge through a clock gate, so the gated SRAM pins and the
+       7,051 flops behind the bank's other gates are untimed in the flow's
+       shift-mode reports.
+     - medium
+     - None in the flow. The sign-off command times registers behind a
+       gate whose test enable is held (its notes on closing), so shift
+       mode is judged there.
+     - The bank's whole run, shift-mode setup and hold.
+   * - P5
+     - With the new gate, ``reg_ack`` falls at a time unrelated to
+       ``reg_clk`` when a reset is asserted, which a host flop can sample
+       in its setup window, and the timer does not see the path through
+       the synchronizers' clear pins.
+     - medium
+     - Kept, since the port must not acknowledge while the logic behind
+       it is in reset. The interface specification states the
+       asynchronous fall, and the top's SDC says why the path carries no
+       bound.
+     - ``reg_reset_ack_tb``, which asserts each reset alone at 16 phases
+       around the acknowledge.
+   * - P6
+     - A reset pulse shorter than a ``reg_clk`` cycle releases the
+       synchronizer at the edge at which the front's acknowledge falls,
+       which can leave a runt on ``reg_ack``.
+     - low
+     - ``front_rst_n`` is in the gate as well.
+     - ``reg_reset_ack_tb``, its 0.7 ns pulse cases.
+   * - P7
+     - The plan counted the 17 gates as 0.2 mW more, where they cost
+       about 0.01 mW and the leaf buffers stop driving 23 fF each every
+       cycle, a net saving of about 0.19 mW.
+     - low
+     - The expected bank power is about 25.8 mW.
+     - The bank's whole run of release 1.2, power.
+   * - P8
+     - The plan gave SRAM input hold as at least 24.7 ps at FF on the
+       release 1.1 bank, where it is 21.7 ps on the flow's extraction.
+     - low
+     - None needed; the figure only bounded the risk of a later SRAM
+       clock.
+     - The bank's whole run of release 1.2, hold.

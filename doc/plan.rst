@@ -587,6 +587,17 @@ setup and hold on its inputs, and all its pins on its left edge in M4. Read
 data appears the cycle after the read and holds until the next read, as the
 wrappers define.
 
+The bank's SRAM wrappers gate each macro clock with the port's own enable
+(``rclk`` with the read enable, ``wclk`` with the write enable, and the
+address SRAM's ``clk`` with its chip enable), so a macro sees an edge only
+in a cycle in which it reads or writes. The macros' Liberty views charge
+1.345 pJ on every clock edge whatever the enables are, which made the free
+clocks 54.9 mW of a bank's 75.0 mW at the workload (the record of release
+1.1's power breakdown). The gates take ``scan_en`` on their test enable like
+every other gate, and the layout flow hangs each one on the register tree
+at the leaf level, so that its SRAM pin is clocked within a few picoseconds
+of the registers' mean. The engine's context SRAM keeps its free clock.
+
 The payload SRAMs are two-port, so allocation writes and issue reads never
 meet. A slot's row is never read in the cycle in which it is written,
 because a slot becomes ready only after its second beat is written.

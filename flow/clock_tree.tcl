@@ -3,21 +3,41 @@
 # SRAM clock pins, by the macros' own pin names
 set macro_clock_pins {clk rclk wclk}
 
+# An ICGx1 drives an SRAM clock pin (25 fF) with 287 ps of slew at SS, and
+# this gate with 52 ps.
+set sram_gate_cell ICGx5_ASAP7_75t_L
+
 # The tree builder would put the SRAMs on a tree of their own, clocked well
 # ahead of the flops. Their clock pins leave the net before the tree is
-# built and join the register tree after it.
+# built and join the register tree after it. Where a clock gate drives an
+# SRAM clock pin alone, the gate's clock pin leaves instead, and the SRAM
+# pin stays on the gate.
 proc detach_macro_clocks {} {
     set detached {}
+    set gated 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [[$iterm getMTerm] getName] ni $::macro_clock_pins} continue
-            lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+            set sram_pin [list [$inst getName] [[$iterm getMTerm] getName]]
+            set gate [net_driver $net]
+            if {$gate ne "NULL" && [regexp {^ICG} [[$gate getMaster] getName]]} {
+                if {[llength [$net getITerms]] != 2} {
+                    error "clock: gate [$gate getName] drives more than the SRAM pin [join $sram_pin /]"
+                }
+                set iterm [$gate findITerm CLK]
+                set net [$iterm getNet]
+                lappend detached [list [$gate getName] CLK [$net getName] {*}$sram_pin]
+                replace_cell [$gate getName] $::sram_gate_cell
+                incr gated
+            } else {
+                lappend detached [list {*}$sram_pin [$net getName] {*}$sram_pin]
+            }
             $iterm disconnect
         }
     }
-    puts "clock: [llength $detached] SRAM clock pins taken off the tree"
+    puts "clock: [llength $detached] SRAM clock pins taken off the tree, $gated of them by their gates"
     return $detached
 }
 
@@ -75,13 +95,14 @@ proc inst_input_net {inst} {
 }
 
 # An SRAM clock pin loads 25 fF, more than a whole leaf of flops, so it
-# never joins a leaf net. Each pin gets a buffer of its own at the leaf
-# level, fed by the net that feeds the nearest leaf buffer of its old net.
+# never joins a leaf net. Each pin, or the gate in front of it, gets a
+# buffer of its own at the leaf level, fed by the net that feeds the
+# nearest leaf buffer of its old net. The buffer is balanced at the SRAM pin.
 proc attach_macro_clocks {detached} {
     set block [ord::get_db_block]
     set buffers {}
     foreach entry $detached {
-        lassign $entry inst_name pin_name root_name
+        lassign $entry inst_name pin_name root_name sram_name sram_pin_name
         set iterm [[$block findInst $inst_name] findITerm $pin_name]
         lassign [$iterm getAvgXY] found x y
         set best NULL
@@ -100,19 +121,24 @@ proc attach_macro_clocks {detached} {
         set leaf_buffer [net_driver $best]
         $iterm connect [inst_input_net $leaf_buffer]
         set pin [get_pins [get_full_name [get_cells $inst_name]]/$pin_name]
+        set sram_pin [get_pins [get_full_name [get_cells $sram_name]]/$sram_pin_name]
         lappend buffers [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $pin \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_macro -net_name clock_macro] $pin
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_macro -net_name clock_macro] \
+            $sram_pin [expr {$inst_name eq $sram_name ? "" : $inst_name}]
     }
-    puts "clock: [expr {[llength $buffers] / 2}] SRAM clock pins on buffers of their own at the leaf level"
+    puts "clock: [expr {[llength $buffers] / 3}] SRAM clock pins on buffers of their own at the leaf level"
     return $buffers
 }
 
 # Each SRAM clock buffer takes the size whose arrival at the slow corner
-# comes closest to the registers' mean.
+# comes closest to the registers' mean. A gated SRAM pin may come closer
+# with its gate on the buffer's input net and no buffer, since the gate
+# adds a buffer's delay of its own.
 proc balance_macro_clocks {buffers sizes} {
+    set block [ord::get_db_block]
     estimate_parasitics -placement
     set mean [lindex [clock_arrivals ss [register_clock_pins]] 1]
-    foreach {buffer pin} $buffers {
+    foreach {buffer pin gate_name} $buffers {
         set best {}
         foreach size $sizes {
             replace_cell $buffer $size
@@ -123,6 +149,28 @@ proc balance_macro_clocks {buffers sizes} {
             }
         }
         replace_cell $buffer [lindex $best 0]
+
+        # insert_buffer gives the timer's instance, not its name
+        set buffer_inst [$block findInst [get_full_name $buffer]]
+        if {$gate_name ne ""} {
+            set gate_clock [[$block findInst $gate_name] findITerm CLK]
+            set buffer_net [$gate_clock getNet]
+            $gate_clock disconnect
+            $gate_clock connect [inst_input_net $buffer_inst]
+            estimate_parasitics -placement
+            set arrival [lindex [clock_arrivals ss [list $pin]] 1]
+            if {abs($arrival - $mean) < abs([lindex $best 1] - $mean)} {
+                set best [list "its gate alone" $arrival]
+                foreach iterm [$buffer_inst getITerms] {
+                    $iterm disconnect
+                }
+                odb::dbInst_destroy $buffer_inst
+                odb::dbNet_destroy $buffer_net
+            } else {
+                $gate_clock disconnect
+                $gate_clock connect $buffer_net
+            }
+        }
         puts [format "clock: %s on %s at %.1f ps, registers %.1f ps" [get_full_name $pin] {*}$best $mean]
     }
     estimate_parasitics -placement

@@ -27,3 +27,11 @@ set slew_repair_ports {scan_en}
 # Sizes for the tree's first buffer, which close a gap to the engine's
 # insertion that is under the delay of one root delay cell
 set clock_root_trims {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# Repair margins
+# The specification's partition hold margin is 8 ps at sign-off, and with
+# 5 ps here the flow's final hold read 7.1 ps. The mesh inputs' hold
+# buffers then cost setup on the same paths, which the ECO's repair
+# closes only with room to spare.
+set hold_margin 8
+set eco_setup_margin 10

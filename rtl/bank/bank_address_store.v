@@ -1,6 +1,7 @@
 // Slot address, queue and reject flag in one single-port SRAM; an allocation write wins over an issue read
 module bank_address_store (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        write_enable,
     input  wire [6:0]  write_slot,
     input  wire [51:0] write_address,
@@ -22,7 +23,8 @@ module bank_address_store (
     assign read_grant = read_request & ~write_enable;
 
     sram_1p_128x64 u_sram (
-        .clk   (clk),
+        .clk         (clk),
+        .test_enable (scan_en),
         .en    (write_enable | read_request),
         .we    (write_enable),
         .addr  (write_enable ? write_slot : read_slot),

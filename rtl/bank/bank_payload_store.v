@@ -1,6 +1,7 @@
 // Slot payload, 64 bytes a slot across eight two-port SRAMs
 module bank_payload_store (
     input  wire         clk,
+    input  wire         scan_en,
     input  wire         first_write,
     input  wire [6:0]   first_slot,
     input  wire         second_write,
@@ -27,7 +28,8 @@ module bank_payload_store (
             end
 
             sram_2p_128x64 u_sram (
-                .clk     (clk),
+                .clk         (clk),
+                .test_enable (scan_en),
                 .rd_en   (read_enable),
                 .rd_addr (read_slot),
                 .rd_data (read_data[part*64 +: 64]),

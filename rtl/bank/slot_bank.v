@@ -171,6 +171,7 @@ module slot_bank #(
 
     bank_address_store u_address_store (
         .clk           (clk),
+        .scan_en       (scan_en),
         .write_enable  (first_valid),
         .write_slot    (free_slot),
         .write_address (beat_address),
@@ -185,6 +186,7 @@ module slot_bank #(
 
     bank_payload_store u_payload_store (
         .clk          (clk),
+        .scan_en      (scan_en),
         .first_write  (first_valid),
         .first_slot   (free_slot),
         .second_write (second_valid),
