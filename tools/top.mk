@@ -1,7 +1,7 @@
 # Top clock tree, routing, final views and GDS with laypnr, and the project's own flat measurements, included by the Makefile
 
 TOP = build/lupine_iob
-top_flow = tools/repair_options.tcl $(sort $(wildcard flow/lupine_iob/*.tcl)) flow/common/reports.tcl flow/common/pins.tcl
+top_flow = tools/repair_options.tcl constraints/lupine_iob.func.sdc $(sort $(wildcard flow/lupine_iob/*.tcl)) flow/common/reports.tcl flow/common/pins.tcl
 top_partition_views = $(call pnr_abstract_lefs,lupine_iob) $(call pnr_abstract_libs,lupine_iob)
 top_cell_lefs = $(foreach vt,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 top_cell_gds = $(foreach vt,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
