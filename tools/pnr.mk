@@ -42,7 +42,7 @@ build/$(1)/floorplan.odb: build/$(1)/floorplan.sha
 
 # Placement of $(1): stitching, timing-driven placement, placed timing
 build/$(1)/place.sha: FORCE build/$(1)/floorplan.odb
-	$$(call stamp,build/$(1)/floorplan.odb flow/place.tcl $(pnr_common) flow/$(1)/setup.tcl,$(PNR_THREADS))
+	$$(call stamp,build/$(1)/floorplan.odb flow/place.tcl constraints/$(1).func.sdc $(pnr_common) flow/$(1)/setup.tcl,$(PNR_THREADS))
 
 build/$(1)/place.odb: build/$(1)/place.sha
 	$$(call pnr_run,$(1),flow/place.tcl,START_DB=build/$(1)/floorplan.odb,place)
