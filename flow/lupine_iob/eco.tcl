@@ -47,14 +47,18 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Setup on the paths that miss, then hold
+# The engine's fabric outputs read up to 31 ps slower at SS on the final
+# extraction than in this session (+2.9 against -28.3 ps at fab_req_addr[3]),
+# so both repairs keep that much setup in hand.
+set eco_setup_margin 35
 # The routed top's own registers can miss too: the control registers'
 # counters into their read data crossed two zones on long repair buffers
 # (-79.3 ps at SS in sign-off).
 # Hold is repaired to 10 ps here, because sign-off's extraction read the
 # mesh inputs 5.3 ps shorter at FF than these wires did.
-repair_timing -setup -skip_pin_swap {*}$repair_setup_options
+repair_timing -setup -skip_pin_swap {*}$repair_setup_options -setup_margin $eco_setup_margin
 if {[sta::worst_slack -min] < 10} {
-    repair_timing -hold -skip_pin_swap -hold_margin 10
+    repair_timing -hold -skip_pin_swap -hold_margin 10 -setup_margin $eco_setup_margin
 }
 
 # Hold padding on setup misses
@@ -97,7 +101,7 @@ proc trim_hold_padding {faster_cells hold_margin setup_margin} {
 # because sign-off read a mesh input 14 ps slower at SS than this session
 # did (-4.0 against +10.1 ps), behind three delay cells with 83 ps of hold
 # to spare at FF.
-set trimmed [trim_hold_padding $faster_cells 15 25]
+set trimmed [trim_hold_padding $faster_cells 15 [expr {$eco_setup_margin + 25}]]
 foreach name $trimmed {
     foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
         set net [$iterm getNet]
