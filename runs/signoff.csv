@@ -74,15 +74,15 @@ slot_bank,bench_device_round_trip_cycles,999
 slot_bank,bench_fabric_writes_per_kcycle,420
 slot_bank,bench_power_window_end_ns,21312
 slot_bank,bench_power_window_start_ns,19646
-slot_bank,cell_area_um2,6202.59
+slot_bank,cell_area_um2,6191.85
 slot_bank,core_area_um2,13222.3
 slot_bank,die_area_um2,13471.9
 slot_bank,excepted_endpoints,0
 slot_bank,exceptions,4
-slot_bank,hold_slack_ns,0.009085
+slot_bank,hold_slack_ns,0.012892
 slot_bank,period_ns,0.833
-slot_bank,power_mw,74.968
-slot_bank,setup_slack_ns,0.011692
-slot_bank,synth_cells,28572
-slot_bank,timed_endpoints,39728
-slot_bank,wire_length_um,345282
+slot_bank,power_mw,25.634
+slot_bank,setup_slack_ns,0.009757
+slot_bank,synth_cells,28562
+slot_bank,timed_endpoints,39762
+slot_bank,wire_length_um,325548
