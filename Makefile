@@ -21,7 +21,7 @@ all:
 	$(MAKE) early equivalence $(top_checks)
 	$(if $(eco_stages),$(MAKE) $(eco_stages))
 
-.PHONY: all lib layout bench mutants early model ci signoff picture power-breakdown FORCE
+.PHONY: all lib layout bench mutants early model ci signoff picture power-breakdown xcheck xcheck-netlist FORCE
 FORCE:
 
 # Content stamps
@@ -125,6 +125,29 @@ power_run_args_lupine_iob = build/signoff/lupine_iob build/lupine_iob/final.v si
 power-breakdown:
 	mkdir -p $(POWER)
 	$(foreach level,$(LEVELS),python3 checks/power_breakdown.py $(power_run_args_$(level)) --out $(POWER)/$(level).rst;)
+
+# Four-state reset check, on the RTL and on the final netlists with the
+# kit's cell models as the scan check takes them
+XCHECK_NETLIST = build/xcheck_netlist
+xcheck_netlists = $(foreach level,$(LEVELS),build/$(level)/final.v)
+
+xcheck:
+	tests/xcheck/run
+
+$(XCHECK_NETLIST)/cells.v: $(scan_cell_models)
+	mkdir -p $(XCHECK_NETLIST)
+	for model in $^; do cat $$model; \
+		sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model; \
+		sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model; done > $@
+
+$(XCHECK_NETLIST)/files.f: $(xcheck_netlists) $(XCHECK_NETLIST)/cells.v
+	printf '%s\n' $(CURDIR)/$(XCHECK_NETLIST)/cells.v $(realpath $(wildcard rtl/macros/*.v)) $(abspath $(xcheck_netlists)) > $@
+
+$(XCHECK_NETLIST)/pass: $(XCHECK_NETLIST)/files.f tests/xcheck/run tests/xcheck/xcheck_tb.sv
+	tests/xcheck/run --files $(CURDIR)/$(XCHECK_NETLIST)/files.f $(CURDIR)/tests/xcheck/xcheck_tb.sv
+	touch $@
+
+xcheck-netlist: $(XCHECK_NETLIST)/pass
 
 # Protocol models, outside CI
 model:
