@@ -4,18 +4,18 @@ issue_engine,bench_device_round_trip_cycles,999
 issue_engine,bench_fabric_writes_per_kcycle,420
 issue_engine,bench_power_window_end_ns,21312
 issue_engine,bench_power_window_start_ns,19646
-issue_engine,cell_area_um2,12965.5
+issue_engine,cell_area_um2,13072.5
 issue_engine,core_area_um2,19019.8
 issue_engine,die_area_um2,19322.6
 issue_engine,excepted_endpoints,0
 issue_engine,exceptions,4
-issue_engine,hold_slack_ns,0.008609
+issue_engine,hold_slack_ns,0.008709
 issue_engine,period_ns,0.833
-issue_engine,power_mw,27.9567
-issue_engine,setup_slack_ns,0.054377
-issue_engine,synth_cells,57877
+issue_engine,power_mw,27.9632
+issue_engine,setup_slack_ns,0.03582
+issue_engine,synth_cells,57733
 issue_engine,timed_endpoints,85642
-issue_engine,wire_length_um,562938
+issue_engine,wire_length_um,566814
 issue_engine_eco,bench_dependent_write_cycles,13
 issue_engine_eco,bench_device_round_trip_cycles,999
 issue_engine_eco,bench_fabric_writes_per_kcycle,420
