@@ -83,8 +83,6 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 833 -from [get_ports reg_rst_n]
 # Hold has no meaning for an asynchronous assertion, as above.
 set_false_path -hold -from [get_ports reg_rst_n]
-# With test_mode at 0 the synchronizers' bypass is off, so neither reset reaches reg_ack but through the synchronizers' clear pins, the asynchronous fall above. Synthesis merges the bypass into the acknowledge gate (an OA222 and an OR4), where case analysis can't block the reset inputs, and the timer reads a false path of one clk period against reg_ack's 1.6 ns budget. The fall is checked by reg_reset_ack_tb and the four-state reset check.
-set_false_path -setup -from [get_ports {rst_n reg_rst_n}] -to [get_ports reg_ack]
 
 # Register handshake between reg_clk and clk
 # The request and its held address, data and direction pass to clk through a two-flop synchronizer, so only the skew between them matters. One clk period keeps every bit inside the two synchronizer cycles.

@@ -439,7 +439,10 @@ The sign-off command's whole run of the assembled top has not run yet.
      - Kept, since the port must not acknowledge while the logic behind
        it is in reset. The interface specification states the
        asynchronous fall, and the top's SDC says why the path carries no
-       bound.
+       bound. The gate takes the synchronizers' flops, not their test-mode
+       outputs, since synthesis folded a shared bypass into it, where
+       case analysis no longer blocked the raw reset (a false -892 ps
+       setup path, and a crossing fault at ``front_rst_n``).
      - ``reg_reset_ack_tb``, which asserts each reset alone at 16 phases
        around the acknowledge.
    * - P6

@@ -3,7 +3,8 @@ module reset_sync (
     input  wire clk,
     input  wire rst_n_in,
     input  wire test_mode,
-    output wire rst_n_out
+    output wire rst_n_out,
+    output wire rst_n_synced
 );
 
     reg meta;
@@ -22,5 +23,8 @@ module reset_sync (
 
     // Test mode hands the raw reset to the tester
     assign rst_n_out = test_mode ? rst_n_in : stable;
+
+    // The synchronizer's flop alone, without the bypass
+    assign rst_n_synced = stable;
 
 endmodule

@@ -91,6 +91,8 @@ module lupine_iob (
     wire         clk_rst_sync_n;
     wire         reg_rst_sync_n;
     wire         clk_rst_reg_sync_n;
+    wire         reg_rst_synced_n;
+    wire         clk_rst_reg_synced_n;
     reg  [3:0]   bank_rst_n;
     reg  [3:0]   adapter_rst_hold_n;
     wire [3:0]   adapter_rst_n;
@@ -293,14 +295,16 @@ module lupine_iob (
         .clk       (clk),
         .rst_n_in  (rst_n),
         .test_mode (test_mode),
-        .rst_n_out (clk_rst_sync_n)
+        .rst_n_out (clk_rst_sync_n),
+        .rst_n_synced ()
     );
 
     reset_sync u_reg_reset_sync (
         .clk       (reg_clk),
         .rst_n_in  (reg_rst_n),
         .test_mode (test_mode),
-        .rst_n_out (reg_rst_sync_n)
+        .rst_n_out (reg_rst_sync_n),
+        .rst_n_synced (reg_rst_synced_n)
     );
 
     // A clk reset also restarts the reg_clk side through its flush, so that
@@ -309,7 +313,8 @@ module lupine_iob (
         .clk       (reg_clk),
         .rst_n_in  (rst_n),
         .test_mode (test_mode),
-        .rst_n_out (clk_rst_reg_sync_n)
+        .rst_n_out (clk_rst_reg_sync_n),
+        .rst_n_synced (clk_rst_reg_synced_n)
     );
 
     // Registered resets, one per partition and one per top region
@@ -831,8 +836,11 @@ module lupine_iob (
     // reg_ack falls as soon as either reset clears its synchronizer, since
     // front_rst_n acts an edge later, when the front end can still take an
     // acknowledge. front_rst_n in the gate keeps it from pulsing at the edge
-    // at which a reset shorter than a cycle releases the synchronizer.
-    assign reg_ack = front_ack & front_rst_n & reg_rst_sync_n & clk_rst_reg_sync_n;
+    // at which a reset shorter than a cycle releases the synchronizer. The
+    // gate takes the synchronizers' flops, not their test-mode outputs:
+    // synthesis folded a shared bypass into this gate and front_rst_n's
+    // input, where test_mode at 0 no longer blocked the raw reset.
+    assign reg_ack = front_ack & front_rst_n & reg_rst_synced_n & clk_rst_reg_synced_n;
 
     reg_bridge u_reg_bridge (
         .clk          (clk),
