@@ -77,6 +77,33 @@ for {set stage 0} {$stage < 3} {incr stage} {
         -buffer_name reset_release_delay -net_name reset_release_delay]
     [[ord::get_db_block] findInst [get_full_name $delay]] setDoNotTouch 1
 }
+
+# Reset release into the reg_clk synchronizer
+# In shift mode reg_rst_n's release reached that synchronizer's clear pins
+# 55 ps inside the removal window at SS (35 ps at FF). Two delay cells
+# ahead of those pins cover it.
+set clear_pins [get_pins {u_reg_reset_sync.*/RESETN}]
+if {[llength $clear_pins] != 2} {
+    error "cts: [llength $clear_pins] clear pins in the reg_clk reset synchronizer, not 2"
+}
+for {set stage 0} {$stage < 2} {incr stage} {
+    set delay [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $clear_pins \
+        -buffer_name reset_release_delay -net_name reset_release_delay]
+    [[ord::get_db_block] findInst [get_full_name $delay]] setDoNotTouch 1
+}
+
+# Reset port buffers
+# Setup repair took reg_rst_n's port buffer out, which left the port on
+# the synchronizer's bypass gate with no buffer between. Each reset port
+# gets one at its pin that no repair removes.
+foreach port {rst_n reg_rst_n} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set box [$bterm getBBox]
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name reset_port_buffer -net_name reset_port_buffer]
+    [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
+}
 join_fences
 detailed_placement
 
