@@ -182,7 +182,9 @@ ci-flow:
 
 # Whole sign-off, outside CI: partitions first, then the top, one run at a
 # time. The flat drop check reads every cell's power from the levels' runs
-# and stands in for the top's own drop check (the pending list).
+# and stands in for the top's own drop check (the pending list). Then the
+# four-state reset check on the RTL and the final netlists, and the power
+# breakdown of every level.
 flat_ir = $(if $(wildcard tools/top.mk),flat-ir)
 
 signoff: all
@@ -190,6 +192,7 @@ signoff: all
 	$(MAKE) signoff-issue_engine
 	$(MAKE) signoff-lupine_iob
 	$(if $(flat_ir),$(MAKE) $(flat_ir))
+	$(MAKE) xcheck xcheck-netlist power-breakdown
 	$(if $(eco_stages),$(MAKE) signoff-eco)
 
 # An ECO's whole runs: partitions first, since the top's levels check reads

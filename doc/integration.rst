@@ -558,33 +558,47 @@ The hand-off collected from the release build holds these spares.
 
 An ECO never changes the frozen build. Its RTL, scripts and constraints
 stay as they are, so that ``make`` keeps rebuilding the same database. An
-ECO is made like this:
+ECO on release 1.2's databases is made like this:
 
-#. Its script works on a copy of the frozen level's final database and
-   writes its own final database, DEF, netlist, parasitics and GDS in a
-   build folder of its own. A metal-only change takes the nearest spares:
-   it moves their inputs from the tie net to the logic, connects their
-   outputs, and routes only the changed nets again before fill.
-#. An RTL or testbench change goes in as a patch in ``eco/``, which make
-   applies to a copy of the sources, never to ``rtl/`` or ``tb/``. The
-   copy is synthesized again, and that netlist is what the ECO's logic is
-   proved against.
-#. The ECO has its own sign-off configuration. It includes the same
-   limits file as the frozen level, names the ECO's files, and has a
-   ``[frozen]`` table whose start is the frozen build's final database and
+#. Each changed level gets a recipe, ``eco/LEVEL.eco``, of spares to take
+   and pins to move, with nets named as in the level's final database
+   (``flow/eco_spares.tcl`` gives the two commands). Lines
+   ``# endpoint PIN`` name the pins whose slack the ECO's timing report
+   gives before and after. ``make eco-layout`` runs the ECO stage on a
+   copy of each level's final database in ``build/eco/LEVEL``: it moves the
+   spares' inputs from their tie net to the logic, connects their outputs,
+   and routes only the changed nets again before fill. An ECO'd partition
+   gets its own GDS and views, and the top's assembled GDS takes each
+   partition's ECO'd GDS where it has one.
+#. An RTL or testbench change goes in as ``eco/rtl.patch`` and
+   ``eco/tb.patch``, which make applies to a copy of the sources in
+   ``build/eco/src``, never to ``rtl/`` or ``tb/``. The copy is synthesized
+   again, and ``make eco-equivalence`` proves each ECO'd netlist against it
+   and proves that the release's netlist is not.
+#. The ECO has its own sign-off configuration, ``signoff/LEVEL_eco.toml``
+   with ``designs/LEVEL_eco.json``, the level's own with its source paths
+   under ``build/eco/src`` and its files under ``build/eco/LEVEL``. It
+   includes the same limits file as the frozen level and has a
+   ``[frozen]`` table whose start is the frozen build's final DEF and
    which keeps what the change must leave alone (for a metal-only change,
    the cells and their places, the ports, the pins and the outline). The
    spares that the change takes are listed under its exceptions with the
-   reason. It also carries the ECO's own targets.
-#. The ECO's make rules start from the frozen build's final database, so
-   ``make signoff`` rebuilds the frozen build first, then the ECO on it,
-   and runs both sign-offs.
+   reason. It also carries the ECO's own targets (cells added, removed,
+   resized and moved, nets routed again, and the partition margins).
+#. ``make signoff`` rebuilds the frozen build first, then the ECO on it,
+   and runs both sign-offs (``make signoff-eco``), partitions first.
+
+Release 1.1's configurations at its commit are worked examples of all
+three files.
 
 A spare flop's clock pin is tied low. An ECO that uses one connects it to
 the nearest leaf of the clock tree, which the ``[frozen]`` clock tree item
 counts as a change, so the flop goes under the exceptions too.
 
-Release 1.1 is the first ECO (the release 1.1 record in ``runs/``). ``BATCH``
+Release 1.1 was the first ECO, made on release 1.0's databases (the
+release 1.1 record in ``runs/``). Its RTL and testbench changes are part of
+the sources since release 1.2, and its patches and recipes stay at its
+commit. ``BATCH``
 at 0 now turns the batch age off, and ``ID`` reads 0x4C490002. It took
 four of the 704 spares and moved three pins of placed cells:
 
@@ -613,8 +627,35 @@ passes with the release build's figures, but for the boundary setup of the
 engine's outputs, which reads +40.9 ps against +1.4 ps because the port
 budgets' reference register moved, not the paths (the release 1.1 record). The engine's LEF abstract is
 unchanged, and its Liberty views differ in the last digits, so a chip
-built on 1.0 takes the 1.1 views without a change of its floorplan. The
-spares left are 700 cells.
+built on 1.0 takes the 1.1 views without a change of its floorplan. In release 1.1 the spares left were 700 cells. Release 1.2 was built
+afresh from its RTL, so its 704 spares are all free.
+
+Power and supply current
+------------------------
+
+Power is each level's whole run of release 1.2's development build at the workload's power
+window (the testbench's sustained workload at 420 writes per 1,000
+cycles), at the typical corner and 0.7 V, with extracted parasitics. The
+supply current is that power over 0.7 V, and flows in on VDD and out on
+VSS alike. The SRAM figures include the specification's stated 1.2 mW for
+each two-port and 0.9 mW for each single-port macro, which the sign-off
+command adds to their Liberty power. The top's whole run of that build did
+not finish, so the top's own and the block's figures are not given yet.
+
+==================  ===========  =============  ==============  ==============
+Level               Copies       Power (mW)     Current (mA)    Release 1.1
+==================  ===========  =============  ==============  ==============
+``slot_bank``       4            25.634         36.6            74.968 mW
+``issue_engine``    1            27.963         39.9            27.957 mW
+Top's own cells     1            not run yet    not run yet     13.668 mW
+``lupine_iob``      1            not run yet    not run yet     341.497 mW
+==================  ===========  =============  ==============  ==============
+
+A bank's SRAMs draw 18.2 mW of its 25.6 mW, 10.5 mW of it stated. Their
+clocks are gated by the SRAMs' enables (Lupine-IOB specification,
+Memories), so a bank's SRAM power follows its store rate; no idle
+workload was run. Figures rest on the SRAMs' typical-only views and stated power, so they are
+estimates.
 
 Estimates and open items
 ------------------------

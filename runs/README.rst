@@ -106,6 +106,19 @@ Run                                         Level         Stage      WNS (ps)  T
 `release_1_1`_ top ECO whole run            lupine_iob    sign-off   +6.4      0         +9.1               0
 `release_1_1`_ engine ECO release run       issue_engine  sign-off   +36.8     0         +8.6               0     12966
 `release_1_1`_ top ECO release run          lupine_iob    sign-off   +6.4      0         +9.1               0
+`release_1_2`_ bank, SRAM gates on buffers  slot_bank     final      +6.0      0         +7.1               0     6324.9
+`release_1_2`_ bank, hold margin 10         slot_bank     final      -7.8      -20.4     +14.0              0     6252.8
+`release_1_2`_ bank, hold margin 5          slot_bank     final      -2.4                +13.7              0
+`release_1_2`_ bank, hold margin 8          slot_bank     final      -0.6      -0.6      +13.7              0     6191.7
+`release_1_2`_ bank, ECO margin 10          slot_bank     final      +0.9      0         +13.7              0     6191.8
+`release_1_2`_ bank whole run               slot_bank     sign-off   +9.8      0         +12.9              0     6191.8
+`release_1_2`_ engine                       issue_engine  final      +30.7     0         +9.6               0     13072.5
+`release_1_2`_ engine whole run             issue_engine  sign-off   +35.8     0         +8.7               0     13072.5
+`release_1_2`_ top, bypass folded           lupine_iob    final      -892.0    -894.5    +10.1              0
+`release_1_2`_ top, placed again            lupine_iob    final      -28.3     -770.9    +10.2              0
+`release_1_2`_ top, ECO margin 35           lupine_iob    final      +5.4      0         +7.1               0
+`release_1_2`_ top, gate on the flops       lupine_iob    final      +8.6      0         +9.3               0
+`release_1_2`_ top, reset port buffers      lupine_iob    final      +3.6      0         +4.3               0     3980.3
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst
@@ -125,3 +138,5 @@ Run                                         Level         Stage      WNS (ps)  T
 .. _lupine_iob_static_drop: lupine_iob_static_drop.rst
 .. _release_1_0: release_1_0.rst
 .. _release_1_1: release_1_1.rst
+.. _release_1_2: release_1_2.rst
+.. _power_breakdown_1_1: power_breakdown_1_1.rst
