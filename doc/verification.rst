@@ -564,7 +564,8 @@ reaches the simulator through a hook in ``tools/``, and fails when the hook
 is missing.
 
 With ``--files`` it runs the same bench on final netlists with the kit's
-cell models (``make eco-xcheck`` for an ECO'd build). The check fails on
+cell models (``make xcheck-netlist``, and ``make eco-xcheck`` for an
+ECO'd build). The check fails on
 release 1.1's behaviour, in the RTL (the top of release 1.1 with the rest
 of the current sources) and in release 1.1's final netlists (the released
 bank's and the ECO'd engine's and top's), at power-up and in each of the
@@ -580,8 +581,10 @@ item, and the default branch clears its acknowledge. Such optimism acts
 only at a clock edge, so the bound, judged from the assertion, leaves it
 no room for ``reg_ack``; for the other outputs the RTL run can still pass
 a reset that comes late, and the netlist run is the one that shows their
-reset reach. No final netlist of the current RTL exists yet, so the check
-has not run on one.
+reset reach. On release 1.2's final netlists (the development build of
+commit 28c7f59, after the top's last layout) the check passes: control
+outputs are known from cycle 8 of the reset, and ``reg_ack`` is 0 from
+each reset's assertion.
 
 What the bench does not check
 -----------------------------
