@@ -639,16 +639,15 @@ cycles), at the typical corner and 0.7 V, with extracted parasitics. The
 supply current is that power over 0.7 V, and flows in on VDD and out on
 VSS alike. The SRAM figures include the specification's stated 1.2 mW for
 each two-port and 0.9 mW for each single-port macro, which the sign-off
-command adds to their Liberty power. The top's whole run of that build did
-not finish, so the top's own and the block's figures are not given yet.
+command adds to their Liberty power.
 
 ==================  ===========  =============  ==============  ==============
 Level               Copies       Power (mW)     Current (mA)    Release 1.1
 ==================  ===========  =============  ==============  ==============
 ``slot_bank``       4            25.634         36.6            74.968 mW
 ``issue_engine``    1            27.963         39.9            27.957 mW
-Top's own cells     1            not run yet    not run yet     13.668 mW
-``lupine_iob``      1            not run yet    not run yet     341.497 mW
+Top's own cells     1            13.786         19.7            13.668 mW
+``lupine_iob``      1            144.285        206.1           341.497 mW
 ==================  ===========  =============  ==============  ==============
 
 A bank's SRAMs draw 18.2 mW of its 25.6 mW, 10.5 mW of it stated. Their

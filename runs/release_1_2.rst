@@ -119,8 +119,8 @@ Mesh input             0.225        0.230        +0.005
 Free list              0.029        0.030        +0.001
 Bank's own registers   0.086        0.086        0
 Engine, power_mw       27.957       27.963       +0.006
-Top, power_mw          341.497      not run      -
-Top's own cells        13.668       not run      -
+Top, power_mw          341.497      144.285      -197.212
+Top's own cells        13.668       13.786       +0.118
 =====================  ===========  ===========  ==========
 
 The payload and address store rows include each SRAM's stated power (9.6
