@@ -170,9 +170,16 @@ flat check of that layout passes (flat setup +11.5 ps, boundary +7.4 ps,
 flat hold +9.8 ps, boundary hold +13.2 ps, insertion 583.2 ps at SS, tap
 spread 11.8 ps at SS, hold buffers 4.97%, SLVT 5.65%), and the four-state
 check passes on its netlists. The top's third whole run, on that layout,
-was started and had not finished when this record was written, so the
-top's verdict, power, drop figures and the flat drop check of release 1.2
-are not given.
+passed 25 checks in 49 minutes (crossings, electrical, slack, clocks,
+power, routing, lvs, bench, coverage and gatesim among them) and was
+stopped at the end of the session with its drc and mutant checks
+unfinished, so the top has no verdict. Its power is 144.285 mW, 13.786 mW
+of it in the top's own cells (13.668 mW in release 1.1), and its drop
+check passed at VDD 1.64% and VSS 1.65%, within the top's 2.0% share, with
+the note that nothing failed under the pending row, which was then taken
+out. The flat drop check of that layout reads 0.627% worst, the top's part
+0.515% at the partitions and 0.955% at its own cells (``make flat-ir``,
+PASS).
 
 What was not run
 ----------------
