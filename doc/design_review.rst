@@ -207,8 +207,12 @@ The sign-off command's whole run of the assembled top has not run yet.
        ready again, and both bounds at the port (specification, Limits and
        errors). The interface specification gives the same bounds (Retries and
        doorbells).
-     - Lower bound checked in every run, upper bound with 24 cycles of
-       slack in ``test=latency`` and 40 in ``test=order``. Backoff 0
+     - The bench checks every resend against ``8 * backoff + 12`` cycles,
+       and against ``8 * backoff + 20`` with no slack in the retry-limit
+       part of ``test=latency`` and 24 cycles of slack in part of
+       ``test=order``. That is looser than the window at its lower end and
+       one cycle tighter at its upper end, so a resend at
+       ``8 * backoff + 21`` would fail ``test=latency``. Backoff 0
        (``test=latency``), 1 (``test=clk_reset``) and 255 (bank unit bench):
        pass.
    * - S3
@@ -216,8 +220,9 @@ The sign-off command's whole run of the assembled top has not run yet.
        with result 1, which does not fit the 4-bit retry field of the
        status.
      - low
-     - The field counts the times the store was sent again, which equals
-       the limit for result 1 (specification, Statuses).
+     - The field counts the retries after which the store was issued
+       again, which equals the limit for result 1 (specification,
+       Statuses).
      - ``test=latency`` with limits 15 and 0: pass.
    * - S4
      - The host writes ``CTX_HIGH`` and then ``CTX_LO[9]``. The ``clk`` side

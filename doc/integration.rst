@@ -479,8 +479,9 @@ Reset          What it resets                                        Synchronize
 What each reset alone does at the ports is given in the Lupine-IOB
 interface, Resets. In short, from the second ``clk`` edge after ``rst_n``
 falls until the logic behind each port has left reset, the mesh ports hold
-request ready and response valid low and ``fab_link`` is low, and
-``reg_ack`` is low from the moment either reset falls, through the
+request ready and response valid low, from the third ``clk`` edge
+``fab_link`` is low, and ``reg_ack`` is low from the moment either reset
+falls, through the
 ``reg_clk`` reset synchronizers, which clear at once and gate it (from
 power-up too). No status is given for stores that the reset cut. When
 ``fab_link`` rises the bridge holds no credit, and the fabric must return

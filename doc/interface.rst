@@ -41,8 +41,9 @@ Port                       Dir    Width  Description
 ``meshN_req_data``         in     256    Payload bytes 0 to 31 (first beat) or
                                          32 to 63 (second beat)
 ``meshN_req_addr``         in     52     Store address, read with the first beat
-``meshN_req_core``         in     6      Core ID (0 to 63), read with the first
-                                         beat
+``meshN_req_core``         in     6      Core ID, read with the first beat. Any
+                                         value on any port. It is returned with
+                                         the status and not used otherwise
 ``meshN_req_last``         in     1      Low on the first beat, high on the
                                          second
 ``meshN_rsp_valid``        out    1      A status is offered
@@ -69,8 +70,8 @@ port, with its core ID. The status holds the queue index and the result:
 Bits           Field
 =============  ======================================================
 ``[15:8]``     Queue index of the store (address bits ``[19:12]``)
-``[7:4]``      Number of times the store was sent again after a retry
-               (0 to 15)
+``[7:4]``      Retries after which the store was issued again (0 to
+               15), a reissue that ends with result 2 included
 ``[3:0]``      Result: 0 accepted, 1 retry limit reached, 2 queue
                disabled, 3 address outside the window
 =============  ======================================================
@@ -79,8 +80,11 @@ Statuses of stores from one core to one queue index come back in the order
 of the stores, whatever their results. Statuses for different queues can
 come back in any order. Once every slot of the bank is held, the port
 takes at most one more store (both its beats), which waits in the mesh
-adapter until a slot is freed, and then holds request ready low. Ready is
-also low while the ``clk`` domain is in reset.
+adapter until a slot is freed, and then holds request ready low. With
+``rsp_ready`` low a port takes at most 131 stores more than the statuses
+that its core has taken: 128 slots, two statuses in the top's response
+stage, whose slots are already free, and one store in the mesh adapter.
+Ready is also low while the ``clk`` domain is in reset.
 
 Fabric port
 -----------
@@ -122,15 +126,18 @@ number of writes that it covers in bits ``[15:0]`` and the queue index in
 bits ``[23:16]``; the other bits are zero. Doorbells get no completion.
 
 A completion is taken in every cycle in which ``fab_cpl_valid`` is high and
-``fab_link`` is high. A completion whose tag has no write outstanding is
-dropped and counted in ``CNT_CPL_DROPPED``.
+``fab_link`` is high. A write is outstanding from the cycle of its first
+beat until its completion is taken. A completion whose tag has no write
+outstanding is dropped and counted in ``CNT_CPL_DROPPED``.
 
 ``fab_link`` is low while the ``clk`` domain is in reset, and rises in the
 first cycle in which the bridge can take completions. While it is low, the
 fabric must discard every write of the bridge that it holds or that was cut
 between its beats, and must send no completion and no credit. When it
 rises, the bridge holds no credits, and the fabric returns its full buffer
-depth as credit pulses. The bridge counts up to 63 credits.
+depth as credit pulses. The fabric buffers at least two beats, because a
+write starts only while the bridge holds two credits. The bridge counts up
+to 63 credits.
 
 Register port
 -------------
@@ -159,13 +166,14 @@ Registers
 
 The registers live in the ``clk`` domain. An access to an address that is
 not listed reads zero and ignores a write. Bits that a register does not
-define read zero, and ``reg_rdata`` is zero for a write.
+define read zero, and ``reg_rdata`` is zero for a write. A register write
+takes effect no later than 8 ``clk`` cycles after its ``reg_ack`` rises.
 
 ==========================  ======  ==========  ===========================================
 Address                     Access  Reset       Register
 ==========================  ======  ==========  ===========================================
-``0x0000``                  RO      0x4C490002  ``ID``: release 1.1. Release 1.0
-                                                reads 0x4C490001
+``0x0000``                  RO      0x4C490002  ``ID``: the value that release 1.2
+                                                reads. Release 1.0 reads 0x4C490001
 ``0x0004``                  RW      0           ``WINDOW``: address bits ``[51:20]`` of the
                                                 portal window
 ``0x0008``                  RW      0x0404      ``RETRY``: ``[3:0]`` retry limit,
@@ -202,25 +210,29 @@ Retries and doorbells
 
 A retry completion puts the store's slot into retry-wait and raises its
 retry count. The write is sent again with the same tag, never earlier than
-``8 * backoff + 12`` cycles after the completion at the fabric port, and
-with no other traffic no later than ``8 * backoff + 20`` cycles after it.
+``8 * backoff + 14`` cycles after the completion at the fabric port, and
+with no other traffic no later than ``8 * backoff + 21`` cycles after it.
 When a retry arrives with the count already at or above the retry limit,
 the store ends with result 1. A limit of 0 therefore allows one attempt,
-and a limit lowered while a store waits applies at its next retry.
+and a limit lowered while a store waits applies at its next retry. A
+backoff written while a store waits applies from its next retry.
 
 The bridge counts accepted writes per queue and keeps a batch age for each
 queue. The age counts ticks of the age period, which come every ``BATCH``
 cycles and are common to all queues. It starts at 0 when the count leaves
-zero and stops at 7. A doorbell for queue q is due when its count reaches
-the queue's batch threshold or 16, or when its age reaches 3, which is
-between two and three age periods after the count left zero. Doorbells go
-out in beats that no write is ready to use. A doorbell becomes urgent at
-age 5, between four and five age periods after its count left zero, or
-when its count reaches 128. An urgent doorbell is sent ahead of the next
-write, at most once in every five beats, so doorbells cannot be held off
-by a full port. A doorbell covers the writes counted up to the cycle in
-which it is sent. Later accepts start the next batch, whose age counts
-from that cycle.
+zero and stops at 7. A doorbell for queue q is due while its count is at or
+above the queue's batch threshold or 16, or once its age reaches 3, which
+is between two and three age periods after the count left zero. A threshold
+written below the count therefore makes the doorbell due at once. Doorbells
+go out in beats that no write is ready to use. On a quiet port a due
+doorbell leaves within 32 cycles of the accept or age tick that makes it
+due, and due doorbells leave at most one every three cycles. A doorbell
+becomes urgent at age 5, between four and five age periods after its count
+left zero, or when its count reaches 128. An urgent doorbell is sent ahead
+of the next write, at most once in every five beats, so doorbells cannot be
+held off by a full port. A doorbell covers the writes counted up to the
+cycle in which it is sent. Later accepts start the next batch, whose age
+counts from that cycle.
 
 A write of 0 to ``BATCH`` turns the batch age off. No tick comes, and every
 age keeps its value instead of being cleared. A queue whose age had
@@ -243,9 +255,10 @@ One held at 1 sends it exactly N cycles after that, and one whose count
 left zero while the age was off exactly 2N cycles after it. A change
 from one nonzero period to another gives its next tick within N cycles.
 
-A write to a disabled queue is not sent to the fabric; its store ends with
-result 2. A store outside the window is not sent either, and ends with
-result 3. Both still keep their place in their queue's order.
+A write to a disabled queue is not sent to the fabric, and its store ends
+with result 2. A store outside the window is not sent either, and ends with
+result 3 even when its queue is disabled. Both still keep their place in
+their queue's order.
 
 Resets
 ------
@@ -256,7 +269,8 @@ other registers. Stores cut by the reset get no status. A second beat that
 arrives after the reset, when a first beat is expected, is dropped and
 counted in ``CNT_TAIL_DROPPED``. From the second ``clk`` edge after
 ``rst_n`` falls until the logic behind each port has left reset, the mesh
-ports hold request ready and response valid low, and ``fab_link`` is low.
+ports hold request ready and response valid low, and from the third
+``clk`` edge ``fab_link`` is low.
 The register port holds ``reg_ack`` low from the moment that either reset
 reaches the port's reset synchronizers on ``reg_clk``, which clear at
 once, until the ``reg_clk`` side has left reset and its flush has ended.
@@ -275,11 +289,12 @@ therefore rewrites ``CTX_HIGH``, the contexts and ``QCTL`` after a ``clk``
 reset.
 
 A ``reg_clk`` reset alone abandons the access in flight, and keeps every
-register. An access that the ``clk`` side had already taken is completed
-there, and one that it had not taken is lost; which of the two happens is
-free. ``reg_ack`` is low from the moment ``reg_rst_n`` falls, as above.
-The first access after that reset waits until the ``clk`` side has
-finished the old access, and is then done exactly once, with its own data.
+register. The host lowers ``reg_req`` while ``reg_rst_n`` is low. An access
+that the ``clk`` side had already taken is completed there, and one that it
+had not taken is lost; which of the two happens is free. ``reg_ack`` is low
+from the moment ``reg_rst_n`` falls, as above. The first access after that
+reset waits until the ``clk`` side has finished the old access, and is then
+done exactly once, with its own data.
 
 Where requests meet
 -------------------
@@ -309,6 +324,8 @@ in flight                                           lookup; software disables th
                                                     new value; earlier ones against either
 A doorbell and a write of one queue                 The doorbell counts only writes accepted
                                                     before it is sent
+A context write while a doorbell of that queue is   The doorbell uses the old or the new
+pending                                             context
 ``BATCH`` written to 0 near an age tick             Whether that tick still counts is free
                                                     within the time the write takes to reach
                                                     the issue engine

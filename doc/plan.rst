@@ -169,8 +169,8 @@ Statuses
 ~~~~~~~~
 
 Every store gets one 16-bit status on its own port, with the queue index in
-bits ``[15:8]``, the number of times the store was sent again after a retry
-in bits ``[7:4]``, and the result in bits ``[3:0]``. With this field
+bits ``[15:8]``, the number of retries after which the store was issued
+again in bits ``[7:4]``, and the result in bits ``[3:0]``. With this field
 definition a store that ends with result 1 reports the retry limit, or its
 higher count if the limit was lowered while it waited, and both fit in four
 bits.
@@ -180,8 +180,9 @@ one core to one queue end in store order (they are in one bank and linked),
 so their statuses return in store order, which is what the interface
 specification requires. A slot whose status can't leave at once, because
 the core holds ``rsp_ready`` low or the status queue is full, stays in
-status-pending and keeps its place in that order. It is freed when its
-status is sent. Its successor does not wait for that.
+status-pending and keeps its place in that order. It is freed in the cycle
+after its status is taken at the bank's port. Its successor does not wait
+for that.
 
 Doorbell batching
 ~~~~~~~~~~~~~~~~~
@@ -190,12 +191,13 @@ The engine keeps, per queue and in flops, the pending count of accepted
 writes, the ``QCTL`` bits and a coarse batch age. The age counts ticks of one
 common counter that wraps every ``BATCH`` cycles, which is why the interface
 specification gives the age rule as a window of two to three periods. A
-doorbell becomes due when the count reaches the threshold or the age window
-closes. Due doorbells go out one beat each, in beats that no write is ready
-to use, so batches grow with load. The batcher reads the context of the next
-due doorbell in a free SRAM cycle ahead of time and holds it, so a free beat
-is never lost to the lookup. A doorbell carries the count at the cycle in
-which it is sent, and the count restarts from zero there.
+doorbell is due while the count is at or above the threshold (or 16), or
+once the age window closes. Due doorbells go out one beat each, in beats
+that no write is ready to use, so batches grow with load. The batcher reads
+the context of the next due doorbell ahead of time, and the head's count two
+cycles after it moves up, so due doorbells leave at most one every three
+cycles. A doorbell carries the count at the cycle in which it is sent, and
+the count restarts from zero there.
 
 The urgent rule covers a port that writes keep full. A doorbell that has
 waited four to five age periods, or whose count has reached 128, is sent
@@ -265,7 +267,7 @@ these cycles.
      - B's first beat leaves with tag ``0x00D``, 13 cycles after A's
        completion.
    * - about 1055
-     - Slot 14 is ready again (32 to 40 cycles after 1019) and C is sent
+     - Slot 14 is ready again (34 to 41 cycles after 1019) and C is sent
        again with tag ``0x00E`` about eight cycles later.
    * - 2023
      - B's accept arrives. ``tail[80]`` is cleared when slot 13 ends, and
@@ -330,8 +332,8 @@ Slot states
      - Backoff over
      - ready
    * - status-pending
-     - Ended, status not yet sent
-     - Status sent
+     - Ended, status not yet taken
+     - Its status is taken at the bank's port
      - free
 
 A slot ends when it enters status-pending. That is the cycle in which its
@@ -609,14 +611,20 @@ that meets one waits a cycle, together with its payload read so that the
 row and beat 0 stay aligned. It never waits twice, because allocations come
 at most every second cycle.
 
-The context SRAM serves issue lookups (0.4 per cycle), doorbell reads
-(0.05 in the workload, and at most 0.2 at full write load because doorbells
-use only beats that writes leave), and register accesses, one per cycle in
-that priority. Lookups and doorbell reads together can't pass one per cycle,
+The context SRAM serves issue lookups (0.4 per cycle), doorbell reads (0.05
+in the workload, and at most 0.2 at full write load because doorbells use
+only beats that writes leave), and register accesses, one per cycle in that
+priority. Lookups and doorbell reads together can't pass one per cycle,
 since each goes with one or two fabric beats. A register access waits for a
-free cycle. At full load more than half the cycles are free. The longest
-wait is a burst of due doorbells with no writes, at most 256 cycles, which
-the host sees only as a slower acknowledge.
+free cycle. In the workload more than half the cycles are free. Lookups are
+at least two cycles apart, and so are doorbell reads. A read two cycles
+after another can only replace the staged doorbell with an urgent one, which
+happens once before the staged entry moves up. A register access therefore
+waits at most five cycles, behind a lookup that holds a doorbell read back,
+that read, a lookup, the urgent read and a lookup. In a burst of due
+doorbells with no writes the SRAM is free two cycles in three, so an access
+waits one cycle at most. The host sees either case only as a slower
+acknowledge.
 
 Limits and errors
 -----------------
@@ -624,11 +632,11 @@ Limits and errors
 Retries
 ~~~~~~~
 
-After a retry the slot is ready again between ``8 * backoff`` and
-``8 * backoff + 8`` cycles after the completion reaches the bank (cycle 4 of
+After a retry the slot is ready again between ``8 * backoff + 2`` and
+``8 * backoff + 9`` cycles after the completion reaches the bank (cycle 4 of
 the latency table). The backoff is counted in ticks of a common divide-by-8
 counter, hence the window. At the fabric port the new first beat therefore
-comes between ``8 * backoff + 12`` and ``8 * backoff + 20`` cycles after
+comes between ``8 * backoff + 14`` and ``8 * backoff + 21`` cycles after
 the completion when nothing else competes, and later when the port or the
 bank's other ready slots are busy. The retried write keeps its tag and
 its place in the queue, and its successor keeps waiting.

@@ -26,8 +26,7 @@ issued            Write on its way to the fabric        Accept or rejection (sta
                                                         retry (retry-wait), retry at the limit
                                                         (status-pending, result 1)
 retry-wait        Backoff timer running                 The timer expires (ready)
-status-pending    Completed, status not yet sent        Its status is loaded into the response
-                                                        register (free)
+status-pending    Completed, status not yet taken       Its status is taken (free)
 ================  ====================================  ==========================================
 
 Each slot keeps in flops its state, queue index, retry count, a *held* bit
@@ -61,9 +60,10 @@ the link stays in place.
 The scheduler picks one ready slot when the issue sequencer is idle and the
 bank holds two engine credits. The address row and beat 0 are read in the
 cycle after the pick, beat 1 in the cycle after that, and the beats leave
-the bank port one cycle after each read. The status FIFO head is loaded into
-the response register whenever that register is empty or drained in the
-same cycle, and the slot is freed in that cycle.
+the bank port one cycle after each read. The status FIFO head passes
+through a fetch stage, which reads the slot's fields, into the response
+register or its one skid entry. The slot is freed in the cycle after its
+status is taken at the bank's port.
 
 Decisions
 ---------
@@ -103,10 +103,11 @@ them, and the models are built on them.
    reservation is needed beyond this, because a first beat is always
    followed by a second.
 #. **When a slot is freed.** The status fields (core, queue index, retry
-   count, result) stay in the slot's flops until the status moves into the
-   response register, and the slot is freed in that cycle. Under response
-   back-pressure a completed slot therefore stays in status-pending, which
-   is why a tail in status-pending must not count.
+   count, result) stay in the slot's flops, where the status queue's fetch
+   stage reads them. The slot is freed in the cycle after its status is
+   taken at the bank's port. Under response back-pressure a completed slot
+   therefore stays in status-pending, which is why a tail in status-pending
+   must not count.
 #. **No bypass into the pick.** A slot made ready by a release or a backoff
    expiry can be picked from the next cycle on. A freed slot is pushed onto
    the free list in the cycle in which it is freed and can be allocated from
@@ -210,6 +211,11 @@ What the models leave out
 - The ``reg_clk`` domain and the lone second beat after a reset.
 - Eight engine credits per bank and 128 slots. The smaller sizes keep the
   same rules.
+- The status queue's fetch stage and skid entry. The cycle model frees a
+  slot when its status is loaded into the response register, where the RTL
+  frees it in the cycle after the status is taken. That only keeps a
+  completed slot longer in status-pending, where its tail entry does not
+  count.
 
 Counterexamples and bench tests
 -------------------------------
