@@ -507,7 +507,7 @@ def level_pins(level, placed, boxes):
             (r"clk", ["north"], ["M5"], clock_midpoint(placed)),
             (r"mesh_.*", ["north"], ["M5"], None),
             (r"(iss|cpl)_.*", ["east"], ["M4"], None),
-            (r"(cfg_.*|rst_n|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\]|evt_.*)", ["north"], ["M5"], None),
+            (r"(cfg_.*|rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\]|evt_.*)", ["north"], ["M5"], None),
         ]
     if level == "issue_engine":
         return [
@@ -515,7 +515,7 @@ def level_pins(level, placed, boxes):
             (r"bank[01]_.*", ["west"], ["M4"], None),
             (r"bank[23]_.*", ["east"], ["M4"], None),
             (r"fab_.*", ["south"], ["M5"], None),
-            (r"(ctx_.*|cfg_.*|evt_.*|rst_n|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])", ["north"], ["M5"], None),
+            (r"(ctx_.*|cfg_.*|evt_.*|rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])", ["north"], ["M5"], None),
         ]
     spans = {}
     for name, box in boxes:

@@ -10,8 +10,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Test controls held on
 # Every scan flop loads its scan input while shifting.
 set_case_analysis 1 [get_ports scan_en]
-# test_mode is held as the top holds it in shift.
-set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

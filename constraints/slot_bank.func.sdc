@@ -10,8 +10,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Test controls held off
 # Scan shift is unused in functional mode.
 set_case_analysis 0 [get_ports scan_en]
-# test_mode has no function here in functional mode.
-set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -47,14 +47,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
-# The engine forwards only the page offset of a store address (bits 11 to
-# 0), since the bank has already checked the rest against the window, and
-# test_mode has no reset synchronizer to bypass here
-[[allow]]
-what = "unread_input"
-names = ["bank*_iss_addr", "test_mode"]
-reason = "store address bits above the page offset are used in the bank alone, and the engine has no reset synchronizer"
-
 # Unit bench of the engine on its own, with bank and fabric models
 [[extra_bench]]
 top = "issue_engine_tb"

@@ -50,13 +50,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
-# test_mode bypasses reset synchronizers, and the bank has none: its rst_n
-# comes from a flop of the top
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the bank has no reset synchronizer for test_mode to bypass"
-
 # Unit bench of the bank on its own, with directed cases and random traffic
 [[extra_bench]]
 top = "slot_bank_tb"

@@ -26,7 +26,7 @@ place_edge_row {clk} north M5 $middle $die_width 1 $spans
 lappend spans [list [expr {$middle - 1.0}] [expr {$middle + 1.0}]]
 set context [[lindex [instances_of $context_master] 0] getBBox]
 lappend spans [list [expr {[$context xMin] / 1000.0 - 1.0}] [expr {[$context xMax] / 1000.0 + 1.0}]]
-set controls [ports_matching {ctx_* cfg_* evt_* rst_n scan_en test_mode scan_in* scan_out*}]
+set controls [ports_matching {ctx_* cfg_* evt_* rst_n scan_en scan_in* scan_out*}]
 place_edge_row $controls north M5 1.0 [expr {$die_width - 1.0}] 3 $spans
 
 check_all_pins_placed

@@ -23,35 +23,33 @@ source $flow_dir/port_buffers.tcl
 source $flow_dir/$design/scan_enable.tcl
 build_scan_enable_tree
 
-# test_mode along the south band
-# test_mode reaches every partition at its south edge and crosses the whole
-# strip, 670 um from its west pin, which the design repair leaves alone
-# (1.9 to 2.5 ns of slew at the far banks). A repeater under each load, in
-# the south band's rows, drives that load and the next repeater to the
-# east.
-proc chain_along_south_band {net_name cell name} {
+# test_mode to the reset synchronizers
+# The design repair leaves test_mode alone, so a repeater beside each
+# synchronizer's bypass drives it and the next repeater to the east.
+proc chain_to_loads {net_name cell name} {
     set net [[ord::get_db_block] findNet $net_name]
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             set box [$iterm getBBox]
-            lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [$iterm getInst] [[$iterm getMTerm] getName]]
+            lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}] \
+                [$iterm getInst] [[$iterm getMTerm] getName]]
         }
     }
     set next ""
     set placed 0
     foreach load [lsort -real -decreasing -index 0 $loads] {
-        lassign $load x inst pin
+        lassign $load x y inst pin
         set pins [list [get_pins [$inst getName]/$pin]]
         if {$next ne ""} {
             lappend pins [get_pins $next/A]
         }
-        set repeater [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x 1.0] \
+        set repeater [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
             -buffer_name $name -net_name $name]
         set next [get_full_name $repeater]
         incr placed
     }
-    puts "cts: $placed repeaters along the south band on $net_name"
+    puts "cts: $placed repeaters on $net_name"
 }
 set test_mode_net [[[[ord::get_db_block] findBTerm test_mode] getNet] getName]
 foreach iterm [[[ord::get_db_block] findNet $test_mode_net] getITerms] {
@@ -59,7 +57,7 @@ foreach iterm [[[ord::get_db_block] findNet $test_mode_net] getITerms] {
         set test_mode_net [[[[$iterm getInst] findITerm Y] getNet] getName]
     }
 }
-chain_along_south_band $test_mode_net BUFx4_ASAP7_75t_R test_mode_repeater
+chain_to_loads $test_mode_net BUFx4_ASAP7_75t_R test_mode_repeater
 
 # Reset release into the clk synchronizer
 # In shift mode the tester's rst_n is timed against clk, and its release

@@ -16,7 +16,7 @@ lappend spans [list [expr {$middle - 1.0}] [expr {$middle + 1.0}]]
 # North edge, over the band of input registers: controls, resets and scan
 # at the west end, toward the top's control registers for an unmirrored
 # bank, then the mesh port
-set controls [ports_matching {rst_n scan_en test_mode scan_in* scan_out* cfg_* evt_*}]
+set controls [ports_matching {rst_n scan_en scan_in* scan_out* cfg_* evt_*}]
 set ports [concat $controls [ports_matching {mesh_*}]]
 set north_from 1.0
 set north_to [expr {$die_width - 1.0}]

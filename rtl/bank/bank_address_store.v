@@ -1,15 +1,17 @@
-// Slot address, queue and reject flag in one single-port SRAM; an allocation write wins over an issue read
+// Slot page offset, queue and reject flag in one single-port SRAM; an allocation write wins over an issue read.
+// Word: offset [11:0], queue [19:12], reject [20]; bits [63:21] are written low and never read.
 module bank_address_store (
     input  wire        clk,
     input  wire        scan_en,
     input  wire        write_enable,
     input  wire [6:0]  write_slot,
-    input  wire [51:0] write_address,
+    input  wire [11:0] write_offset,
+    input  wire [7:0]  write_queue,
     input  wire        write_reject,
     input  wire        read_request,
     input  wire [6:0]  read_slot,
     output wire        read_grant,
-    output wire [51:0] read_address,
+    output wire [11:0] read_offset,
     output wire [7:0]  read_queue,
     output wire        read_reject
 );
@@ -19,7 +21,7 @@ module bank_address_store (
     wire [63:0] read_word;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign write_word = {3'b000, write_reject, write_address[19:12], write_address};
+    assign write_word = {43'd0, write_reject, write_queue, write_offset};
     assign read_grant = read_request & ~write_enable;
 
     sram_1p_128x64 u_sram (
@@ -32,8 +34,8 @@ module bank_address_store (
         .rdata (read_word)
     );
 
-    assign read_address = read_word[51:0];
-    assign read_queue = read_word[59:52];
-    assign read_reject = read_word[60];
+    assign read_offset = read_word[11:0];
+    assign read_queue = read_word[19:12];
+    assign read_reject = read_word[20];
 
 endmodule

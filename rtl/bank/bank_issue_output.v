@@ -6,12 +6,12 @@ module bank_issue_output (
     input  wire         read_grant,
     input  wire [6:0]   read_slot,
     input  wire [511:0] payload,
-    input  wire [51:0]  address,
+    input  wire [11:0]  offset,
     input  wire [7:0]   queue,
     input  wire         reject,
     output wire         iss_valid,
     output wire [255:0] iss_data,
-    output wire [51:0]  iss_addr,
+    output wire [11:0]  iss_addr,
     output wire [7:0]   iss_queue,
     output wire [6:0]   iss_slot,
     output wire         iss_reject,
@@ -43,7 +43,7 @@ module bank_issue_output (
 
     // Write fields, loaded with beat 0
     wire        header_clk;
-    reg  [51:0] header_address;
+    reg  [11:0] header_offset;
     reg  [7:0]  header_queue;
     reg  [6:0]  header_slot;
     reg         header_reject;
@@ -56,7 +56,7 @@ module bank_issue_output (
     );
 
     always @(posedge header_clk) begin
-        header_address <= address;
+        header_offset <= offset;
         header_queue <= queue;
         header_slot <= beat_slot;
         header_reject <= reject;
@@ -79,7 +79,7 @@ module bank_issue_output (
 
     assign iss_valid = valid;
     assign iss_data = data;
-    assign iss_addr = header_address;
+    assign iss_addr = header_offset;
     assign iss_queue = header_queue;
     assign iss_slot = header_slot;
     assign iss_reject = header_reject;

@@ -10,7 +10,6 @@ module slot_bank #(
     input  wire         rst_n,
     input  wire         scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire         test_mode,
     input  wire [5:0]   scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [5:0]   scan_out,
@@ -26,7 +25,7 @@ module slot_bank #(
     output wire [15:0]  mesh_rsp_status,
     output wire         iss_valid,
     output wire [255:0] iss_data,
-    output wire [51:0]  iss_addr,
+    output wire [11:0]  iss_addr,
     output wire [7:0]   iss_queue,
     output wire [6:0]   iss_slot,
     output wire         iss_reject,
@@ -164,7 +163,7 @@ module slot_bank #(
 
     // Address and payload stores
     wire         read_grant;
-    wire [51:0]  read_address;
+    wire [11:0]  read_offset;
     wire [7:0]   read_queue;
     wire         read_reject;
     wire [511:0] read_payload;
@@ -174,12 +173,13 @@ module slot_bank #(
         .scan_en       (scan_en),
         .write_enable  (first_valid),
         .write_slot    (free_slot),
-        .write_address (beat_address),
+        .write_offset  (beat_address[11:0]),
+        .write_queue   (beat_address[19:12]),
         .write_reject  (beat_address[51:20] != window),
         .read_request  (pick_valid),
         .read_slot     (pick_slot),
         .read_grant    (read_grant),
-        .read_address  (read_address),
+        .read_offset   (read_offset),
         .read_queue    (read_queue),
         .read_reject   (read_reject)
     );
@@ -217,7 +217,7 @@ module slot_bank #(
         .read_grant (read_grant),
         .read_slot  (pick_slot),
         .payload    (read_payload),
-        .address    (read_address),
+        .offset     (read_offset),
         .queue      (read_queue),
         .reject     (read_reject),
         .iss_valid  (iss_valid),

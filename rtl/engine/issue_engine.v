@@ -8,13 +8,12 @@ module issue_engine (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
-    input  wire         test_mode,
     input  wire [6:0]   scan_in,
     output wire [6:0]   scan_out,
 
     input  wire         bank0_iss_valid,
     input  wire [255:0] bank0_iss_data,
-    input  wire [51:0]  bank0_iss_addr,
+    input  wire [11:0]  bank0_iss_addr,
     input  wire [7:0]   bank0_iss_queue,
     input  wire [6:0]   bank0_iss_slot,
     input  wire         bank0_iss_reject,
@@ -26,7 +25,7 @@ module issue_engine (
 
     input  wire         bank1_iss_valid,
     input  wire [255:0] bank1_iss_data,
-    input  wire [51:0]  bank1_iss_addr,
+    input  wire [11:0]  bank1_iss_addr,
     input  wire [7:0]   bank1_iss_queue,
     input  wire [6:0]   bank1_iss_slot,
     input  wire         bank1_iss_reject,
@@ -38,7 +37,7 @@ module issue_engine (
 
     input  wire         bank2_iss_valid,
     input  wire [255:0] bank2_iss_data,
-    input  wire [51:0]  bank2_iss_addr,
+    input  wire [11:0]  bank2_iss_addr,
     input  wire [7:0]   bank2_iss_queue,
     input  wire [6:0]   bank2_iss_slot,
     input  wire         bank2_iss_reject,
@@ -50,7 +49,7 @@ module issue_engine (
 
     input  wire         bank3_iss_valid,
     input  wire [255:0] bank3_iss_data,
-    input  wire [51:0]  bank3_iss_addr,
+    input  wire [11:0]  bank3_iss_addr,
     input  wire [7:0]   bank3_iss_queue,
     input  wire [6:0]   bank3_iss_slot,
     input  wire         bank3_iss_reject,
@@ -101,7 +100,7 @@ module issue_engine (
     // Bank ports gathered by bank index
     wire [3:0]    iss_valid = {bank3_iss_valid, bank2_iss_valid, bank1_iss_valid, bank0_iss_valid};
     wire [1023:0] iss_data = {bank3_iss_data, bank2_iss_data, bank1_iss_data, bank0_iss_data};
-    wire [47:0]   iss_addr = {bank3_iss_addr[11:0], bank2_iss_addr[11:0], bank1_iss_addr[11:0], bank0_iss_addr[11:0]};
+    wire [47:0]   iss_addr = {bank3_iss_addr, bank2_iss_addr, bank1_iss_addr, bank0_iss_addr};
     wire [31:0]   iss_queue = {bank3_iss_queue, bank2_iss_queue, bank1_iss_queue, bank0_iss_queue};
     wire [27:0]   iss_slot = {bank3_iss_slot, bank2_iss_slot, bank1_iss_slot, bank0_iss_slot};
     wire [3:0]    iss_reject = {bank3_iss_reject, bank2_iss_reject, bank1_iss_reject, bank0_iss_reject};

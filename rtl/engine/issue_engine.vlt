@@ -1,11 +1,7 @@
 `verilator_config
 
-// Scan ports are stitched after placement, and test_mode has no reset synchronizer to bypass here
-lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/issue_engine.v" -match "*'test_mode'*"
+// Scan ports are stitched after placement
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/issue_engine.v" -match "*'scan_in'*"
-
-// The engine forwards only the page offset of a store address, the bank has already used the rest
-lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/issue_engine.v" -match "*_iss_addr'[51:12]*"
 
 // Context bits [63:52] are kept for software and read back only through the register port
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/issue_engine.v" -match "*'context_data'[63:52]*"

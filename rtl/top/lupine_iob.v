@@ -167,7 +167,7 @@ module lupine_iob (
     wire [15:0]  bank0_rsp_status;
     wire         bank0_iss_valid;
     wire [255:0] bank0_iss_data;
-    wire [51:0]  bank0_iss_addr;
+    wire [11:0]  bank0_iss_addr;
     wire [7:0]   bank0_iss_queue;
     wire [6:0]   bank0_iss_slot;
     wire         bank0_iss_reject;
@@ -178,7 +178,7 @@ module lupine_iob (
     wire [1:0]   bank0_cpl_code;
     wire         engine0_iss_valid;
     wire [255:0] engine0_iss_data;
-    wire [51:0]  engine0_iss_addr;
+    wire [11:0]  engine0_iss_addr;
     wire [7:0]   engine0_iss_queue;
     wire [6:0]   engine0_iss_slot;
     wire         engine0_iss_reject;
@@ -201,7 +201,7 @@ module lupine_iob (
     wire [15:0]  bank1_rsp_status;
     wire         bank1_iss_valid;
     wire [255:0] bank1_iss_data;
-    wire [51:0]  bank1_iss_addr;
+    wire [11:0]  bank1_iss_addr;
     wire [7:0]   bank1_iss_queue;
     wire [6:0]   bank1_iss_slot;
     wire         bank1_iss_reject;
@@ -212,7 +212,7 @@ module lupine_iob (
     wire [1:0]   bank1_cpl_code;
     wire         engine1_iss_valid;
     wire [255:0] engine1_iss_data;
-    wire [51:0]  engine1_iss_addr;
+    wire [11:0]  engine1_iss_addr;
     wire [7:0]   engine1_iss_queue;
     wire [6:0]   engine1_iss_slot;
     wire         engine1_iss_reject;
@@ -235,7 +235,7 @@ module lupine_iob (
     wire [15:0]  bank2_rsp_status;
     wire         bank2_iss_valid;
     wire [255:0] bank2_iss_data;
-    wire [51:0]  bank2_iss_addr;
+    wire [11:0]  bank2_iss_addr;
     wire [7:0]   bank2_iss_queue;
     wire [6:0]   bank2_iss_slot;
     wire         bank2_iss_reject;
@@ -246,7 +246,7 @@ module lupine_iob (
     wire [1:0]   bank2_cpl_code;
     wire         engine2_iss_valid;
     wire [255:0] engine2_iss_data;
-    wire [51:0]  engine2_iss_addr;
+    wire [11:0]  engine2_iss_addr;
     wire [7:0]   engine2_iss_queue;
     wire [6:0]   engine2_iss_slot;
     wire         engine2_iss_reject;
@@ -269,7 +269,7 @@ module lupine_iob (
     wire [15:0]  bank3_rsp_status;
     wire         bank3_iss_valid;
     wire [255:0] bank3_iss_data;
-    wire [51:0]  bank3_iss_addr;
+    wire [11:0]  bank3_iss_addr;
     wire [7:0]   bank3_iss_queue;
     wire [6:0]   bank3_iss_slot;
     wire         bank3_iss_reject;
@@ -280,7 +280,7 @@ module lupine_iob (
     wire [1:0]   bank3_cpl_code;
     wire         engine3_iss_valid;
     wire [255:0] engine3_iss_data;
-    wire [51:0]  engine3_iss_addr;
+    wire [11:0]  engine3_iss_addr;
     wire [7:0]   engine3_iss_queue;
     wire [6:0]   engine3_iss_slot;
     wire         engine3_iss_reject;
@@ -368,7 +368,6 @@ module lupine_iob (
         .clk             (clk),
         .rst_n           (bank_rst_n[0]),
         .scan_en         (scan_en),
-        .test_mode       (test_mode),
         .scan_in         (scan_in[5:0]),
         .scan_out        (scan_out[5:0]),
         .mesh_req_valid  (bank0_req_valid),
@@ -400,7 +399,7 @@ module lupine_iob (
 
     station #(
         .FLAGS (1),
-        .WIDTH (325)
+        .WIDTH (285)
     ) u_issue_station0 (
         .clk       (clk),
         .rst_n     (station_rst_n),
@@ -452,7 +451,6 @@ module lupine_iob (
         .clk             (clk),
         .rst_n           (bank_rst_n[1]),
         .scan_en         (scan_en),
-        .test_mode       (test_mode),
         .scan_in         (scan_in[11:6]),
         .scan_out        (scan_out[11:6]),
         .mesh_req_valid  (bank1_req_valid),
@@ -484,7 +482,7 @@ module lupine_iob (
 
     station #(
         .FLAGS (1),
-        .WIDTH (325)
+        .WIDTH (285)
     ) u_issue_station1 (
         .clk       (clk),
         .rst_n     (station_rst_n),
@@ -536,7 +534,6 @@ module lupine_iob (
         .clk             (clk),
         .rst_n           (bank_rst_n[2]),
         .scan_en         (scan_en),
-        .test_mode       (test_mode),
         .scan_in         (scan_in[17:12]),
         .scan_out        (scan_out[17:12]),
         .mesh_req_valid  (bank2_req_valid),
@@ -568,7 +565,7 @@ module lupine_iob (
 
     station #(
         .FLAGS (1),
-        .WIDTH (325)
+        .WIDTH (285)
     ) u_issue_station2 (
         .clk       (clk),
         .rst_n     (station_rst_n),
@@ -620,7 +617,6 @@ module lupine_iob (
         .clk             (clk),
         .rst_n           (bank_rst_n[3]),
         .scan_en         (scan_en),
-        .test_mode       (test_mode),
         .scan_in         (scan_in[23:18]),
         .scan_out        (scan_out[23:18]),
         .mesh_req_valid  (bank3_req_valid),
@@ -652,7 +648,7 @@ module lupine_iob (
 
     station #(
         .FLAGS (1),
-        .WIDTH (325)
+        .WIDTH (285)
     ) u_issue_station3 (
         .clk       (clk),
         .rst_n     (station_rst_n),
@@ -741,7 +737,6 @@ module lupine_iob (
         .clk              (clk),
         .rst_n            (engine_rst_n),
         .scan_en          (scan_en),
-        .test_mode        (test_mode),
         .scan_in          (scan_in[30:24]),
         .scan_out         (scan_out[30:24]),
         .bank0_iss_valid  (engine0_iss_valid),

@@ -32,7 +32,7 @@ module issue_engine_tb;
     // Bank side
     logic         iss_valid [4];
     logic [255:0] iss_data [4];
-    logic [51:0]  iss_addr [4];
+    logic [11:0]  iss_addr [4];
     logic [7:0]   iss_queue [4];
     logic [6:0]   iss_slot [4];
     logic         iss_reject [4];
@@ -75,7 +75,6 @@ module issue_engine_tb;
         .clk              (clk),
         .rst_n            (rst_n),
         .scan_en          (1'b0),
-        .test_mode        (1'b0),
         .scan_in          (7'd0),
         .scan_out         (scan_out),
         .bank0_iss_valid  (iss_valid[0]),
@@ -480,7 +479,7 @@ module issue_engine_tb;
                 iss_valid[bank] <= 1'b1;
                 iss_last[bank] <= 1'b0;
                 iss_data[bank] <= pattern(tag, tag_seq[tag], 0);
-                iss_addr[bank] <= {$urandom, 8'd0, store.queue, store.addr} ;
+                iss_addr[bank] <= store.addr;
                 iss_queue[bank] <= store.queue;
                 iss_slot[bank] <= store.slot;
                 iss_reject[bank] <= store.reject;
@@ -1407,7 +1406,7 @@ module issue_engine_tb;
             iss_valid[bank] = 1'b0;
             iss_last[bank] = 1'b0;
             iss_data[bank] = 256'd0;
-            iss_addr[bank] = 52'd0;
+            iss_addr[bank] = 12'd0;
             iss_queue[bank] = 8'd0;
             iss_slot[bank] = 7'd0;
             iss_reject[bank] = 1'b0;

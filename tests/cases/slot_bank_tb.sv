@@ -21,7 +21,7 @@ module slot_bank_tb;
     wire  [15:0]  mesh_rsp_status;
     wire          iss_valid;
     wire  [255:0] iss_data;
-    wire  [51:0]  iss_addr;
+    wire  [11:0]  iss_addr;
     wire  [7:0]   iss_queue;
     wire  [6:0]   iss_slot;
     wire          iss_reject;
@@ -40,7 +40,6 @@ module slot_bank_tb;
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (1'b0),
-        .test_mode       (1'b0),
         .scan_in         (6'd0),
         .scan_out        (scan_out),
         .mesh_req_valid  (mesh_req_valid),
@@ -193,7 +192,7 @@ module slot_bank_tb;
     int          credit_delay_max = 3;
     int          beat_phase = 0;
     int          beat_id = -1;
-    logic [51:0] beat_addr;
+    logic [11:0] beat_addr;
     int          beat_slot;
     int          beats_held = 0;
     int          credit_due [$];
@@ -248,7 +247,7 @@ module slot_bank_tb;
         if (iss_data !== beat_pattern(id, 0)) begin
             fail($sformatf("beat 0 data of store %0d", id));
         end
-        if (iss_addr !== st_addr[id]) begin
+        if (iss_addr !== st_addr[id][11:0]) begin
             fail($sformatf("address of store %0d", id));
         end
         if (int'(iss_queue) != st_queue[id]) begin
