@@ -46,6 +46,45 @@ if {[views_have_trees]} {
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Slew on extracted wires
+# Setup repair in the tree stage can leave a long wire ahead of a new
+# buffer: a scan input 171 um from its driver read 352 ps of slew at SS in
+# sign-off, over the 320 ps limit. A repeater halfway along the wire takes
+# over each such load. repair_design mended them too, but it also buffered
+# the control registers' read paths for length and cost 40 ps of setup.
+proc repeat_slew_misses {cell} {
+    redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [redirect_string_end]
+    set names {}
+    foreach line [split $text \n] {
+        if {[string match {*VIOLATED*} $line]} {
+            lappend names [lindex $line 0]
+        }
+    }
+    set placed 0
+    foreach name [lsort -unique $names] {
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        lassign [pin_centre $pin] x0 y0
+        lassign [pin_centre $driver] x1 y1
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+            -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -buffer_name slew_repeater -net_name slew_repeater
+        incr placed
+    }
+    return $placed
+}
+proc pin_centre {pin} {
+    set box [[lindex [sta::sta_to_db_pin $pin] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+set slew_misses [sta::max_slew_violation_count]
+set repeaters [repeat_slew_misses BUFx4_ASAP7_75t_R]
+puts "eco: $slew_misses slew misses on extracted wires, $repeaters repeaters, [sta::max_slew_violation_count] misses after"
+
 # Setup on the paths that miss, then hold
 # The engine's fabric outputs read up to 31 ps slower at SS on the final
 # extraction than in this session (+2.9 against -28.3 ps at fab_req_addr[3]),
