@@ -34,6 +34,44 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] 
 file mkdir $results/reports
 global_route -start_incremental
 
+# Registers far from their leaf buffer
+# Legalizing a full fence can leave a leaf clock buffer far from a lone
+# sink. A mesh adapter's reset flop stood 119 um from its buffer and read
+# 97.5 ps of clock slew at TT in sign-off, over the 60 ps limit, where
+# leaf wires up to 75 um stayed within it. A repeater halfway along takes
+# over each register that is farther than 90 um from its buffer, and joins
+# the fence that it stands in, since the channel at the fence's end is
+# where the first repeater was legalized, 2 um from the leaf buffer.
+proc repeat_far_clock_sinks {cell distance} {
+    set placed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} continue
+        set from [$driver getBBox]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            set to [$iterm getBBox]
+            set length [expr {(abs([$to xMin] - [$from xMin]) + abs([$to yMin] - [$from yMin])) / 1000.0}]
+            if {$length <= $distance} continue
+            set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+            insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+                -location [list [expr {([$to xMin] + [$from xMin]) / 2000.0}] [expr {([$to yMin] + [$from yMin]) / 2000.0}]] \
+                -buffer_name clock_repeater -net_name clock_repeater
+            puts [format "eco: clock repeater for %s, %.1f um from its buffer" [get_full_name $pin] $length]
+            incr placed
+        }
+    }
+    return $placed
+}
+repeat_far_clock_sinks BUFx4f_ASAP7_75t_R 90
+join_fences
+
 # Zones set on the extracted wires at both corners, ahead of any repair
 source $flow_dir/$design/zones.tcl
 if {[views_have_trees]} {
