@@ -1,6 +1,10 @@
 # Issue engine settings
 
 set utilization 0.64
+
+# The specification's die area for the engine (um2)
+set die_area_limit 19323
+
 set route_layers M2-M5
 
 # Macros
