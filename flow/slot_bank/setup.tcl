@@ -25,8 +25,10 @@ set spare_clusters 12
 set slew_repair_ports {scan_en}
 
 # Sizes for the tree's first buffer, which close a gap to the engine's
-# insertion that is under the delay of one root delay cell
-set clock_root_trims {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# insertion that is under the delay of one root delay cell. The slower
+# sizes reach gaps of 15 to 20 ps, where BUFx4 in LVT was 6.6 ps short and
+# one more root delay cell 7.7 ps over.
+set clock_root_trims {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R}
 
 # Repair margins
 # The specification's partition hold margin is 8 ps at sign-off, and with
