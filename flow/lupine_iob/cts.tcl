@@ -59,36 +59,42 @@ foreach iterm [[[ord::get_db_block] findNet $test_mode_net] getITerms] {
 }
 chain_to_loads $test_mode_net BUFx4_ASAP7_75t_R test_mode_repeater
 
+# Reset release delays
+# The delay cells go ahead of a synchronizer's two clear pins, on each net
+# that drives them, since placement repair can give the two pins drivers of
+# their own. They are kept from every repair after this, since setup repair
+# on the reset's recovery path once took them out for its own buffers.
+proc delay_clear_pins {pattern stages} {
+    set clear_pins [get_pins $pattern]
+    if {[llength $clear_pins] != 2} {
+        error "cts: [llength $clear_pins] clear pins match $pattern, not 2"
+    }
+    set by_net {}
+    foreach pin $clear_pins {
+        dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net pins} $by_net {
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set delay [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pins \
+                -buffer_name reset_release_delay -net_name reset_release_delay]
+            [[ord::get_db_block] findInst [get_full_name $delay]] setDoNotTouch 1
+        }
+    }
+    puts "cts: $stages release delays on each of [dict size $by_net] nets to $pattern"
+}
+
 # Reset release into the clk synchronizer
 # In shift mode the tester's rst_n is timed against clk, and its release
 # reached the synchronizer's clear pins 60 ps inside the removal window at
 # SS (37 ps at FF). Three delay cells ahead of those pins cover that at
 # every corner. Functional mode bounds rst_n only by its maximum delay.
-set clear_pins [get_pins {u_clk_reset_sync.*/RESETN}]
-if {[llength $clear_pins] != 2} {
-    error "cts: [llength $clear_pins] clear pins in the clk reset synchronizer, not 2"
-}
-# They are kept from every repair after this, since setup repair on the
-# reset's recovery path once took them out for its own buffers.
-for {set stage 0} {$stage < 3} {incr stage} {
-    set delay [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $clear_pins \
-        -buffer_name reset_release_delay -net_name reset_release_delay]
-    [[ord::get_db_block] findInst [get_full_name $delay]] setDoNotTouch 1
-}
+delay_clear_pins {u_clk_reset_sync.*/RESETN} 3
 
 # Reset release into the reg_clk synchronizer
 # In shift mode reg_rst_n's release reached that synchronizer's clear pins
 # 55 ps inside the removal window at SS (35 ps at FF). Two delay cells
 # ahead of those pins cover it.
-set clear_pins [get_pins {u_reg_reset_sync.*/RESETN}]
-if {[llength $clear_pins] != 2} {
-    error "cts: [llength $clear_pins] clear pins in the reg_clk reset synchronizer, not 2"
-}
-for {set stage 0} {$stage < 2} {incr stage} {
-    set delay [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $clear_pins \
-        -buffer_name reset_release_delay -net_name reset_release_delay]
-    [[ord::get_db_block] findInst [get_full_name $delay]] setDoNotTouch 1
-}
+delay_clear_pins {u_reg_reset_sync.*/RESETN} 2
 
 # Reset port buffers
 # Setup repair took reg_rst_n's port buffer out, which left the port on
