@@ -207,14 +207,11 @@ The sign-off command's whole run of the assembled top has not run yet.
        ready again, and both bounds at the port (specification, Limits and
        errors). The interface specification gives the same bounds (Retries and
        doorbells).
-     - The bench checks every resend against ``8 * backoff + 12`` cycles,
-       and against ``8 * backoff + 20`` with no slack in the retry-limit
+     - The bench checks every resend against ``8 * backoff + 14`` cycles,
+       and against ``8 * backoff + 21`` with no slack in the retry-limit
        part of ``test=latency`` and 24 cycles of slack in part of
-       ``test=order``. That is looser than the window at its lower end and
-       one cycle tighter at its upper end, so a resend at
-       ``8 * backoff + 21`` would fail ``test=latency``. Backoff 0
-       (``test=latency``), 1 (``test=clk_reset``) and 255 (bank unit bench):
-       pass.
+       ``test=order``. Backoff 0 (``test=latency``), 1
+       (``test=clk_reset``) and 255 (bank unit bench): pass.
    * - S3
      - Retry limit 15. The store gets 16 retry completions before it ends
        with result 1, which does not fit the 4-bit retry field of the

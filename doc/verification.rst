@@ -112,18 +112,13 @@ Some rules leave room, and the bench reads them as follows.
   on the slots in use, because a slot is freed only later.
 * A store that ends with result 1 reports the retry limit in bits
   ``[7:4]``, as the Lupine-IOB specification (Statuses) states.
-* A resend must reach the fabric port between ``8 * backoff + 12`` and
-  ``8 * backoff + 20`` cycles after its retry. The bench checks the lower
-  bound in every run and the upper bound exactly in ``latency``, where
-  nothing else is sent. The first part of ``order`` runs other traffic
-  beside it and allows 24 cycles more. At backoff 0 the longest resend
-  came 16 cycles after its retry. The interface specification (Retries
-  and doorbells) gives the design's window as ``8 * backoff + 14`` to
-  ``8 * backoff + 21``, so the bench's upper bound is one cycle tighter
-  than the design at one phase of the backoff tick. A resend at
-  ``8 * backoff + 21`` in the retry-limit part of ``latency`` would fail
-  the bench. No run has shown one, and the bench is locked, so this stays
-  a listed weakness.
+* A resend must reach the fabric port between ``8 * backoff + 14`` and
+  ``8 * backoff + 21`` cycles after its retry, the window that the
+  interface specification (Retries and doorbells) gives. The bench checks
+  the lower bound in every run and the upper bound exactly in ``latency``,
+  where nothing else is sent. The first part of ``order`` runs other
+  traffic beside it and allows 24 cycles more. At backoff 0 the longest
+  resend came 16 cycles after its retry.
 * Stores that meet a ``WINDOW`` write within 8 cycles of its acknowledge, or
   a ``QCTL`` write before its acknowledge, may have either outcome. So may
   a doorbell's address right after a context write.

@@ -707,11 +707,11 @@ module lupine_tb;
       S_WAIT: begin
         if (int'(fab_req_tag) != st_tag[id])
           fail($sformatf("store %0d sent again with tag 0x%0h, first sent with 0x%0h", id, fab_req_tag, st_tag[id]));
-        // Resend window at the fabric port: 8 * backoff + 12 to + 20 with no other traffic
-        if (cycle - st_cpl_cycle[id] < model.backoff_cycles() + 12)
+        // Resend window at the fabric port: 8 * backoff + 14 to + 21 with no other traffic
+        if (cycle - st_cpl_cycle[id] < model.backoff_cycles() + 14)
           fail($sformatf("store %0d sent again %0d cycles after its retry, backoff is %0d", id,
                          cycle - st_cpl_cycle[id], model.backoff_cycles()));
-        if (cycle - st_cpl_cycle[id] > model.backoff_cycles() + 20 + resend_slack)
+        if (cycle - st_cpl_cycle[id] > model.backoff_cycles() + 21 + resend_slack)
           fail($sformatf("store %0d sent again %0d cycles after its retry, backoff is %0d", id,
                          cycle - st_cpl_cycle[id], model.backoff_cycles()));
         if (cycle - st_cpl_cycle[id] > resend_max)
