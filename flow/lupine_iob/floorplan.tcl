@@ -29,7 +29,14 @@ set die_width [expr {ceil(($row_end + $east_end) / $site_width) * $site_width}]
 set die_height [expr {ceil(($row_y + $partition_row_height + $north_band) / $row_height) * $row_height}]
 puts [format "floorplan: die %.3f x %.3f um, partitions from x = %s" $die_width $die_height $partition_x]
 
+# The core leaves out one row height along the south and north die edges.
+# A row there would have its outer ground rail on the die edge, where the
+# grid fits no via stack up to the straps, so its cells would draw their
+# current along that one rail from the nearest stack.
+set core_y0 $row_height
+set core_y1 [expr {$die_height - $row_height}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list 0 $core_y0 $die_width $core_y1]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+

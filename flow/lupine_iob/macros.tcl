@@ -123,7 +123,7 @@ proc reset_stage {inst} {
 set band_y0 [expr {$partition_top + $macro_halo}]
 foreach bank {0 1 2 3} index {0 1 3 4} {
     set x0 [lindex $partition_x $index]
-    fence mesh_adapter$bank [list u_mesh$bank] $x0 $band_y0 [expr {$x0 + $bank_width}] $die_height \
+    fence mesh_adapter$bank [list u_mesh$bank] $x0 $band_y0 [expr {$x0 + $bank_width}] $core_y1 \
         [list [reset_stage [lindex $banks $bank]]]
 }
 

@@ -13,7 +13,10 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing 
 # M8 straps no wider than the 640 nm that M6 and M7 allow, because every
 # via stack from M5 to M8 leaves an M6 and an M7 pad as tall as the strap.
 # The finer pitch keeps the metal share of the 1.6 um straps at 10.8 um.
-add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 1.256 -pitch 3.6 -offset 3.0
+# The offset counts from the core's south edge, so the straps stand at
+# y = 3.0 um + n * 3.6 um on the die.
+add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 1.256 -pitch 3.6 \
+    -offset [expr {3.0 - [lindex [core_box] 1]}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
