@@ -131,9 +131,14 @@ def read_instances(path):
                 values = [float(value) for value in fields[2:]]
             except ValueError:
                 raise InputError(f"{path} line {number}: a power is not a number") from None
-            if not all(math.isfinite(value) and value >= 0 for value in values):
-                raise InputError(f"{path} line {number}: a power is negative or not finite")
+            if not all(math.isfinite(value) for value in values):
+                raise InputError(f"{path} line {number}: a power is not finite")
             internal, switching, leakage, total = values
+            # Internal power may fall slightly below zero, since the kit's
+            # Liberty tables hold some negative internal energies; the
+            # other parts and the total may not.
+            if min(switching, leakage, total) < 0:
+                raise InputError(f"{path} line {number}: a switching, leakage or total power is negative")
             if abs(internal + switching + leakage - total) > 1e-6 * total + 1e-15:
                 raise InputError(f"{path} line {number}: total is not internal + switching + leakage")
             rows.append((fields[0], fields[1], internal, switching, leakage, total))
