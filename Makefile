@@ -214,13 +214,14 @@ handoff_inputs = $(foreach level,$(LEVELS),$(call level_files,$(level),build/$(l
 handoff: $(handoff_inputs) flow/handoff.py
 	python3 flow/handoff.py --build build --out $(HANDOFF) --layout-threads $(PNR_THREADS) --release $(RELEASE)
 
-# Outline, pin and scan chain tables of the integration notes, committed in doc/generated/
-integration_tables = $(addprefix doc/generated/,outline.rst pins.rst scan_chains.rst)
+# Tables of the integration notes, committed in doc/generated/
+# The generator also reads every level's whole sign-off run, which this rule
+# doesn't start, and fails while one is missing, so it runs on every call.
+integration_sources = $(foreach level,$(LEVELS),build/$(level)/final.def \
+	build/$(level)/reports/scan_chains.rpt build/$(level)/reports/spares.rpt) \
+	$(addprefix build/lupine_iob/,tune_swaps.txt flat/verdict.txt checks/shares.txt)
 
-$(integration_tables) &: $(foreach level,$(LEVELS),build/$(level)/final.def build/$(level)/reports/scan_chains.rpt) \
-	flow/integration_tables.py
+integration-tables: $(integration_sources) flow/integration_tables.py
 	python3 flow/integration_tables.py --build build --out doc/generated
-
-integration-tables: $(integration_tables)
 
 .PHONY: handoff integration-tables signoff-eco
