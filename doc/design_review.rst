@@ -9,18 +9,20 @@ S1 to S9 while the specification was written and its budgets recomputed,
 rows C1 to C6 are faults that the plan should have caught and that
 the closure builds found (the runs records named in each row), and rows
 E1 to E3 came from the review of release 1.0, F1 to F3 from the review of
-release 1.1, and P1 onward from the review of the power plan of release 1.2.
+release 1.1, P1 to P8 from the review of the power plan of release 1.2,
+U1 and U2 from the review of release 1.2's partition ports, and U3 from
+the top's whole run on that build.
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the run that covers it with its result.
 
 The covering runs below are the top-level testbench's runs
-(Lupine-IOB verification, Runs), all nine of which pass, the two Murphi
+(Lupine-IOB verification, Runs), all of which pass, the two Murphi
 models of the slot protocol (Slot protocol, Models), the bank and engine
 unit benches and the register crossing bench in ``tests/cases/``, and the
-project's scripts under ``checks/`` and ``tests/xcheck/``. Flat figures are
-from ``make top-checks`` on commit a90ace4 (the runs record on the top's
-register stages), which is the project's own flat timing, not a sign-off.
-The sign-off command's whole run of the assembled top has not run yet.
+project's scripts under ``checks/`` and ``tests/xcheck/``. Flat figures
+that name commit a90ace4 are from ``make top-checks`` on that commit (the
+runs record on the top's register stages), the project's own flat timing,
+not a sign-off. Later rows name the whole runs that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -393,9 +395,11 @@ The sign-off command's whole run of the assembled top has not run yet.
      - Release 1.1's whole runs were made one by one, with no single
        ``make signoff`` from a clean checkout.
      - medium
-     - Release 1.2 is signed off by one ``make signoff`` from a clean
-       checkout with an empty build folder.
-     - The release 1.2 record.
+     - Release 1.2 is to be signed off by one ``make signoff`` from a
+       clean checkout with an empty build folder. That run has not been
+       made; release 1.2's whole runs so far were made one by one by the
+       make targets that it calls.
+     - Not covered yet (the record of the partition ports build).
    * - P1
      - An ICGx1 in front of an SRAM clock pin (25 fF) gives 220 ps of
        slew at TT and 357 ps at SS, over the 60 ps clock-pin limit and the
@@ -468,3 +472,44 @@ The sign-off command's whole run of the assembled top has not run yet.
      - None needed; the figure only bounded the risk of a later SRAM
        clock.
      - The bank's whole run of release 1.2, hold.
+   * - U1
+     - The engine reads only the page offset (bits ``[11:0]``) of each
+       bank's issue address, while the bank's issue register, the top's
+       issue stations and the nets across the strip carried all 52 bits:
+       320 flops and 160 routed nets that served nothing. The engine's
+       unread-input allowance named all 52 bits, though its reason covered
+       only ``[51:12]``, so a page-offset bit that the engine stopped
+       reading would have passed.
+     - low
+     - ``iss_addr`` is 12 bits from the bank's issue register to the
+       engine's ports, and the bank's address SRAM keeps only the page
+       offset, the queue index and the reject flag. The engine has no
+       unread-input allowance left.
+     - The engine's structure check: with the allowance cut to
+       ``test_mode``, the previous RTL fails on 160 unread inputs
+       (``bankN_iss_addr[51:12]``); the whole runs of this build pass it
+       with no allowance. The unit benches at 12 bits.
+   * - U2
+     - ``test_mode`` was a port of both partitions that neither reads,
+       since neither has a reset synchronizer. Each had an unread-input
+       allowance for it, and the top drove it to all five partitions
+       through a repeater chain along the south band.
+     - low
+     - The port is gone from both partitions, with its case analysis and
+       pin. ``test_mode`` now reaches only the top's three reset
+       synchronizers.
+     - The structure check of both partitions with no allowance, and the
+       top's crossings check (the synchronizers' bypass).
+   * - U3
+     - The top's core took the whole die, so its southmost and northmost
+       rows had their outer VSS rail on the die edge, where the grid puts
+       no via stack up to the straps. Cells in those rows reached VSS only
+       along their M1 and M2 rails: the top's whole run read 12.356% on
+       VSS at a hold buffer of the engine's fabric ports in the south edge
+       row, against the top's 2.0% share.
+     - high
+     - The top's core leaves out one row height along the south and
+       north die edges (specification, Floorplan).
+     - The top's whole run on the new layout: drop 1.620% on VDD and
+       1.655% on VSS, SIGNOFF PASS; ``make flat-ir``: the top's own cells
+       0.754% and 1.056% (the record of the partition ports build).

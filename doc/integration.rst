@@ -8,18 +8,19 @@ banks and the engine, the register port, the clock tree and the power grid.
 The ports, their protocols and the registers are given in the Lupine-IOB
 interface, and the design itself in the Lupine-IOB specification.
 
-The block is not signed off as a whole. The release build is one ``make
-signoff`` from a clean checkout of commit 42d3af2 (the release 1.0 record
-in ``runs/``). It holds "bank 4" (the runs record Closure builds), the
-engine's "run 3" (the engine's closure record) and "top D", which is top C
-of the closure builds with two more M9 straps of each supply every 20 um
-(the record of the top's static drop); its netlist is top C's. The bank's
-and the engine's whole runs in that build ended SIGNOFF PASS, and the
-top's ended with its drop check alone failing, a fault of the check that
-the pending list carries (see `Estimates and open items`_). Every figure
-below names the run that made it. The "flat check of the release build" is
-``make top-checks``, the project's own flat timing of every level's final
-netlist and parasitics, run in that build.
+The block is not signed off as a whole. The build that ``make handoff``
+hands off is |build| (release 1.2, with its final DEFs under `Hand-off
+views`_), and its runs are in the release 1.2 record in ``runs/``. The
+figures below come from that build, and each names the run that made it.
+The "flat check" is ``make top-checks``, the project's own flat timing of
+every level's final netlist and parasitics, and a level's "whole run" is
+its whole sign-off run (``make signoff-LEVEL``), both made on that build.
+
+The outline, pin, boundary, clock, cell and spare tables are generated
+from the build's reports and whole runs by ``flow/integration_tables.py``
+(``make integration-tables``). Where a source is missing, cut short,
+older than the layout it describes or a run of another layout, the
+table's place holds the reason instead, and the target fails.
 
 Hand-off views
 --------------
@@ -51,6 +52,11 @@ the thread count in the final stage's stamp, the RTL, constraints and flow
 scripts that have changed since the level was synthesized and laid out,
 and the verdict of the level's last sign-off run with the files that run
 judged.
+
+These notes describe the build below. Its final DEFs are given by the
+first digits of the sha256 that the manifest lists for each ``LEVEL.def``.
+
+.. include:: generated/build.rst
 
 The partition abstracts and Liberty views are the ones the top was built
 on. The target checks this against the sha256 that the top's final stage
@@ -163,7 +169,6 @@ Port                    Dir    Width  Description
 ``clk``                 in     1      Main clock
 ``rst_n``               in     1      Synchronous reset, active low
 ``scan_en``             in     1      Scan shift enable (clock gate test enable)
-``test_mode``           in     1      Test mode
 ``scan_in``             in     6      Chain inputs
 ``scan_out``            out    6      Chain outputs
 ``mesh_req_valid``      in     1      Mesh request, as at the top's mesh port
@@ -178,7 +183,8 @@ Port                    Dir    Width  Description
 ``mesh_rsp_status``     out    16
 ``iss_valid``           out    1      One beat of a write toward the engine
 ``iss_data``            out    256    Payload bytes 0 to 31, then 32 to 63
-``iss_addr``            out    52     Store address, on both beats
+``iss_addr``            out    12     Page offset of the store address (its
+                                      bits 11:0), on both beats
 ``iss_queue``           out    8      Queue index, on both beats
 ``iss_slot``            out    7      Slot number, on both beats
 ``iss_reject``          out    1      Store outside the window, on both beats
@@ -207,11 +213,10 @@ Port                         Dir    Width  Description
 ``clk``                      in     1      Main clock
 ``rst_n``                    in     1      Synchronous reset, active low
 ``scan_en``                  in     1      Scan shift enable
-``test_mode``                in     1      Test mode
 ``scan_in``                  in     7      Chain inputs
 ``scan_out``                 out    7      Chain outputs
 ``bankN_iss_*`` (N = 0..3)   in            ``valid``, ``data[255:0]``,
-                                           ``addr[51:0]``, ``queue[7:0]``,
+                                           ``addr[11:0]``, ``queue[7:0]``,
                                            ``slot[6:0]``, ``reject``, ``last``:
                                            the bank's ``iss_*`` after one station
 ``bankN_iss_credit``         out    1      Toward bank N
@@ -271,28 +276,14 @@ Outputs                    500 ps max, 0 min           6,000 ps max, 0 min
 
 The delays count from the mean clock arrival at the partition's own
 registers, with a ``BUFx4_ASAP7_75t_R`` driver and 5 fF as at the top's
-ports. ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in
-``shift``.
+ports. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``.
 
-In the flat check of the release build every path across a boundary meets
-setup and hold at both corners in both modes. The table gives the worst
-slack in ``func``, setup at SS and hold at FF, where each is worst. Shift
-mode has the same hold, and at least 4.7 ns of setup.
+The flat check times every path across a boundary through the full
+netlists and parasitics of both levels, at both corners in both modes.
+The table gives the worst slack of each partition's inputs and outputs in
+``func``, setup at SS and hold at FF, where each is worst.
 
-============  ===============  ================  ==============  ===============
-Partition     Inputs, setup    Outputs, setup    Inputs, hold    Outputs, hold
-============  ===============  ================  ==============  ===============
-``u_bank0``   +194.9 ps        +73.0 ps          +54.0 ps        +36.9 ps
-``u_bank1``   +317.1 ps        +60.5 ps          +49.2 ps        +24.6 ps
-``u_engine``  +46.0 ps         +1.4 ps           +29.2 ps        +30.4 ps
-``u_bank2``   +334.8 ps        +57.6 ps          +50.9 ps        +23.5 ps
-``u_bank3``   +203.6 ps        +89.5 ps          +53.1 ps        +35.1 ps
-============  ===============  ================  ==============  ===============
-
-Note that the engine's outputs have little setup margin. The worst are
-its fabric outputs (``fab_req_data[13]`` at +1.4 ps), which the engine
-registers and drives straight to the top's south pins. Register paths inside the levels meet
-setup by 2.8 ps at SS (the banks' slot tables) and hold by 9.3 ps at FF.
+.. include:: generated/boundary.rst
 
 Partition views
 ~~~~~~~~~~~~~~~
@@ -300,101 +291,64 @@ Partition views
 The top is built on each partition's routed views: the LEF abstract and
 one Liberty file per corner, written as under `Hand-off views`_. Both
 partitions are built to nearly the same clock insertion inside, so that the
-H-tree can balance its taps to them. The mean arrival at the registers
-from the partition's clock pin, as the partition's own sign-off times it,
-is:
+H-tree can balance its taps to them. Each partition keeps 5 ps of setup
+and 8 ps of hold slack in its own sign-off for the top and the flat run
+(Lupine-IOB specification, Partition margins). The table gives each
+partition's whole run: the mean clock arrival at its registers after its
+clock pin in ``func`` at each corner, and its worst setup and hold slack
+over both modes and every corner, with the corner where it falls.
 
-==========  =========  =========  =========  ====================================
-Partition   SS         TT         FF         Run
-==========  =========  =========  =========  ====================================
-Bank        306.9 ps   223.3 ps   175.6 ps   bank 4's whole run
-Engine      311.9 ps   229.2 ps   181.9 ps   run 3, sign-off's timing checks
-==========  =========  =========  =========  ====================================
+.. include:: generated/partition_arrivals.rst
 
-In the flat check of the release build, which drives each clock pin from
-its H-tree branch, the mean from the tap is 302.3 to 302.5 ps in the banks
-and 309.0 ps in the engine at SS, and 172.8 to 172.9 ps and 179.9 ps at FF.
-
-Each partition keeps 5 ps of setup and 8 ps of hold slack in its own
-sign-off for the top and the flat run (Lupine-IOB specification, Partition
-margins). Bank 4's whole run has +11.7 ps of setup and +9.1 ps of hold,
-and the timing checks of run 3 give the engine +54.4 ps and +8.6 ps, both
-hold figures at FF. The top's whole run in the release build reads every
-partition view's minimum period as met.
+The flat check, which drives each clock pin from its H-tree branch, gives
+the mean from each tap to its partition's registers in the last column of
+the tap table under `Clock at the chip`_.
 
 Clock at the chip
 -----------------
 
-``clk`` enters at the midpoint of the north edge (x = 347.088 um, on M7).
-A scripted H-tree in the north band runs one branch from there to each
-partition's clock pin, which is the tap at the midpoint of that partition's
-north edge. Every branch has four stages of ``BUFx12f_ASAP7_75t_R`` and, as
-near as it can, the stage length of the longest branch (71.1 um, to bank
-3). The nets run on M6 and M7 at double width and spacing. The engine's
-branch, 9 um long as the crow flies, zigzags along the band to carry the
-same cells and wire. After routing, the top's tap tuning moves stages of
-the latest branches to a faster Vt. In the release build it made 20 swaps, which leave
-stages 0 to 2 of bank 0, stages 0 and 1 of bank 1 and of the engine, and
-stage 0 of banks 2 and 3 in SLVT, and stage 3 of bank 0 and stage 1 of
-bank 2 in LVT (the top's tuning list, ``build/lupine_iob/tune_swaps.txt``). The top's own registers hang on
+``clk`` enters on M7 at the middle of the north edge (its x is in the pin
+table). A scripted H-tree in the north band runs one branch from there to
+each partition's clock pin, the branch's tap, near the middle of that
+partition's north edge. Every branch has five ``BUFx12f_ASAP7_75t_R``
+buffers, the first at the ``clk`` pin and one at the end of each of four
+stages, and every stage takes, as near as it can, a quarter of the longest
+branch. The nets run on M6 and M7 at double width and spacing. The
+engine's branch, short as the crow flies, zigzags along the band to carry
+the same cells and wire. After routing, the top's tap tuning moves buffers
+of the latest branches to a faster Vt. The top's own registers hang on
 sub-taps in zones (each mesh adapter, each station channel and the free
 registers nearest each tap), each balanced with delay buffers to its
 partition's flops (Lupine-IOB specification, Clock tree).
 
-========  =========  ==================  ==================  ====================
-Tap       x (um)     SS, flat check      FF, flat check      The top's final
-                     of the release      of the release      stage, late / early
-                     build               build
-========  =========  ==================  ==================  ====================
-u_bank0   80.700     192.2 ps            133.2 ps            206.2 / 124.0 ps
-u_bank1   206.076    201.2 ps            127.9 ps            216.1 / 118.8 ps
-u_engine  356.076    196.2 ps            123.3 ps            211.5 / 114.0 ps
-u_bank2   506.076    201.3 ps            124.4 ps            216.2 / 115.5 ps
-u_bank3   631.452    197.4 ps            120.4 ps            212.4 / 111.5 ps
-Spread               9.1 ps              12.8 ps             10.0 / 12.5 ps
-========  =========  ==================  ==================  ====================
+The branches, as the clock tree stage built them and the tuning left them:
 
-The last column comes from the top's final stage in the release build, with the 5% derates and
-the partitions read as their Liberty views, late at SS and early at FF.
-The flat check reads the full netlists and parasitics of every level.
-Every spread meets the specification's 20 ps.
+.. include:: generated/taps.rst
+
+The top's final stage times the taps with the 5% derates and the
+partitions read as their Liberty views, late at SS and early at FF. The
+flat check reads the full netlists and parasitics of every level.
 
 Insertion from the ``clk`` pin to the flops, and the skew inside each
-level, from the flat check of the release build:
+level, in the flat check:
 
-============  ======  ===================  ===================  ===============
-Level         Flops   SS, least to most    FF, least to most    Skew, SS / FF
-============  ======  ===================  ===================  ===============
-Top           5,156   484.3 to 522.2 ps    277.1 to 321.1 ps    37.9 / 44.0 ps
-``u_bank0``   9,086   476.9 to 523.2 ps    294.3 to 324.5 ps    46.3 / 30.2 ps
-``u_bank1``   9,086   486.0 to 532.2 ps    289.0 to 319.2 ps    46.2 / 30.2 ps
-``u_engine``  20,880  487.0 to 530.5 ps    294.1 to 315.9 ps    43.5 / 21.8 ps
-``u_bank2``   9,086   486.0 to 532.2 ps    285.5 to 315.7 ps    46.2 / 30.2 ps
-``u_bank3``   9,086   482.3 to 528.5 ps    281.6 to 311.8 ps    46.2 / 30.2 ps
-Flat          62,380  476.9 to 532.2 ps    277.1 to 324.5 ps    55.3 / 47.4 ps
-============  ======  ===================  ===================  ===============
-
-The insertion meets the specification's 650 ps with 118 ps to spare at SS.
-The skew inside each partition meets its 60 ps, and the flat skew its
-120 ps.
+.. include:: generated/insertion.rst
 
 The port budgets assume that the chip clocks its own registers at the mesh
-and fabric ports at the mean arrival of the top's registers. That arrival
-is 511.3 ps after the edge reaches the ``clk`` pin at SS, 376.1 ps at TT
-and 299.2 ps at FF (the top's whole run in the release build). The chip's tree
-must therefore bring the edge to the ``clk`` pin that much ahead of its
-own port registers, or the difference comes out of the budgets. The fabric
-port is registered inside the engine, whose flops arrive with the top's
-own (a mean of 505.2 ps against 504.1 ps at SS in the flat check of the
-release build).
+and fabric ports at the mean arrival of the top's registers. The fabric
+port is registered inside the engine, whose flops arrive close to the
+top's own (the mean columns of the table above). ``reg_clk`` enters on M6
+at the west end and clocks only the register front end, on its own local
+tree. The top's whole run gives the mean arrival at each clock's registers
+after the edge reaches its pin:
 
-``reg_clk`` enters on M6 at the west end and clocks only the register
-front end, on its own local tree. Its registers see the edge 161.8 ps
-after the pin at SS, 118.3 ps at TT and 93.6 ps at FF (the top's whole
-run in the release build).
-It is asynchronous to ``clk``. In ``shift`` both clocks run at 10 ns
-through the same pins, with no path between them, because every chain
-stays in one domain.
+.. include:: generated/clock_arrivals.rst
+
+The chip's tree must therefore bring the edge to the ``clk`` pin that much
+ahead of its own port registers, or the difference comes out of the
+budgets, and likewise for ``reg_clk``. The two clocks are asynchronous. In
+``shift`` both run at 10 ns through the same pins, with no path between
+them, because every chain stays in one domain.
 
 Power
 -----
@@ -411,49 +365,25 @@ it at its M5 supply pins, 21 for each net in the bank and 30 in the engine.
 The specification's 3% static drop per rail is shared out because the
 levels' drops add: 1.0% inside each partition and 2.0% in the top, from
 its feed points to the partitions' supply pins. The top's own sign-off
-check draws each partition's whole current at one row of its straps, a
-fault of the check that the pending list carries, so the top's share is
-judged by the flat drop check (``make flat-ir``) on the assembled layout.
+check draws each partition's whole current at one row of its straps, so
+the flat drop check (``make flat-ir``) also solves the assembled layout
+with every cell at its level's reported power.
 
 ================  =====  ==============================  ==============================
 Level             Share  VDD                             VSS
 ================  =====  ==============================  ==============================
-``slot_bank``     1.0%   0.355% (2.48 mV)                0.353% (2.47 mV)
-``issue_engine``  1.0%   0.185% (1.29 mV)                0.185% (1.29 mV)
-``lupine_iob``    2.0%   4.81% (33.7 mV), check's fault  4.84% (33.9 mV), check's fault
-Top's part, flat  2.0%   1.95% at bank 1's SRAMs         1.92% at bank 1's SRAMs
-Flat, all levels  3.0%   2.38% (16.6 mV)                 2.33% (16.3 mV)
+``slot_bank``     1.0%   0.196% (1.37 mV)                0.193% (1.35 mV)
+``issue_engine``  1.0%   0.358% (2.51 mV)                0.301% (2.11 mV)
+``lupine_iob``    2.0%   1.620% (11.34 mV)               1.655% (11.59 mV)
+Top's part, flat  2.0%   0.514% at bank 1's SRAMs        0.513% at bank 1's SRAMs
+Top's own, flat   2.0%   0.754% (5.28 mV)                1.056% (7.39 mV)
+Flat, all levels  3.0%   0.754% (5.28 mV)                1.056% (7.39 mV)
 ================  =====  ==============================  ==============================
 
-The rows come from the release build: the partitions' from their whole
-runs (bank 4 and the engine's run 3, rebuilt there with the figures of
-their earlier runs), the top's from its whole run, and the flat rows from
-``make flat-ir`` in the same build. Alone under the
-flat check's solver the bank reads 0.44% and the engine 0.24%. The top's
-part is a cell's flat drop less its drop in its partition's own analysis,
-which never reads more than the drop at the partition's pins.
-
-Power is taken at TT over the workload run's measured window, where
-``clk`` runs at 833 ps. Each SRAM draws its Liberty power at the run's
-activity plus the specification's figure for analysis (1.2 mW for each
-two-port and 0.9 mW for each single-port macro), which the partitions'
-sign-off limits add to every instance. In the bank that is 56.2 mW by
-Liberty and 10.5 mW added (bank 4's whole run), and in the engine 3.4 mW
-and 0.9 mW (the engine's whole run on run 3), so the SRAM figures
-are above the specification's and rest on the typical-only macro views.
-
-==========================  ========  ===========  ================================
-Level                       Power     SRAMs in it  Run
-==========================  ========  ===========  ================================
-``slot_bank``, each         75.0 mW   66.7 mW      bank 4's whole run
-``issue_engine``            28.0 mW   4.3 mW       the engine's whole run on run 3
-``lupine_iob``, own cells   13.7 mW   none         the top's whole run, release
-Block                       341.5 mW  271.0 mW     the top's whole run, release
-==========================  ========  ===========  ================================
-
-The block's figure is the top's whole run, which takes every partition at
-its own whole run's figure. The activity comes from a run without cell
-delays, so glitch power is left out.
+The partitions' and the top's rows come from their whole runs in this
+build, and the flat rows from ``make flat-ir`` on the same build. The
+top's part is a cell's flat drop less its drop in its partition's own
+analysis, which never reads more than the drop at the partition's pins.
 
 Resets and test
 ---------------
@@ -489,8 +419,9 @@ its full depth. A ``reg_rst_n`` alone abandons the register access in
 flight, keeps every register, and holds ``reg_ack`` low, and the first
 access after it is done exactly once with its own data.
 
-``test_mode`` bypasses both reset synchronizers, so that the tester drives
-the reset pins straight to the flops. ``scan_en`` is the shift enable of
+``test_mode`` bypasses the top's three reset synchronizers, so that the
+tester drives the reset pins straight to the flops. It is no port of either
+partition, which takes its reset from a flop of the top. ``scan_en`` is the shift enable of
 every scan flop and the test enable of every clock gate, so every clock
 runs during shift. Both are held low in functional mode. The scan is full
 scan with muxed flops, and a chain stays in one clock domain and one
@@ -503,29 +434,17 @@ by ``flow/integration_tables.py``.
 The kit's scan flop has only an inverted output, so every stage inverts,
 and a chain of odd length returns the complement of what was shifted in.
 The scan shift check shifted a pattern through all 34 chains of the final
-netlists of the release build, and passed on each (``make scan-shift``,
-part of the flat check of the release build).
+netlists of this build, and passed on each (``make scan-shift``, part of
+the flat check).
 
 Cells and shares
 ----------------
 
-The share check of the flat check of the release build counts every placed cell of
-each level, with the banks taken four times and the spare cells left out.
+The share check of the flat check counts every placed cell of each
+level's final netlist, with the banks taken four times and the spare cells
+left out.
 
-================  ======  =======  ==========  ============  ==========  ======
-Level             Copies  Cells    Area (um2)  Hold buffers  Hold area   SLVT
-                                                             (um2)       cells
-================  ======  =======  ==========  ============  ==========  ======
-``lupine_iob``    1       28,485   3,937.6     7,123         525.2       689
-``slot_bank``     4       144,896  24,761.4    10,160        643.3       10,480
-``issue_engine``  1       77,609   12,949.2    10,907        691.4       2,555
-Flat                      250,990  41,648.2    28,190        1,859.9     13,724
-================  ======  =======  ==========  ============  ==========  ======
-
-Hold buffers take 4.47% of the flat cell area, under the specification's
-7%, and 5.47% of the cells are SLVT, against its 32%. Inside the levels
-the hold buffers take 2.6% of a bank's cell area and 5.3% of the engine's
-(the final stages of bank 4 and run 3).
+.. include:: generated/shares.rst
 
 Spare cells and ECOs
 --------------------
@@ -544,18 +463,11 @@ flop.
 
 The cluster counts are set in each level's layout settings. The stage
 writes each level's count, area and cluster positions to
-``build/LEVEL/reports/spares.rpt``, which gives for the current build:
+``build/LEVEL/reports/spares.rpt``, which gives for this build:
 
-====================  ========  =====  ==========  ==========
-Level                 Clusters  Cells  Area (um2)  Run
-====================  ========  =====  ==========  ==========
-``slot_bank``, each   12        96     12.2        bank 4
-``issue_engine``      16        128    16.3        run 3
-``lupine_iob``        24        192    24.5        top D
-Block                 88        704    89.8
-====================  ========  =====  ==========  ==========
+.. include:: generated/spares.rst
 
-The hand-off collected from the release build holds these spares.
+The hand-off of this build holds these spares.
 
 An ECO never changes the frozen build. Its RTL, scripts and constraints
 stay as they are, so that ``make`` keeps rebuilding the same database. An
@@ -624,7 +536,7 @@ tick path is now its worst at SS, with 27.9 ps of setup slack where it had
 186.2 ps, and the engine's worst setup slack went from 36.5 ps to 27.9 ps
 at SS in the ECO's timing sessions. Every other worst slack of the engine
 and the top is unchanged to 0.3 ps. The flat check of the ECO'd build
-passes with the release build's figures, but for the boundary setup of the
+passes with release 1.0's figures, but for the boundary setup of the
 engine's outputs, which reads +40.9 ps against +1.4 ps because the port
 budgets' reference register moved, not the paths (the release 1.1 record). The engine's LEF abstract is
 unchanged, and its Liberty views differ in the last digits, so a chip
@@ -634,28 +546,29 @@ afresh from its RTL, so its 704 spares are all free.
 Power and supply current
 ------------------------
 
-Power is each level's whole run of release 1.2's development build at the workload's power
+Power is each level's whole run in this build at the workload's power
 window (the testbench's sustained workload at 420 writes per 1,000
 cycles), at the typical corner and 0.7 V, with extracted parasitics. The
 supply current is that power over 0.7 V, and flows in on VDD and out on
 VSS alike. The SRAM figures include the specification's stated 1.2 mW for
 each two-port and 0.9 mW for each single-port macro, which the sign-off
-command adds to their Liberty power.
+command adds to their Liberty power. The activity comes from a run without
+cell delays, so glitch power is left out.
 
 ==================  ===========  =============  ==============  ==============
 Level               Copies       Power (mW)     Current (mA)    Release 1.1
 ==================  ===========  =============  ==============  ==============
-``slot_bank``       4            25.634         36.6            74.968 mW
-``issue_engine``    1            27.963         39.9            27.957 mW
-Top's own cells     1            13.786         19.7            13.668 mW
-``lupine_iob``      1            144.285        206.1           341.497 mW
+``slot_bank``       4            25.733         36.8            74.968 mW
+``issue_engine``    1            27.946         39.9            27.957 mW
+Top's own cells     1            13.313         19.0            13.668 mW
+``lupine_iob``      1            144.193        206.0           341.497 mW
 ==================  ===========  =============  ==============  ==============
 
-A bank's SRAMs draw 18.2 mW of its 25.6 mW, 10.5 mW of it stated. Their
+A bank's SRAMs draw 17.8 mW of its 25.7 mW, 10.5 mW of it stated. Their
 clocks are gated by the SRAMs' enables (Lupine-IOB specification,
 Memories), so a bank's SRAM power follows its store rate; no idle
-workload was run. Figures rest on the SRAMs' typical-only views and stated power, so they are
-estimates.
+workload was run. The figures rest on the SRAMs' typical-only views and
+stated power, so they are estimates.
 
 Estimates and open items
 ------------------------
@@ -672,28 +585,13 @@ These figures rest on estimates:
   pin shapes, since its views have no grid of their own,
 * the partition budget's hop estimate under `Partition port budgets`_.
 
+The partition views give a minimum period of 832.997 ps at SS, which is
+the clock period as the view writer records it and not a partition's own
+worst path; a partition's own margin is its whole run's setup slack under
+`Partition views`_.
+
 Still open:
 
-* The top's own drop check, a fault of the sign-off command (4.81% and
-  4.84% with each partition's current at one row, in signoff 1.6d too),
-  for which the flat drop check stands in. It is the one row of the
-  sign-off pending list.
-* The top's release run: SIGNOFF FAIL in signoff 1.6d, with 29
-  checks passed and the drop check's open row failing it, since a
-  release run lets no item stay open. The bank's and the
-  engine's release runs passed in signoff 1.6d on a new build of the same
-  design files (the release 1.0 record). In release 1.1 the ECO'd
-  engine's release run passed (30 checks, on 1 core), and the ECO'd top's
-  failed on the same open row alone, with 30 checks passed (the release
-  1.1 record).
-
-In the release build the top's setup is +6.4 ps and hold +9.1 ps, with
-no slew, capacitance or port register skew miss and every partition view's
-minimum period met (the top's whole run). The engine has no slew miss and
-25.0 ps of port register skew (its whole run). The grid, with the added
-M9 straps and their vias, leaves no judged DRC marker (the top's whole
-run). Flat setup and hold, the skews and the tap spread pass (the flat
-check of the release build). The thinnest margins are the engine's fabric
-outputs, 1.4 ps of setup in that flat check, the top's part of the flat
-drop, 1.95% against 2.0%, and the engine's +8.6 ps of hold at FF, against
-the 8 ps that the specification's partition margins ask.
+* The release runs of every level, and one ``make signoff`` from a clean
+  checkout with an empty build folder, have not been made for release
+  1.2.

@@ -88,10 +88,13 @@ a second beat and takes it as soon as it is offered.
 
 The bank keeps one free slot picked in advance, and takes it when a first
 beat reaches its port. In the same cycle it writes beat 0 into payload SRAMs
-0 to 3 at the slot's row, writes the address and queue index into the
-address SRAM, and looks up the tail table. Beat 1 follows a cycle later into
-payload SRAMs 4 to 7. The queue index is address bits ``[19:12]``, and the
-store is rejected (result 3) when bits ``[51:20]`` differ from ``WINDOW``.
+0 to 3 at the slot's row, writes the page offset (address bits ``[11:0]``),
+the queue index and the reject flag into the address SRAM, and looks up the
+tail table. Beat 1 follows a cycle later into payload SRAMs 4 to 7. The
+queue index is address bits ``[19:12]``, and the store is rejected (result
+3) when bits ``[51:20]`` differ from ``WINDOW``. Bits ``[51:12]`` are used
+only here, so the address row, the issue port and the engine carry the page
+offset alone.
 The slot keeps its queue index and core ID in flops as well, because the
 tail logic and the status need them without an SRAM read.
 
@@ -574,7 +577,7 @@ Memories
    * - ``sram_1p_128x64``
      - fakeram7_128x64
      - 16.72 x 21.6
-     - Slot address (52 bits) and queue index (8)
+     - Page offset (12 bits), queue index (8) and reject flag
      - 1 a bank
      - 0.2
    * - ``sram_1p_256x64``
@@ -973,7 +976,7 @@ Minimum delays of zero leave the cross-boundary hold terms to the top (see
 Floorplan
 ---------
 
-The die is a strip of 694.17 x 129.06 um (5.4:1) between the core mesh to
+The die is a strip of 692.44 x 129.06 um (5.4:1) between the core mesh to
 the north and the I/O fabric to the south. A band about 8 um high along the
 north edge holds the mesh adapters, the partitions' reset flops and the
 clock tree buffers. Below it one row holds, west to east, the regions below.
@@ -991,34 +994,34 @@ The x positions are those of the layout that the floorplan script draws
      - 0 to 24.000
      - Register port, reset and scan pins
    * - Bank 0
-     - 24.000 to 137.400
+     - 24.000 to 136.968
      - ``u_bank0``
    * - Channel
-     - 137.400 to 149.376
+     - 136.968 to 148.944
      - Bank 0's bus rising to M6
    * - Bank 1
-     - 149.376 to 262.776
+     - 148.944 to 261.912
      - ``u_bank1``
    * - Station channel
-     - 262.776 to 274.752
+     - 261.912 to 273.888
      - Stations of banks 0 and 1, hold buffers
    * - Engine
-     - 274.752 to 437.400
+     - 273.888 to 436.536
      - ``u_engine``
    * - Station channel
-     - 437.400 to 449.376
+     - 436.536 to 448.512
      - Stations of banks 2 and 3, hold buffers
    * - Bank 2
-     - 449.376 to 562.776
+     - 448.512 to 561.480
      - ``u_bank2``, mirrored
    * - Channel
-     - 562.776 to 574.752
+     - 561.480 to 573.456
      - Bank 3's bus rising to M6
    * - Bank 3
-     - 574.752 to 688.152
+     - 573.456 to 686.424
      - ``u_bank3``, mirrored
    * - East end
-     - 688.152 to 694.170
+     - 686.424 to 692.442
      -
 
 Partitions stand 2.016 um above the south edge and are 118.8 um high, up to
@@ -1026,9 +1029,11 @@ Partitions stand 2.016 um above the south edge and are 118.8 um high, up to
 the M4 and M5 tracks, so every channel is 11.976 um wide rather than 12.
 The die width is the end of bank 3 plus the 6 um east end, rounded up to
 whole sites, and its height is the partition row plus the 8 um north band,
-rounded up to whole rows (129.06 um). The strip is 40 um wider than the
-plan's 654 um because the engine came out more than twice as wide as
-planned.
+rounded up to whole rows (129.06 um). The core leaves out one row height
+along the south and north edges: a row there would have its outer ground
+rail on the die edge, where the grid fits no via stack up to its straps.
+The strip is 38 um wider than the plan's 654 um because the engine came
+out more than twice as wide as planned.
 
 The floorplan fences only the stations, into their station channels, and
 each mesh adapter with its bank's reset flop, into the north band over its
@@ -1051,8 +1056,8 @@ mostly in one fence joins that fence at their centre, because the mesh
 adapters' leaf buffers otherwise stood in the channels at the ends of their
 bands, up to 55 um from their flops, and broke the clock-pin slew limit
 (top's sign-off record). Every top port that meets a partition pin gets a
-buffer at the pin, and ``test_mode`` gets a repeater under each of its
-loads in the south band's rows, since it crosses the whole strip.
+buffer at the pin, and ``test_mode`` gets a repeater beside each of the
+top's three reset synchronizers, its only loads.
 
 The control registers are still hundreds of microns from the far banks and,
 in the routed top, from the engine's context port. Flat timing of the first
@@ -1100,32 +1105,35 @@ netlists.
      - Core with taps (um2)
      - Size (um)
    * - Bank
-     - 4,828
-     - 5,490
+     - 4,754
+     - 5,475
      - 8 x 280.9 + 361.2 = 2,608
      - 62%
-     - 13,061 + 128 = 13,190
-     - 113.4 x 118.8
+     - 13,037 + 128 = 13,165
+     - 112.968 x 118.8
    * - Engine
-     - 9,854
-     - 11,376
+     - 9,849
+     - 11,385
      - 702
      - 64%
-     - 18,872 + 143 = 19,016
+     - 18,886 + 143 = 19,029
      - 162.648 x 118.8
 
-For the bank, (5,490 + 2,608) / 0.62 = 13,061 um2, and its 436 rows need
-about 79 um2 of taps, 128 um2 at 62%. Then 13,190 / 117.72 + 1.08 =
-113.12 um, which rounds up to 113.400 um (k = 262). The engine gives
-162.61 um and rounds up to 162.648 um (k = 376). At the start of placement
-the flow's floorplan reports give 61.8% for the bank and 63.9% for the
-engine. The plan's estimates gave 125 x 119 um and 76 x 119 um, so the bank
-shrank by 10% and the engine grew to more than twice its planned width.
+The cells at synthesis are the synthesis report's chip area less the
+macros. For the bank, (5,475 + 2,608) / 0.62 = 13,037 um2, and its 436
+rows need about 79 um2 of taps, 128 um2 at 62%. Then 13,165 / 117.72 +
+1.08 = 112.91 um, which rounds up to 112.968 um (k = 261). The engine
+gives 162.72 um, which rounds up to 163.080 um (k = 377); that would pass
+the specification's die area of 19,323 um2 for the engine, so the
+floorplan keeps it at 162.648 um (k = 376). At the start of placement the
+flow's floorplan reports give 61.89% for the bank and 63.92% for the
+engine. The plan's estimates gave 125 x 119 um and 76 x 119 um, so the
+bank shrank by 10% and the engine grew to more than twice its planned
+width.
 
-The partitions take 73,210 um2 of the 89,590 um2 die, which leaves
-16,379 um2 for the top's own cells. Its 2,104 um2 at synthesis fill 12.8%
-of that, and 16.1% with scan flops and taps (2,629 um2 in the top's
-floorplan report).
+The partitions take 73,005 um2 of the top's 88,993 um2 core, which leaves
+15,988 um2 for the top's own cells. Its 2,192 um2 at synthesis fill 13.7%
+of that, and 17.1% with scan flops and taps (the top's floorplan report).
 
 Pins
 ~~~~
@@ -1145,16 +1153,16 @@ counts follow from the partition ports.
      - Tracks per pin
    * - Bank north (mesh, cfg, scan, reset)
      - 341 + about 60
-     - 113.4
+     - 112.968
      - M5
      - 5.9
    * - Bank, engine side
-     - 326 + 1 + 10 = 337
+     - 286 + 1 + 10 = 297
      - 118.8
      - M4
      - 5 (bus rows)
    * - Engine, each side
-     - 2 x 337 = 674
+     - 2 x 297 = 594
      - 118.8
      - M4
      - 2.5 (bus rows)
@@ -1231,8 +1239,9 @@ buses over the inner banks took 16% of M6. The stations sit in the station
 channel next to the engine, so the hop from station to engine is short, and
 rows there and in the north band are kept free for hold buffers.
 
-The north band has about 935 um2 above each bank, and each station channel
-1,423 um2. Each mesh adapter holds 680 flops and each station channel 674.
+The north band's rows hold about 900 um2 above each bank, and each station
+channel 1,423 um2. Each mesh adapter holds 680 flops and each station
+channel 674.
 
 Layers and power
 ----------------

@@ -581,10 +581,9 @@ item, and the default branch clears its acknowledge. Such optimism acts
 only at a clock edge, so the bound, judged from the assertion, leaves it
 no room for ``reg_ack``; for the other outputs the RTL run can still pass
 a reset that comes late, and the netlist run is the one that shows their
-reset reach. On release 1.2's final netlists (the development build of
-commit 28c7f59, after the top's last layout) the check passes: control
-outputs are known from cycle 8 of the reset, and ``reg_ack`` is 0 from
-each reset's assertion.
+reset reach. On release 1.2's final netlists (the build of commit
+f865417) the check passes: control outputs are known from cycle 8 of the
+reset, and ``reg_ack`` is 0 from each reset's assertion.
 
 What the bench does not check
 -----------------------------

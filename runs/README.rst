@@ -119,6 +119,22 @@ Run                                         Level         Stage      WNS (ps)  T
 `release_1_2`_ top, ECO margin 35           lupine_iob    final      +5.4      0         +7.1               0
 `release_1_2`_ top, gate on the flops       lupine_iob    final      +8.6      0         +9.3               0
 `release_1_2`_ top, reset port buffers      lupine_iob    final      +3.6      0         +4.3               0     3980.3
+`partition_ports`_ bank                     slot_bank     final      +18.6     0         +11.5              0     6140.8
+`partition_ports`_ bank whole run           slot_bank     sign-off   +24.6     0         +10.8              0     6140.8
+`partition_ports`_ engine, 163.08 um        issue_engine  final      +18.9     0         +9.9               0     13015.1
+`partition_ports`_ engine whole run         issue_engine  sign-off   +28.4     0         +9.2               0     13015.1
+`partition_ports`_ engine, 162.648 um       issue_engine  final      +11.5     0         +9.7               0     12985.6
+`partition_ports`_ bank, BUFx3 root         slot_bank     final      +16.4     0         +11.5              0     6144.8
+`partition_ports`_ top, slew miss           lupine_iob    final      +8.9      0         +11.0              0
+`partition_ports`_ top, repair_design       lupine_iob    final      -12.9     -20.1     +10.1              0
+`partition_ports`_ top, slew repeaters      lupine_iob    final      +8.5      0         +11.1              0
+`partition_ports`_ top, clock repeater      lupine_iob    final      +8.1      0         +11.0              0
+`partition_ports`_ top, release delays      lupine_iob    final      +5.2      0         +9.5               0
+`partition_ports`_ engine whole run         issue_engine  sign-off   +20.1     0         +8.7               0     12985.6
+`partition_ports`_ bank whole run           slot_bank     sign-off   +23.5     0         +10.9              0     6144.8
+`partition_ports`_ top whole run, 1st       lupine_iob    sign-off   +14.4     0         +7.2               0     3787.6
+`partition_ports`_ top, core off the edges  lupine_iob    final      +3.3      0         +10.2              0
+`partition_ports`_ top whole run            lupine_iob    sign-off   +9.6      0         +9.8               0     3858.1
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst
@@ -140,3 +156,4 @@ Run                                         Level         Stage      WNS (ps)  T
 .. _release_1_1: release_1_1.rst
 .. _release_1_2: release_1_2.rst
 .. _power_breakdown_1_1: power_breakdown_1_1.rst
+.. _partition_ports: partition_ports.rst
