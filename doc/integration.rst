@@ -592,6 +592,5 @@ worst path; a partition's own margin is its whole run's setup slack under
 
 Still open:
 
-* The release runs of every level, and one ``make signoff`` from a clean
-  checkout with an empty build folder, have not been made for release
-  1.2.
+* One ``make signoff`` from a clean checkout with an empty build folder
+  has not been made for release 1.2.

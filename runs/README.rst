@@ -135,6 +135,9 @@ Run                                         Level         Stage      WNS (ps)  T
 `partition_ports`_ top whole run, 1st       lupine_iob    sign-off   +14.4     0         +7.2               0     3787.6
 `partition_ports`_ top, core off the edges  lupine_iob    final      +3.3      0         +10.2              0
 `partition_ports`_ top whole run            lupine_iob    sign-off   +9.6      0         +9.8               0     3858.1
+`partition_ports`_ bank release run         slot_bank     sign-off   +23.5     0         +10.9              0     6144.8
+`partition_ports`_ top release run          lupine_iob    sign-off   +9.6      0         +9.8               0     3858.1
+`partition_ports`_ engine release run       issue_engine  sign-off   +20.1     0         +8.7               0     12985.6
 ==========================================  ============  =========  ========  ========  =======  ========  ====  ===========
 
 .. _slot_bank_payload_rows: slot_bank_payload_rows.rst

@@ -5,8 +5,8 @@ Every level of release 1.2 was laid out again for one RTL change: no
 partition port carries bits that the receiving level does not read. This
 record covers that build (commit e0759f4 for the RTL, 78476c1 for the
 flow), the faults that sign-off and the flow found on the way, and the
-whole runs. The release runs and one ``make signoff`` from a clean
-checkout were not made.
+whole runs and the release runs. One ``make signoff`` from a clean
+checkout was not made.
 
 What was cut
 ------------
@@ -245,3 +245,31 @@ the top's own registers; the top's whole run judges those ports. The flat
 check of the top's first layout (commit 78476c1) also passed, with flat
 setup +15.2 ps, boundary setup +7.0 ps, hold +9.7 ps and boundary hold
 +19.8 ps.
+
+Release runs
+------------
+
+Each level's release run (``signoff run --release``, in a folder of its
+own) was made on the same build after the whole runs, one at a time. The
+record check compares every recorded figure with ``runs/signoff.csv``.
+The bank's, on 4 cores::
+
+    SIGNOFF PASS slot_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    mutants all: 90 % (at least 85), 27 of 30 caught (1 set aside); control: 100 %, 20 of 20 caught
+
+in 2,095 s. The top's, on 4 cores::
+
+    PASS  ir           2 of 2 items passed, 1575 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lupine_iob: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+in 3,435 s, with mutants 27 of 30 and 16 of 20 as in its whole run.
+The engine's, on 2 cores with a 24 GB swap file, since it holds about
+33 GB in one process::
+
+    PASS  mutants      2 of 2 items passed, 7032 s
+    SIGNOFF PASS issue_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    memory: 7171 s, exit 0, peak 46.7 GB in all, largest process 33.0 GB, swap taken 10.5 GB, machine 47.2 GB
+
+with mutants 26 of 30 and 19 of 20, as in its whole run (the memory line
+from ``runs/memory/peak.py``).
